@@ -1,0 +1,172 @@
+Ignimbrite-DTT interface
+========================
+
+This is what is seen at the ports and registers of ``dtt_sector``. The
+functions behind them are in the specification.
+
+Ports
+-----
+
+================================ ===== ====== =========================================
+Port                             Dir   Clock  Function
+================================ ===== ====== =========================================
+``clk``                          in           main clock
+``rst_n``                        in           reset of the ``clk`` domain, active low
+``pclk``                         in           APB clock
+``presetn``                      in           reset of the ``pclk`` domain, active low
+``trk_bx_start``                 in    clk    first clock of a crossing
+``trk_l{0..3}_valid``            in    clk    track word present on link l
+``trk_l{0..3}_word[95:0]``       in    clk    track word
+``halo_w_in_valid``              in    clk    west neighbour's edge bins present
+``halo_w_in_data[111:0]``        in    clk    west neighbour's bins 62, 63
+``halo_e_in_valid``              in    clk    east neighbour's edge bins present
+``halo_e_in_data[111:0]``        in    clk    east neighbour's bins 0, 1
+``halo_w_out_valid``             out   clk    own bins 0, 1 present
+``halo_w_out_data[111:0]``       out   clk    own bins 0, 1
+``halo_e_out_valid``             out   clk    own bins 62, 63 present
+``halo_e_out_data[111:0]``       out   clk    own bins 62, 63
+``dec_valid``                    out   clk    decision word present, one clock
+``dec_word[63:0]``               out   clk    decision word
+``apb_psel``                     in    pclk   APB select
+``apb_penable``                  in    pclk   APB enable
+``apb_pwrite``                   in    pclk   APB write
+``apb_paddr[11:0]``              in    pclk   byte address
+``apb_pwdata[31:0]``             in    pclk   write data
+``apb_prdata[31:0]``             out   pclk   read data
+``apb_pready``                   out   pclk   transfer complete
+``apb_pslverr``                  out   pclk   transfer error, with ``apb_pready``
+``test_mode``                    in           test mode, 0 in operation
+``scan_en``                      in           scan shift enable, 0 in operation
+``scan_in[16:0]``                in    clk    scan chain inputs (chain 16: ``pclk``)
+``scan_out[16:0]``               out   clk    scan chain outputs (chain 16: ``pclk``)
+================================ ===== ====== =========================================
+
+Outputs other than ``apb_prdata`` are 0 while their domain is in reset and
+whenever their valid is low; ``dec_word`` and the halo data are 0 outside
+their valid clock. Track words, halo words and the decision word are
+registered at the port. The scan outputs are driven only after scan insertion.
+
+Timing of a crossing
+--------------------
+
+E is the clock in which the last word of a crossing's frame is on the links,
+and S the length of its pair slot (the next frame's length, or 34 when no
+frame follows). Counted from E:
+
+======================= ================================================
+Clock                   Event
+======================= ================================================
+E+9                     ``halo_e_out_valid`` high; ``halo_w_in_valid`` expected
+E+10                    ``halo_w_out_valid`` high; ``halo_e_in_valid`` expected
+E+16+S                  ``dec_valid`` high
+======================= ================================================
+
+The decision latency is 16 + S, at most 50 clocks.
+
+APB registers
+-------------
+
+Transfers are 32 bits wide and take no wait state unless stated. Bits not
+listed read as 0 and ignore writes.
+
+======= ================= ====== ================================== ===========
+Address Name              Access Fields                             Reset
+======= ================= ====== ================================== ===========
+0x000   ``ID``            R      31:16 0x4454, 15:8 tester count T, 0x4454_0801
+                                 7:0 revision 1                     (T = 8)
+0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
+                                 read: bit 0 commit or reload in
+                                 progress, bit 1 ready
+0x008   ``STAT_XINGS``    R      31:0 decision words emitted         0
+0x00C   ``STAT_ERRORS``   R      15:0 frame errors, 31:16 store      0
+                                 overflows (each saturating)
+0x010   ``D0_MAX``        R/W    12:0                               0x1000
+0x014   ``RINV_MAX``      R/W    14:0                               0x4000
+0x018   ``QUALITY``       R/W    2:0 MVA_MIN, 7:4 CHI2RPHI_MAX,     0x7FF0
+                                 11:8 CHI2RZ_MAX, 14:12
+                                 BENDCHI2_MAX
+0x01C   ``D0_DISP``       R/W    12:0                               0x0080
+0x020   ``ETA_B0``        R/W    15:0                               0x1000
+0x024   ``ETA_B1``        R/W    15:0                               0x2000
+0x028   ``ETA_B2``        R/W    15:0                               0x3000
+0x02C   ``RMIN_SQ``       R/W    21:0                               0x004000
+0x030   ``RMAX_SQ``       R/W    21:0                               0x3FFFFF
+0x034   ``S_MIN``         R/W    9:0                                0x010
+0x038   ``Z_WINDOW``      R/W    11:0                               0x040
+0x03C   ``VTX_COUNT``     R/W    7:0                                0x01
+0x040   ``THR0`` ..       R/W    9:0, one register per field f at   0x020
+..0x05C ``THR7``                 0x040 + 4f
+======= ================= ====== ================================== ===========
+
+Configuration registers (0x010 to 0x05C) read back the working value last
+written, which the block uses only after a commit. ``STAT_XINGS`` and
+``STAT_ERRORS`` show the ``clk`` domain's counters as they were at the last
+acknowledge of a commit or reload.
+
+``apb_pslverr`` is set with ``apb_pready`` for an access to an address not in
+the table, a write to a read-only register, and a commit while ``rst_n`` is
+low or before the ``clk`` domain has its configuration (ready is 0). Such an
+access changes nothing.
+
+``COMMIT`` ready (bit 1) is 1 when the ``clk`` domain is out of reset and has
+loaded the committed set. In progress (bit 0) is 1 from a commit or reload
+until its handshake has returned to idle.
+
+Resets
+------
+
+============ =========== ================================================================
+Reset        Minimum     Effect
+============ =========== ================================================================
+``rst_n``    64 ``clk``  ``clk`` domain: frames, histograms, stores, pair array, decision
+                         and status counters return to idle; the crossing number restarts
+                         at 0; crossings in flight are lost and emit no decision word. The
+                         ``pclk`` side drops a commit in progress, then resends the
+                         committed set.
+``presetn``  4 ``pclk``  ``pclk`` domain: working registers return to their reset values,
+                         a handshake in progress returns to idle on the APB side. The
+                         ``clk`` domain keeps running on its configuration, and the
+                         committed copy is kept.
+both         as above    everything, and the committed copy returns to its reset values.
+============ =========== ================================================================
+
+First accepting clock after each reset:
+
+* ``trk_bx_start``: the first clock in which ready is 1 in the ``clk`` domain,
+  at most 80 ``clk`` cycles plus 5 ``pclk`` cycles after ``rst_n`` rises
+  (``presetn`` high). A start before that is ignored without a flag. Track
+  words before the first accepted start are discarded.
+* Halo inputs: only in the halo clocks of an accepted crossing.
+* APB after ``presetn``: an access may start in the first ``pclk`` cycle after
+  ``presetn`` rises; ``apb_pready`` stays low until the two-stage synchronizer
+  has released the domain, then the access completes normally.
+* APB after ``rst_n`` alone: accesses complete at once; a commit gets
+  ``apb_pslverr`` until ready is 1, and configuration writes wait while the
+  reload is in progress.
+
+Requests that meet
+------------------
+
+=========================================== ==============================================
+Case                                        Outcome
+=========================================== ==============================================
+two tracks of one lane in the same bin in   both counted; the second update uses the
+consecutive clocks                          first's write data
+tracks of different lanes in one bin        both counted, each in its own lane's histogram
+scan read and update of one macro word      cannot occur: the scan reads the idle bank
+                                            from E+5 to E+36, after the crossing's last
+                                            write at E+4 and before the next use at E+37
+a commit while frames run                   the crossing whose frame opens after the
+                                            capture is the first to use the new set, in
+                                            every unit; earlier crossings keep the old set
+a commit while idle                         captured and acknowledged without traffic
+configuration write during a commit         waits until the handshake is idle, then
+                                            completes
+``presetn`` during a commit                 if the ``clk`` side captured the set, it
+                                            switches and the committed copy matches it;
+                                            otherwise nothing changes
+``rst_n`` during a commit                   the ``pclk`` side drops the request and after
+                                            the reset resends the committed set
+early or missing ``trk_bx_start``           see the specification, Framing
+halo input valid outside its clock          ignored
+=========================================== ==============================================

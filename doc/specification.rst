@@ -1,0 +1,344 @@
+Ignimbrite-DTT sector processor specification
+=============================================
+
+The sector processor ``dtt_sector`` takes the fitted tracks of one azimuth
+sector of the Level-1 track trigger, four words per clock, and emits one
+64-bit decision word per bunch crossing. It counts displaced tracks in a
+64-bin azimuth histogram per lane, sums five-bin windows across the sector
+edges with the two neighbour sectors, and tests pairs of displaced tracks for
+a common displaced vertex. Nine sectors sit in a ring on the chip.
+
+This document refines the Ignimbrite-DTT requirements and the architecture
+plan. Ports, registers and their timing as seen from outside are in the
+interface description (``doc/interface.rst``). Figures marked as estimates
+rest on the typical-only timing view of the memories.
+
+Clocks and modes
+----------------
+
+============ ======= ================================ ==========================
+Clock        Port    Period                           Relation
+============ ======= ================================ ==========================
+``clk``      clk     756 ps (base), 734 ps (ECO),     main clock
+                     10 ns in scan shift
+``pclk``     pclk    10 ns                            asynchronous to ``clk``
+============ ======= ================================ ==========================
+
+The base revision runs 33 clocks per bunch crossing at 1.323 GHz
+(33 x 40.079 MHz). The ECO revision runs at 1.363 GHz, where the next stepping
+uses 34 clocks per crossing. The same RTL serves both.
+
+The block has two modes. In ``func`` the scan enable and ``test_mode`` are
+low. In ``shift`` both are high and both clocks run at 100 MHz.
+
+Data flow
+---------
+
+A crossing is framed by ``trk_bx_start``. Each of the four links carries at
+most one track word per clock, marked by its valid. Lane ``l`` registers link
+``l``, applies the cuts, bins the survivor and updates its own histogram. A
+displaced track that can form a vertex is also written to the track stores.
+When the crossing ends, the histogram scan reads the idle bank of all lanes,
+merges the lanes, exchanges the edge bins with the neighbours and computes the
+window sums. The pair array tests pairs of the crossing's displaced tracks
+during the crossing's pair slot. The decision unit assembles the word.
+
+Offsets below count clocks after E, the last clock of the crossing's frame
+(the clock in which its last track word is on the link). C is the frame
+length, 33 or 34, and S is the length of the crossing's pair slot.
+
+================================================ =================== ==========
+Step                                             Unit                Clock
+================================================ =================== ==========
+word registered at the port                      ``trk_lane``        E+1
+cuts, binning                                    ``trk_lane``        E+2, E+3
+histogram read address                           ``hist_update``     E+3
+histogram read, increment, write                 ``hist_update``     E+4
+frame end known                                  ``frame_ctrl``      E+2
+candidate entry with radius terms ready          ``trk_lane``        E+6
+entry written to a store and staging buffer      ``pair_seq``        E+6, E+7
+scan read addresses (31, then 0 to 30)           ``hist_scan``       E+5 to E+36
+first-touch snapshot taken, live map cleared     ``hist_update``     E+5
+east halo word out (bins 62, 63)                 ``hist_scan``       E+9
+west halo word out (bins 0, 1)                   ``hist_scan``       E+10
+window sums and threshold compares finished      ``window_sum``      by E+45
+pair slot                                        ``pair_seq``        E+8 to E+7+S
+testers drained, counts reduced                  ``pair_tester``     E+12+S
+``dec_valid``                                    ``decision``        E+16+S
+================================================ =================== ==========
+
+With back-to-back frames S equals the length of the next frame, so
+``dec_valid`` comes 49 clocks after E at 33 clocks per crossing and 50 at 34.
+The limit is 53.
+
+Framing
+-------
+
+The frame state is either idle or open. A ``trk_bx_start`` is accepted
+
+* in any clock while the frame state is idle and the configuration is loaded
+  (see Configuration), or
+* in the 34th or 35th clock counted from the first clock of the open frame,
+  which closes that frame with 33 or 34 clocks.
+
+A ``trk_bx_start`` in the 2nd to 33rd clock of an open frame is ignored and
+sets the frame error flag of the open crossing. When the 35th clock of an open
+frame has no start, the frame is closed at 34 clocks with its frame error
+flag set, and the state becomes idle. Track words in idle clocks are
+discarded. An accepted start opens a frame whose first clock is the clock of
+the start, and the crossing number counts accepted starts modulo 256 from 0
+after ``rst_n``.
+
+Every unit therefore sees frames of 33 or 34 clocks. One early or missing
+start costs at most two crossings: an early start is accepted as a 33-clock
+frame, the true start one clock later is ignored, that frame times out at 34
+clocks and the next start is accepted from the idle state.
+
+Track word and cuts
+-------------------
+
+========= =================== ================================================
+Bits      Field               Format
+========= =================== ================================================
+14:0      ``rinv``            q/pT, two's complement
+26:15     ``phi0``            sector-local azimuth, unsigned, 4096 per sector
+42:27     ``tanl``            tan lambda, two's complement
+54:43     ``z0``              two's complement
+67:55     ``d0``              two's complement, nominal LSB 1/64 mm
+71:68     ``chi2rphi``        unsigned
+75:72     ``chi2rz``          unsigned
+78:76     ``bendchi2``        unsigned
+85:79     hit pattern         not used
+88:86     ``mva``             track quality, unsigned
+94:89     extra MVA           not used
+95        track valid         1 for a fitted track
+========= =================== ================================================
+
+The magnitude ``|x|`` of an n-bit field is taken as an n-bit unsigned number,
+so the most negative value has magnitude 2^(n-1). A word with its link valid
+high, in an open frame, passes the cuts when all of these hold:
+
+* bit 95 is 1,
+* ``|d0| <= D0_MAX``, ``|rinv| <= RINV_MAX``, ``mva >= MVA_MIN``,
+* ``chi2rphi <= CHI2RPHI_MAX``, ``chi2rz <= CHI2RZ_MAX``,
+  ``bendchi2 <= BENDCHI2_MAX``.
+
+A passing track is binned:
+
+* azimuth bin ``b = phi0[11:6]`` (0 to 63),
+* eta ring ``r = (|tanl| >= ETA_B0) + (|tanl| >= ETA_B1) + (|tanl| >= ETA_B2)``,
+* displacement class ``k = (|d0| >= D0_DISP)``,
+* histogram field ``f = 2r + k``.
+
+A passing track of class 1 is a pair candidate when ``|d0| <= 2047`` and
+``d0^2 <= RMAX_SQ``. Its lane computes
+
+* ``L = isqrt(max(RMIN_SQ - d0^2, 0))``,
+* ``U = isqrt(RMAX_SQ - d0^2)``,
+
+where ``isqrt`` is the integer square root rounded down, and writes a 64-bit
+store entry.
+
+====== ========= =============================================
+Bits   Field     Content
+====== ========= =============================================
+11:0   phi0      word ``phi0``
+23:12  d0        word ``d0``, 12-bit two's complement
+35:24  z0        word ``z0``
+47:36  L         lower flight bound, unsigned
+59:48  U         upper flight bound, unsigned
+61:60  lane      link number
+63:62  ring      eta ring, bits 1:0 of ``r``
+====== ========= =============================================
+
+Histograms
+----------
+
+Each lane holds two banks, one per crossing parity (bank = crossing number
+bit 0). A bank is two ``fakeregfile_32x46`` macros: bin ``b`` is held in the
+even macro (``b[0] = 0``) or the odd macro at address ``b[5:1]``. A word holds
+eight 5-bit counts, field ``f`` at bits ``5f+4:5f``; bits 45:40 are written 0.
+A count saturates at 31.
+
+Each lane updates at most one bin per clock. The update reads the macro,
+adds one to the selected field and writes the word back in one clock. When
+two consecutive updates of a lane hit the same bin of the same bank, the
+second takes the first's write data instead of the macro's read data. A
+64-bit first-touch map per bank marks the bins written in the current
+crossing; a bin not yet marked reads as zero, so the macros are never cleared
+and their power-up contents do not matter. At E+5 the scan takes a copy of the
+bank's map and the live map is cleared, so the bank is ready for its next
+crossing (crossing n+2), whose first read address can come at E+37.
+
+The scan reads address 31 of the even and odd macro of the idle bank of all
+four lanes at E+5, then addresses 0 to 30 at E+6 to E+36, one address per
+clock. It never reads an address in the clock in which it is written. Read
+data are masked with the copied map and summed over the lanes per field
+(7 bits, at most 124), giving the merged count ``M[b][f]``.
+
+Halo exchange and window sums
+-----------------------------
+
+Bins 62 and 63 go east and bins 0 and 1 go west, each as a 112-bit word: the
+lower bin in bits 55:0 and the upper bin in bits 111:56, field ``f`` of a bin
+at bits ``7f+6:7f`` of its half. ``halo_e_out_valid`` is high for one clock at
+E+9 and ``halo_w_out_valid`` at E+10.
+
+The west input carries the west neighbour's bins 62 and 63, which are this
+sector's bins -2 and -1; the east input carries the east neighbour's bins 0
+and 1, which are bins 64 and 65. Because every sector sees the same
+``trk_bx_start``, a neighbour's word arrives in the same clock as this
+sector's own word in the other direction: ``halo_w_in_valid`` is expected high
+at E+9 and ``halo_e_in_valid`` at E+10. A missing word (valid low in that
+clock) sets the crossing's halo-missing flag for that side, and its bins
+count as zero. Input valid in any other clock is ignored.
+
+The window sum of bin ``b`` (0 to 63) and field ``f`` is
+
+``W[b][f] = M[b-2][f] + M[b-1][f] + M[b][f] + M[b+1][f] + M[b+2][f]``
+
+(10 bits, at most 620), with bins -2, -1, 64 and 65 from the halo inputs.
+Fire bit ``f`` is set when ``W[b][f] >= THR[f]`` for some bin. The largest
+window sum is the maximum of ``W[b][f]`` over all bins and fields.
+
+Track stores and pair array
+---------------------------
+
+Candidates are numbered in arrival order, by clock and then by lane, from 0
+in each crossing. Candidate ``k`` goes to store ``k mod 4`` at address
+``16 * (x mod 4) + k div 4``, where ``x`` is the crossing number. A crossing
+keeps at most 64 candidates; the rest are counted and set the overflow flag.
+The array takes the first ``m = min(n, 4T)`` candidates, T being the tester
+count, in four groups: group ``g`` holds candidates ``gT`` to ``gT + T - 1``
+that exist.
+
+The T testers sit at the columns of a ring of 2T positions. Positions 0 to
+T-1 form the top row (position ``t`` at column ``t``), positions T to 2T-1 the
+bottom row (position ``2T-1-t`` at column ``t``). In every clock of a task,
+tester ``t`` tests the track at position ``t`` as track i against the track at
+position ``2T-1-t`` as track j, when both positions hold a track.
+
+Two task kinds run on the ring:
+
+* circle(Ga, Gb), 2T-1 clocks: position ``p < T`` is loaded with ``Ga[p]``
+  and position ``T + p`` with ``Gb[p]``. After each clock position 0 stays,
+  position 1 takes the track of position 2T-1 and position ``p >= 2`` takes
+  that of ``p - 1``. It tests every pair within and across the two groups.
+* cross(Ga, Gb), T clocks: position ``2p`` is loaded with ``Ga[p]`` and
+  ``2p + 1`` with ``Gb[p]``. After each clock every position ``p`` takes the
+  track of ``p - 1`` (position 0 that of 2T-1). It tests every pair across the
+  two groups.
+
+The task list in canonical order is circle(G0, G1), circle(G2, G3),
+cross(G0, G2), cross(G0, G3), cross(G1, G2), cross(G1, G3). A task that would
+test no pair is dropped. Tasks whose groups all hold T tracks run first, in
+canonical order, then the others in canonical order, back to back. The first
+task is loaded from the staging buffer, which captures the crossing's first
+2T candidates as the lanes write them; every later task is loaded into a
+shadow ring from the stores while the task before runs.
+
+The pair slot starts at E+8 and lasts S clocks: it ends when the next
+crossing's slot starts, or after 34 clocks if no frame follows. Tests in the
+slot's clocks are counted; tasks that do not fit are cut. The test count is
+therefore the number of pairs tested in the first S clocks of the task
+sequence above. For ``n >= 4T`` and ``T >= 5`` every clock is full, so a
+crossing gets exactly ``T x S`` tests: 264 at T = 8 and S = 33, 272 at S = 34.
+The untested flag is set when fewer than ``n(n-1)/2`` pairs were tested, n
+counting every candidate of the crossing.
+
+Pair test
+---------
+
+For tracks i and j, with entries as stored:
+
+* ``dphi = phi0_j - phi0_i`` (13 bits, two's complement), ``a = |dphi|``,
+* ``Cq = COS[a div 32]`` and ``Sm = SIN[a div 32]``, where
+  ``COS[x] = round(1024 cos theta)``, ``SIN[x] = round(1024 sin theta)`` and
+  ``theta = (32x + 16) (2 pi / 9) / 4096``, for ``x`` from 0 to 127,
+* ``S = Sm`` if ``dphi >= 0``, else ``-Sm``,
+* ``Ni = d0_i Cq - 1024 d0_j`` and ``Nj = 1024 d0_i - d0_j Cq``.
+
+The pair passes when all of these hold:
+
+* ``Sm >= S_MIN``,
+* ``Ni`` and ``Nj`` are both positive when ``S > 0``, both negative when
+  ``S < 0``,
+* ``L_i Sm <= |Ni| <= U_i Sm``,
+* ``|z0_i - z0_j| <= Z_WINDOW``.
+
+This follows from the track model: a track passes through its point of
+closest approach ``d0 (-sin phi0, cos phi0)`` with direction
+``(cos phi0, sin phi0)``, so ``d0 = y cos phi0 - x sin phi0`` for every point
+``(x, y)`` on it. The two tracks meet where their flight distances from the
+points of closest approach are ``t_i = Ni / (1024 S)`` and
+``t_j = Nj / (1024 S)``; both are positive when the meeting point is ahead of
+both tracks. The radius of the meeting point is ``sqrt(d0_i^2 + t_i^2)``, which
+lies in ``[R_min, R_max]`` when ``L_i <= |t_i| <= U_i``. One track settles the
+radius because both pass through the point. ``RMIN_SQ`` and ``RMAX_SQ`` hold
+the squared radii in d0 units.
+
+The four 12 x 12 products are ``d0_i Cq``, ``d0_j Cq``, ``L_i Sm`` and
+``U_i Sm``; there is no divide.
+
+Decision word
+-------------
+
+``dec_valid`` is high for one clock, 16 + S clocks after E.
+
+====== ======================== ============================================
+Bits   Field                    Content
+====== ======================== ============================================
+7:0    crossing number          accepted starts since ``rst_n``, modulo 256
+15:8   fire                     fire bit of each field
+25:16  largest window sum       over all bins and fields
+33:26  pass count               passing pairs, saturating at 255
+34     vertex                   pass count ``>= VTX_COUNT``
+35     frame error              see Framing
+36     halo west missing
+37     halo east missing
+38     store overflow           more than 64 candidates
+39     untested pairs           fewer tests than candidate pairs
+40     configuration changed    first crossing with a newly committed set
+48:41  candidate count          all candidates, saturating at 255
+57:49  test count               pairs tested in the slot
+63:58  zero
+====== ======================== ============================================
+
+Configuration
+-------------
+
+Cuts, thresholds and pair-test constants are APB registers in the ``pclk``
+domain (register map in the interface description). A commit copies the
+working registers into the committed copy, which stays in the ``pclk`` domain
+and is kept through ``presetn`` alone, and starts a four-phase handshake to
+the ``clk`` domain. The ``clk`` domain holds two configuration copies. Within
+three clocks of seeing the request it captures the committed copy into the
+copy that no crossing uses, and every crossing whose frame opens after that
+uses the new copy in every unit and every pipeline stage, from its cuts to
+its decision word. The acknowledge returns once no crossing that uses the old
+copy is left in the pipeline, which is at once when the block is idle.
+Configuration writes and a second commit wait (``apb_pready`` low) while a
+commit is in progress.
+
+After ``rst_n`` the ``pclk`` side sends the committed copy again, and the
+``clk`` domain accepts no frame until it has it. Status counters travel the
+other way and are updated at every acknowledge.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain; every other register resets synchronously.
+Each reset is also synchronized into the other domain, where it returns that
+side of the handshake to idle. The committed copy returns to its reset values
+only while both resets are asserted. ``rst_n`` must last at least 64 ``clk``
+cycles and ``presetn`` at least 4 ``pclk`` cycles, with both clocks running.
+
+Test
+----
+
+Every register but the reset synchronizers is a scan flop, stitched into 16
+chains in the ``clk`` domain and one in the ``pclk`` domain. Clock gates take
+``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
+inactive, so that scan controls every register.
