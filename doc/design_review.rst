@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The table keeps each fault that was shown, with its failing case,
+the fix now in the specification and the test or run that covers it. Bench
+runs are named by their ``+test`` argument (see ``tb/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At 33 clocks the first pair task of a crossing could not be loaded in
+       time: three read clocks for 16 tracks, and 16 reads of one store when
+       every displaced track came on one lane.
+     - high
+     - Candidate k goes to store k mod 4 through a crossbar; the first task's
+       2T tracks are captured in a staging buffer; later tasks load during
+       the task before.
+     - bench ``counts`` (one lane, two lanes, at 33 and 34 clocks), test count
+       and latency checked
+   * - DR-2
+     - Part-filled groups left testers idle: 25 tracks gave 180 tests at 33
+       clocks, 23 tracks needed 37 clocks.
+     - high
+     - Tasks between full groups run first; the test count is specified as a
+       function of the candidate count and slot length.
+     - bench ``counts`` (23, 24, 25, 32 candidates); ``workload`` prints
+       ``pair_tests_per_crossing``; model unit tests
+   * - DR-3
+     - The radius cut bounded the flight distance, not the radius: a vertex
+       at 20 mm with d0 of 12 and 8 mm was misjudged.
+     - high
+     - Lanes compute L and U from R_min, R_max and d0; the tester checks
+       ``L |S| <= |N| <= U |S|``.
+     - model unit tests on vertices around R_min and R_max; bench ``vertex``
+   * - DR-4
+     - A commit split a crossing between two configurations.
+     - medium
+     - Each crossing selects one of two configuration copies in every unit.
+     - bench ``commit`` (a commit in every clock of a crossing)
+   * - DR-5
+     - A reset of one side during the handshake let reset values or a later
+       write through, or left a stray acknowledge.
+     - high
+     - Capture within three clocks; writes wait during a commit; each reset
+       returns its side of the handshake to idle in the other domain.
+     - bench ``reset_both``, ``reset_clk``, ``reset_apb``
+   * - DR-6
+     - ``rst_n`` alone left the domains disagreeing, and a commit during
+       ``rst_n`` completed.
+     - medium
+     - After ``rst_n`` the committed set is sent again before the first frame;
+       a commit before ready gets ``apb_pslverr``.
+     - bench ``reset_clk``
+   * - DR-7
+     - Wrong frame lengths damaged neighbouring crossings.
+     - medium
+     - Early starts are ignored and flagged; frames close at 34 clocks; a
+       slot ends at the next slot or after 34 clocks.
+     - bench ``framing`` (32, 35 and 66 clocks, starts two apart)
+   * - DR-8
+     - The scan's first read shared a clock with the crossing's last write.
+     - high
+     - Scan reads start at E+5, after the last write at E+4.
+     - bench ``hist`` (last-slot tracks in bins 62, 63, 0, 1 on every lane,
+       halo outputs checked)
+   * - DR-9
+     - The macros' supplies are M4 stripes inside their outlines, which a ring
+       cannot reach.
+     - high
+     - M5 straps cross every macro and connect to its M4 stripes.
+     - sign-off macros, grid and ir checks
+   * - DR-10
+     - Port budgets read from the ideal clock edge left the halo outputs
+       225 ps short.
+     - low
+     - None needed: budgets count from the mean clock arrival; insertion delay
+       is held to 380 ps separately.
+     - sign-off sdc and clocks checks; own insertion-delay check
+   * - DR-11
+     - The latency table and the stage allocation disagreed by one clock.
+     - low
+     - One allocation: ``dec_valid`` at E+16+S.
+     - ``decision_latency`` figure in every bench run
+   * - DR-12
+     - One early start at 34 clocks per crossing, accepted as a 33-clock
+       frame, pushed every later true start into the ignored window, so the
+       sector stayed misframed until reset.
+     - high
+     - A frame that reaches 34 clocks without a start closes and leaves the
+       block idle; the next start opens a frame.
+     - bench ``framing`` (early start at 34 clocks, missing start at 33)
+   * - DR-13
+     - A commit before any traffic waited for a crossing that never came, and
+       held later configuration writes with ``apb_pready`` low.
+     - high
+     - The acknowledge returns once no crossing uses the old copy, which is
+       at once when the block is idle.
+     - bench ``commit`` (commit before traffic); every run commits set A
+       before its first frame
+   * - DR-14
+     - The pair test's sign convention was undefined; with the other phi
+       order a true vertex ahead of both tracks was rejected and its mirror
+       behind them accepted.
+     - high
+     - The specification fixes ``d0 = y cos phi0 - x sin phi0`` and
+       ``dphi = phi0_j - phi0_i``.
+     - model unit test from vertex coordinates; bench ``vertex``
+   * - DR-15
+     - The reload after ``rst_n`` read the working registers, so uncommitted
+       writes were loaded.
+     - medium
+     - A committed copy in the ``pclk`` domain, kept through ``presetn``
+       alone, is the source of every transfer.
+     - bench ``reset_clk``, ``reset_apb``
+   * - DR-16
+     - New settings reached data of the previous crossing still in a unit's
+       pipeline.
+     - medium
+     - Every pipeline stage uses the configuration copy selected by its own
+       crossing.
+     - bench ``commit`` with values between the old and new limits
+   * - DR-17
+     - At 33 clocks the scan's last read met the first read of crossing n+2
+       on the same macro, and n+2's first update saw crossing n's map.
+     - high
+     - Scan reads at E+5 to E+36; the map is copied for the scan and the live
+       map cleared at E+5.
+     - bench ``hist`` and ``workload`` at 33 clocks
