@@ -78,8 +78,9 @@ Address Name              Access Fields                             Reset
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready
 0x008   ``STAT_XINGS``    R      31:0 decision words emitted         0
-0x00C   ``STAT_ERRORS``   R      15:0 frame errors, 31:16 store      0
-                                 overflows (each saturating)
+0x00C   ``STAT_ERRORS``   R      15:0 crossings with the frame      0
+                                 error flag, 31:16 crossings with
+                                 the overflow flag (saturating)
 0x010   ``D0_MAX``        R/W    12:0                               0x1000
 0x014   ``RINV_MAX``      R/W    14:0                               0x4000
 0x018   ``QUALITY``       R/W    2:0 MVA_MIN, 7:4 CHI2RPHI_MAX,     0x7FF0
@@ -104,9 +105,13 @@ written, which the block uses only after a commit. ``STAT_XINGS`` and
 acknowledge of a commit or reload.
 
 ``apb_pslverr`` is set with ``apb_pready`` for an access to an address not in
-the table, a write to a read-only register, and a commit while ``rst_n`` is
+the table (unaligned addresses included), a write to a read-only register, and a commit while ``rst_n`` is
 low or before the ``clk`` domain has its configuration (ready is 0). Such an
 access changes nothing.
+
+The decision word's configuration-changed flag is set on the first crossing
+after every capture in the ``clk`` domain, the reload after ``rst_n``
+included.
 
 ``COMMIT`` ready (bit 1) is 1 when the ``clk`` domain is out of reset and has
 loaded the committed set. In progress (bit 0) is 1 from a commit or reload
@@ -162,9 +167,11 @@ a commit while frames run                   the crossing whose frame opens after
 a commit while idle                         captured and acknowledged without traffic
 configuration write during a commit         waits until the handshake is idle, then
                                             completes
-``presetn`` during a commit                 if the ``clk`` side captured the set, it
-                                            switches and the committed copy matches it;
-                                            otherwise nothing changes
+``presetn`` during a commit                 the committed copy already holds the new
+                                            set; the ``clk`` domain switches if it
+                                            captured the set before the request fell,
+                                            otherwise it keeps the old set until the
+                                            next commit or ``rst_n`` reload
 ``rst_n`` during a commit                   the ``pclk`` side drops the request and after
                                             the reset resends the committed set
 early or missing ``trk_bx_start``           see the specification, Framing

@@ -232,7 +232,9 @@ Two task kinds run on the ring:
 The task list in canonical order is circle(G0, G1), circle(G2, G3),
 cross(G0, G2), cross(G0, G3), cross(G1, G2), cross(G1, G3). A task that would
 test no pair is dropped. Tasks whose groups all hold T tracks run first, in
-canonical order, then the others in canonical order, back to back. The first
+canonical order, then the others in canonical order, back to back. A task
+runs its full length even when its groups are part-filled; a position
+without a track tests nothing. The first
 task is loaded from the staging buffer, which captures the crossing's first
 2T candidates as the lanes write them; every later task is loaded into a
 shadow ring from the stores while the task before runs.
@@ -270,8 +272,8 @@ This follows from the track model: a track passes through its point of
 closest approach ``d0 (-sin phi0, cos phi0)`` with direction
 ``(cos phi0, sin phi0)``, so ``d0 = y cos phi0 - x sin phi0`` for every point
 ``(x, y)`` on it. The two tracks meet where their flight distances from the
-points of closest approach are ``t_i = Ni / (1024 S)`` and
-``t_j = Nj / (1024 S)``; both are positive when the meeting point is ahead of
+points of closest approach are ``t_i = Ni / S`` and
+``t_j = Nj / S`` in d0 units; both are positive when the meeting point is ahead of
 both tracks. The radius of the meeting point is ``sqrt(d0_i^2 + t_i^2)``, which
 lies in ``[R_min, R_max]`` when ``L_i <= |t_i| <= U_i``. One track settles the
 radius because both pass through the point. ``RMIN_SQ`` and ``RMAX_SQ`` hold
