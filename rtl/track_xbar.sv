@@ -1,0 +1,107 @@
+module track_xbar
+#(
+  parameter int TESTERS = dtt_pkg::TESTERS
+)
+(
+  input  logic                            clk,
+  input  logic                            rst_sync_n,
+
+  input  logic [dtt_pkg::LANES-1:0]       cand_valid,
+  input  logic [dtt_pkg::LANES-1:0][63:0] cand_entry,
+  input  logic                            cand_slot_live,
+  input  logic [7:0]                      cand_xnum,
+
+  output logic [3:0]                      store_wr_en,
+  output logic [3:0][5:0]                 store_wr_addr,
+  output logic [3:0][63:0]                store_wr_data,
+
+  output logic [dtt_pkg::LANES-1:0]       stage_wr_en,
+  output logic [dtt_pkg::LANES-1:0][4:0]  stage_wr_position,
+
+  output logic [7:0]                      cand_count
+);
+
+  localparam int LANES = dtt_pkg::LANES;
+  localparam int POSITIONS = 2 * TESTERS;
+
+  logic                  live_last;
+  logic [7:0]            xnum_last;
+  logic                  new_crossing;
+  logic [LANES-1:0]      valid;
+  logic [7:0]            base;
+  logic [LANES-1:0][7:0] number;
+  logic [7:0]            count_next;
+  logic [3:0]            wr_en_next;
+  logic [3:0][5:0]       wr_addr_next;
+  logic [3:0][63:0]      wr_data_next;
+
+  // crossing boundary in the candidate stream
+  assign new_crossing = cand_slot_live && (!live_last || cand_xnum != xnum_last);
+  assign valid = cand_valid & {LANES{cand_slot_live}};
+  assign base = new_crossing ? 8'd0 : cand_count;
+
+  // number by clock, then lane
+  always_comb begin
+    count_next = base;
+    for (int l = 0; l < LANES; l++) begin
+      number[l] = count_next;
+      count_next = count_next + 8'(valid[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      live_last <= 1'b0;
+      xnum_last <= '0;
+      cand_count <= '0;
+    end else begin
+      live_last <= cand_slot_live;
+      xnum_last <= cand_xnum;
+      if (cand_slot_live) begin
+        cand_count <= count_next;
+      end
+    end
+  end
+
+  // candidate k goes to store k mod 4, and the valid lanes of one clock carry consecutive numbers
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      wr_en_next[s] = 1'b0;
+      wr_addr_next[s] = '0;
+      wr_data_next[s] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        if (valid[l] && number[l][1:0] == 2'(s) && number[l] < 8'd64) begin
+          wr_en_next[s] = 1'b1;
+          wr_addr_next[s] = {cand_xnum[1:0], number[l][5:2]};
+          wr_data_next[s] = cand_entry[l];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      store_wr_en <= '0;
+    end else begin
+      store_wr_en <= wr_en_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (wr_en_next[s]) begin
+        store_wr_addr[s] <= wr_addr_next[s];
+        store_wr_data[s] <= wr_data_next[s];
+      end
+    end
+  end
+
+  // first 2T candidates also go to the staging buffer
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      stage_wr_en[l] = valid[l] && number[l] < 8'(POSITIONS);
+      stage_wr_position[l] = number[l][4:0];
+    end
+  end
+
+endmodule
