@@ -244,7 +244,11 @@ crossing's slot starts, or after 34 clocks if no frame follows. Tests in the
 slot's clocks are counted; tasks that do not fit are cut. The test count is
 therefore the number of pairs tested in the first S clocks of the task
 sequence above. For ``n >= 4T`` and ``T >= 5`` every clock is full, so a
-crossing gets exactly ``T x S`` tests: 264 at T = 8 and S = 33, 272 at S = 34.
+crossing gets exactly ``T x S`` tests: 330 at T = 10 and S = 33, 340 at
+S = 34.
+The tester count is a parameter of the package, 3 to 10; trial synthesis
+set it to 10 (see Size).
+
 The untested flag is set when fewer than ``n(n-1)/2`` pairs were tested, n
 counting every candidate of the crossing.
 
@@ -344,3 +348,21 @@ Every register but the reset synchronizers is a scan flop, stitched into 16
 chains in the ``clk`` domain and one in the ``pclk`` domain. Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
 inactive, so that scan controls every register.
+
+Size
+----
+
+The tester count T was set from trial synthesis of the whole block at the
+slow corner, choosing the value whose cell count came nearest the planned
+85,000 cells:
+
+===== ============ ===================
+T     Cells        Pair array cells
+===== ============ ===================
+8     61,868       34,614
+9     65,931       38,672
+10    70,483       43,257
+===== ============ ===================
+
+T = 10 is the top of the accepted range and is used. The counts are from
+synthesis before scan insertion and repair.

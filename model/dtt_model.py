@@ -1,7 +1,7 @@
 import math
 from dataclasses import dataclass, field
 
-TESTERS = 8
+TESTERS = 10
 REVISION = 1
 STORE_LIMIT = 64
 SLOT_WITHOUT_SUCCESSOR = 34

@@ -172,20 +172,25 @@ def test_vertex_run_matches_geometry():
 
 # pair array schedule
 
-@pytest.mark.parametrize("count, slot, tests", [
-    (23, 33, 162),    # circle(G0,G1) 120, circle(G2,G3) all 21, then 3 clocks of cross(G0,G2) at 7
-    (24, 33, 249),    # 120 + 64 + 64, then clock 1 of circle(G2,G3) with G3 empty tests one pair
-    (25, 33, 251),    # 248, then circle(G2,G3) with one track in G3 tests 1 and 2 pairs
-    (32, 33, 264),
-    (32, 34, 272),
-    (40, 33, 264),
-    (64, 34, 272),
-    (16, 33, 120),
-    (2, 33, 1),
-    (1, 33, 0),
+@pytest.mark.parametrize("testers, count, slot, tests", [
+    (8, 23, 33, 162),    # circle(G0,G1) 120, circle(G2,G3) all 21, then 3 clocks of cross(G0,G2) at 7
+    (8, 24, 33, 249),    # 120 + 64 + 64, then clock 1 of circle(G2,G3) with G3 empty tests one pair
+    (8, 25, 33, 251),    # 248, then circle(G2,G3) with one track in G3 tests 1 and 2 pairs
+    (8, 32, 33, 264),
+    (8, 32, 34, 272),
+    (8, 40, 33, 264),
+    (8, 64, 34, 272),
+    (8, 16, 33, 120),
+    (8, 2, 33, 1),
+    (8, 1, 33, 0),
+    (10, 40, 33, 330),   # every clock full
+    (10, 40, 34, 340),
+    (10, 64, 34, 340),
+    (10, 20, 33, 190),   # circle(G0,G1) alone, all 190 pairs in 19 clocks
+    (10, 2, 33, 1),
 ])
-def test_test_count(count, slot, tests):
-    clocks = model.slot_schedule(count, slot)
+def test_test_count(testers, count, slot, tests):
+    clocks = model.slot_schedule(count, slot, testers)
     assert sum(len(clock) for clock in clocks) == tests
 
 
@@ -196,7 +201,7 @@ def test_every_pair_tested_once_given_time():
 
 
 def test_first_clocks_of_a_full_crossing():
-    clocks = model.slot_schedule(32, 33)
+    clocks = model.slot_schedule(32, 33, 8)
     assert clocks[0] == [(t, t, 15 - t) for t in range(8)]
     # after one step of circle(G0,G1), position 1 holds track 15 and position p the track of p - 1
     assert clocks[1][0] == (0, 0, 14)
@@ -208,7 +213,7 @@ def test_first_clocks_of_a_full_crossing():
 
 
 def test_two_candidates_meet_at_clock_fourteen():
-    clocks = model.slot_schedule(2, 33)
+    clocks = model.slot_schedule(2, 33, 8)
     assert [index for index, clock in enumerate(clocks) if clock] == [14]
     assert clocks[14] == [(0, 0, 1)]
 

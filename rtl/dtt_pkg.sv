@@ -1,7 +1,7 @@
 package dtt_pkg;
 
   // sizing
-  parameter int TESTERS = 8;
+  parameter int TESTERS = 10;
   parameter int LANES = 4;
   parameter int BINS = 64;
   parameter int FIELDS = 8;
