@@ -1,0 +1,111 @@
+DESIGN = dtt_sector
+THREADS ?= 8
+BUILD_DIR ?= build/$(DESIGN)
+RTL_DIR ?= rtl
+TOOLS_DIR = tools
+PYTHON ?= python3
+
+include $(TOOLS_DIR)/tools.mk
+
+# settings
+RTL_FILES = $(RTL_DIR)/dtt_pkg.sv $(filter-out $(RTL_DIR)/dtt_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+FUNC_SDC = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeregfile_32x46 fakeregfile_64x64
+VT_LIST = LVT RVT SLVT
+
+# The constraints read the clk period from here; the ECO revision sets 734.
+export CLK_PERIOD_PS ?= 756
+
+# Flops and latches without a scan twin are barred, beside the platform's own list.
+DONT_USE = DFFHQx4_* DFFLQx4_* DHLx*_* DLLx*_* *x1p*_ASAP7* *xp*_ASAP7*
+
+.PHONY: all synth floorplan place cts route final views check-floorplan clean-layout
+
+all: final
+
+# synthesis
+SYNTH_DIR = $(BUILD_DIR)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(FUNC_SDC) SDC_FREE_SCAN_ENABLE=1 \
+	SYNTH_VT_LIST="$(VT_LIST)" SYNTH_MACROS="$(MACROS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	SYNTH_LEFS="$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)" \
+	RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(PYTHON) flow/unit_cells.py $(SYNTH_NETLIST) > $(SYNTH_DIR)/reports/unit_cells.txt
+	tail -12 $(SYNTH_DIR)/reports/results.txt
+
+# layout
+# The layout flow takes the synthesized netlist as its first stage, and each
+# stage's database is kept, so a run restarts at the stage whose inputs changed.
+LAYOUT_DIR = $(abspath $(BUILD_DIR))/layout
+RESULTS = $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+	ASAP7_USE_VT="$(VT_LIST)" SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+	FLOW_SDC=$(CURDIR)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+	mkdir -p $(RESULTS)
+	echo $(CLK_PERIOD_PS) > $(RESULTS)/clock_period.txt
+	touch $(RESULTS)/1_1_yosys_canonicalize.rtlil
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+# Outline, macros and pins are worked out from the netlist.
+CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan/pins.tcl
+
+$(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@)
+
+LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL)
+
+floorplan: $(LAYOUT_INPUTS)
+	$(LAYOUT) floorplan
+
+place: $(LAYOUT_INPUTS)
+	$(LAYOUT) place
+
+cts: $(LAYOUT_INPUTS)
+	$(LAYOUT) cts
+
+route: $(LAYOUT_INPUTS)
+	$(LAYOUT) route
+
+final: $(LAYOUT_INPUTS)
+	$(LAYOUT) finish
+
+# hand-off views
+VIEWS_DIR = $(abspath $(BUILD_DIR))/views
+VIEW_CORNERS = slow typical fast
+
+views: final
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN)_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+		RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_SDC=$(CURDIR)/$(FUNC_SDC) $(PNR_EXE) -exit -threads $(THREADS) flow/views.tcl \
+			> $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
+
+# checks
+check-floorplan:
+	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
+		--lef $(CELL_LEFS) --config flow/config.mk

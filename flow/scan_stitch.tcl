@@ -1,0 +1,149 @@
+# Scan flip-flops are stitched by place after global placement. The clk domain
+# is cut into chains along a serpentine through the die, and the pclk domain
+# makes the last chain. A chain never ends on the first stage of a
+# synchronizer, because its scan output would then sample an asynchronous
+# value in capture.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set strip [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock port behind a clock pin, through clock gates and buffers.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# domains
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set domain $inst [clock_source [$inst findITerm CLK]]
+  }
+}
+
+# first stages of synchronizers: the D input comes from a register of the other domain
+set first_stages {}
+dict for {inst source} $domain {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver ne "" && [dict exists $domain [$driver getInst]]
+      && [dict get $domain [$driver getInst]] ne $source} {
+    lappend first_stages $inst
+  }
+}
+
+proc serpentine {insts strip} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $strip}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+set scan_ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]]
+set pclk_chain [expr {$scan_ports - 1}]
+set clk_flops [serpentine [dict keys [dict filter $domain value clk]] $strip]
+set pclk_flops [serpentine [dict keys [dict filter $domain value pclk]] $strip]
+set others [expr {[dict size $domain] - [llength $clk_flops] - [llength $pclk_flops]}]
+if {$others} {
+  utl::error FLW 3 "$others scan flip-flops are clocked by neither clk nor pclk"
+}
+
+set chains {}
+set count [llength $clk_flops]
+for {set chain 0} {$chain < $pclk_chain} {incr chain} {
+  set first [expr {$count * $chain / $pclk_chain}]
+  set last [expr {$count * ($chain + 1) / $pclk_chain - 1}]
+  lappend chains [lrange $clk_flops $first $last]
+}
+lappend chains $pclk_flops
+
+# stitching
+set chain 0
+foreach flops $chains {
+  if {[llength $flops] > 1 && [lindex $flops end] in $first_stages} {
+    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  }
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [net_of [$flop findITerm QN] "[$flop getName].scan_q"]
+  }
+
+  # The scan output was tied low until now. Its port buffer, or a new one
+  # beside the last flip-flop, now takes the chain.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$scan_out getNet]
+  set driver [driver_of $out_net]
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    set tied [$input getNet]
+    $input disconnect
+    $input connect $previous
+  } else {
+    set tied $out_net
+    $scan_out disconnect
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[[lindex $flops end] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $out_net
+    $scan_out connect $out_net
+  }
+  foreach iterm [$tied getITerms] {
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+    odb::dbNet_destroy $tied
+  }
+  utl::info FLW 4 "scan chain $chain: [llength $flops] flip-flops, clock [dict get $domain [lindex $flops 0]]"
+  incr chain
+}

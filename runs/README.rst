@@ -1,0 +1,21 @@
+Runs
+====
+
+``runs.csv`` has one row for each run that decided something, and each row has
+a record of the same name here. All times are in ps at SS with 5% derates.
+
+=========  ==============================================================
+column     meaning
+=========  ==============================================================
+stage      the last stage reached: synthesis, placement or final (GDS)
+wns_ps     worst setup slack; the synthesis estimate for synthesis rows,
+           the flow's own report for later stages
+tns_ps     total negative setup slack from the same report
+hold_ps    worst hold slack: ideal clocks at placement, sign-off after routing
+overflow   tracks over the global router's adjusted capacity
+drc        violations left by the detailed router
+area_um2   cell and macro area; the netlist's for synthesis rows
+cells      cells without taps and fill; the netlist's for synthesis rows
+=========  ==============================================================
+
+An empty field was not measured in that run.

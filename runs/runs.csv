@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+synth-01,2026-12-25,uncommitted,synthesis,-3624,,,,,11251.7,60900
+synth-02,2026-12-25,uncommitted,synthesis,-46,,,,,11370.6,62549
+place-01,2026-12-25,uncommitted,placement,-51.7,-287.0,-3.0,,,13245,
+route-01,2026-12-25,uncommitted,final,13.9,0,2.4,,0,13815,
+place-02,2026-12-25,uncommitted,placement,-53.4,-161.5,-1.7,,,,76611
+final-02,2026-12-25,uncommitted,final,13.3,0,3.3,692,0,14850,
+final-03,2026-12-25,uncommitted,final,9.0,0,3.9,471,0,14874,79840
+final-04,2026-12-25,uncommitted,final,13.9,0,-6.9,395,0,15220,
