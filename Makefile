@@ -109,3 +109,5 @@ clean-layout:
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
 		--lef $(CELL_LEFS) --config flow/config.mk
+
+include scripts/checks.mk

@@ -22,3 +22,32 @@ model = ["rtl/models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
+
+# faults for the project's own checks
+[[fault]]
+name = "slow_clock_wires"
+build = "python3 tests/faults/slow_clock_wires.py build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.spef"
+command = "make check-insertion"
+says = "FAIL clock insertion slow/func"
+needs = ["build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.odb",
+         "build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.spef"]
+
+[[fault]]
+name = "slvt_for_rvt"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.v"
+command = "make check-vt"
+says = "FAIL SLVT share"
+needs = ["build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.v"]
+
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.v"
+command = "make check-scan"
+says = "FAIL scan shift"
+needs = ["build/dtt_sector/layout/results/asap7/dtt_sector/base/6_final.v"]
+
+[[fault]]
+name = "decision_valid_unreset"
+build = "sed -i '/third_valid <= 1.b0;/d' rtl/decision.sv"
+command = "make check-xprop-rtl"
+says = "FAIL four-state outputs (RTL)"
