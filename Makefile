@@ -61,13 +61,17 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
-# Outline, macros and pins are worked out from the netlist.
+# Outline, macros and pins are worked out from the netlist. Until RTL freeze
+# the core follows the netlist's area; CORE_SIZE (width and height in um)
+# fixes it from then on.
+CORE_SIZE ?=
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan/pins.tcl
 
 $(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@) \
+		$(if $(CORE_SIZE),--core $(CORE_SIZE))
 
 LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL)
 
@@ -111,3 +115,4 @@ check-floorplan:
 		--lef $(CELL_LEFS) --config flow/config.mk
 
 include scripts/checks.mk
+include $(TOOLS_DIR)/equiv.mk
