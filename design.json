@@ -3,6 +3,7 @@
   "files": [
     "rtl/dtt_pkg.sv",
     "rtl/apb_regs.sv",
+    "rtl/carry_save_multiplier.sv",
     "rtl/cfg_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/decision.sv",

@@ -119,6 +119,7 @@ module dtt_sector
   logic slot_live;
   logic [7:0] slot_xnum;
   logic slot_cfg_sel;
+  logic [LANES-1:0] lane_cfg_sel;
   logic dec_cfg_sel;
 
   cfg_sync u_cfg (
@@ -144,6 +145,7 @@ module dtt_sector
 
   // framing
   logic       cand_slot_live;
+  logic       cand_first;
   logic [7:0] cand_xnum;
   logic       xend;
   logic [7:0] xend_xnum;
@@ -161,8 +163,10 @@ module dtt_sector
     .slot_live      (slot_live),
     .slot_xnum      (slot_xnum),
     .slot_cfg_sel   (slot_cfg_sel),
+    .lane_cfg_sel   (lane_cfg_sel),
     .frame_open     (frame_open),
     .cand_slot_live (cand_slot_live),
+    .cand_first     (cand_first),
     .cand_xnum      (cand_xnum),
     .xend           (xend),
     .xend_xnum      (xend_xnum),
@@ -189,7 +193,7 @@ module dtt_sector
     .link_word    (trk_l0_word),
     .slot_live    (slot_live),
     .slot_xnum    (slot_xnum),
-    .slot_cfg_sel (slot_cfg_sel),
+    .slot_cfg_sel (lane_cfg_sel[0]),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .scan_rd      (scan_rd),
@@ -210,7 +214,7 @@ module dtt_sector
     .link_word    (trk_l1_word),
     .slot_live    (slot_live),
     .slot_xnum    (slot_xnum),
-    .slot_cfg_sel (slot_cfg_sel),
+    .slot_cfg_sel (lane_cfg_sel[1]),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .scan_rd      (scan_rd),
@@ -231,7 +235,7 @@ module dtt_sector
     .link_word    (trk_l2_word),
     .slot_live    (slot_live),
     .slot_xnum    (slot_xnum),
-    .slot_cfg_sel (slot_cfg_sel),
+    .slot_cfg_sel (lane_cfg_sel[2]),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .scan_rd      (scan_rd),
@@ -252,7 +256,7 @@ module dtt_sector
     .link_word    (trk_l3_word),
     .slot_live    (slot_live),
     .slot_xnum    (slot_xnum),
-    .slot_cfg_sel (slot_cfg_sel),
+    .slot_cfg_sel (lane_cfg_sel[3]),
     .cfg0         (cfg0),
     .cfg1         (cfg1),
     .scan_rd      (scan_rd),
@@ -322,6 +326,7 @@ module dtt_sector
     .cand_valid     (cand_valid),
     .cand_entry     (cand_entry),
     .cand_slot_live (cand_slot_live),
+    .cand_first     (cand_first),
     .cand_xnum      (cand_xnum),
     .xend           (xend),
     .xend_xnum      (xend_xnum),

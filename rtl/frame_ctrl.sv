@@ -1,28 +1,30 @@
 module frame_ctrl
   import dtt_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_sync_n,
+  input  logic             clk,
+  input  logic             rst_sync_n,
 
-  input  logic       trk_bx_start,
+  input  logic             trk_bx_start,
 
-  input  logic       cfg_loaded,
-  input  logic       cfg_active,
-  input  logic       cfg_changed,
+  input  logic             cfg_loaded,
+  input  logic             cfg_active,
+  input  logic             cfg_changed,
 
-  output logic       slot_live,
-  output logic [7:0] slot_xnum,
-  output logic       slot_cfg_sel,
-  output logic       frame_open,
+  output logic             slot_live,
+  output logic [7:0]       slot_xnum,
+  output logic             slot_cfg_sel,
+  output logic [LANES-1:0] lane_cfg_sel,
+  output logic             frame_open,
 
-  output logic       cand_slot_live,
-  output logic [7:0] cand_xnum,
+  output logic             cand_slot_live,
+  output logic             cand_first,
+  output logic [7:0]       cand_xnum,
 
-  output logic       xend,
-  output logic [7:0] xend_xnum,
-  output logic       xend_cfg_sel,
-  output logic       xend_ferr,
-  output logic       xend_cfgchg
+  output logic             xend,
+  output logic [7:0]       xend_xnum,
+  output logic             xend_cfg_sel,
+  output logic             xend_ferr,
+  output logic             xend_cfgchg
 );
 
   localparam int CAND_DELAY = 5;
@@ -48,10 +50,12 @@ module frame_ctrl
   assign in_middle = open_q && length_q < 6'd33;
 
   // start handling in the clock of the start
+  // trk_bx_start comes late in the clock and only selects between next states formed from registers.
+  // A start in the timeout clock is always accepted, so without one the frame closes there.
   assign accept = trk_bx_start && ((!open_q && cfg_loaded) || in_window);
   assign timeout = at_timeout && !trk_bx_start;
   assign ignored = trk_bx_start && in_middle;
-  assign open_next = accept || (open_q && !timeout);
+  assign open_next = accept || (open_q && !at_timeout);
 
   // frame state
   always_ff @(posedge clk) begin
@@ -64,6 +68,7 @@ module frame_ctrl
       slot_live <= 1'b0;
       slot_xnum <= '0;
       slot_cfg_sel <= 1'b0;
+      lane_cfg_sel <= '0;
       frame_open <= 1'b0;
     end else begin
       open_q <= open_next;
@@ -72,16 +77,22 @@ module frame_ctrl
 
       if (accept) begin
         length_q <= 6'd1;
-      end else if (open_next) begin
+      end else if (open_q && !at_timeout) begin
         length_q <= length_q + 6'd1;
       end else begin
         length_q <= '0;
       end
 
-      if (accept) begin
+      // the count steps one clock after the start, which is early enough as starts are 33 clocks apart
+      if (frame_open) begin
         next_xnum_q <= next_xnum_q + 8'd1;
+      end
+
+      if (accept) begin
         slot_xnum <= next_xnum_q;
         slot_cfg_sel <= cfg_active;
+        // a copy for each lane, where the select picks the constants of the first stage
+        lane_cfg_sel <= {LANES{cfg_active}};
         cfgchg_q <= changed_pending_q;
         ferr_q <= 1'b0;
       end else if (ignored) begin
@@ -120,19 +131,23 @@ module frame_ctrl
 
   // slot tags for the candidate stage
   logic [CAND_DELAY-1:0]      live_pipe;
+  logic [CAND_DELAY-1:0]      first_pipe;
   logic [CAND_DELAY-1:0][7:0] xnum_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       live_pipe <= '0;
+      first_pipe <= '0;
       xnum_pipe <= '0;
     end else begin
       live_pipe <= {live_pipe[CAND_DELAY-2:0], slot_live};
+      first_pipe <= {first_pipe[CAND_DELAY-2:0], frame_open};
       xnum_pipe <= {xnum_pipe[CAND_DELAY-2:0], slot_xnum};
     end
   end
 
   assign cand_slot_live = live_pipe[CAND_DELAY-1];
+  assign cand_first = first_pipe[CAND_DELAY-1];
   assign cand_xnum = xnum_pipe[CAND_DELAY-1];
 
 endmodule

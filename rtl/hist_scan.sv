@@ -56,28 +56,16 @@ module hist_scan
   logic [111:0]           merge_pair;
   logic [LANES-1:0][FIELDS-1:0][COUNT_BITS-1:0] even_count;
   logic [LANES-1:0][FIELDS-1:0][COUNT_BITS-1:0] odd_count;
+  logic [1:0][FIELDS-1:0][COUNT_BITS:0]         half_even;
+  logic [1:0][FIELDS-1:0][COUNT_BITS:0]         half_odd;
   logic [1:0][FIELDS-1:0][MERGE_BITS-1:0]       lane_sum;
 
   logic                   merge_bins_62;
   logic                   merge_bins_0;
-  logic                   merge_bins_2;
   logic                   halo_w_valid;
   logic [111:0]           halo_w_data;
   logic                   halo_e_valid;
   logic [111:0]           halo_e_data;
-
-  function automatic logic [MERGE_BITS-1:0] lane_add(
-    input logic [COUNT_BITS-1:0] count0,
-    input logic [COUNT_BITS-1:0] count1,
-    input logic [COUNT_BITS-1:0] count2,
-    input logic [COUNT_BITS-1:0] count3
-  );
-    logic [MERGE_BITS-1:0] sum01;
-    logic [MERGE_BITS-1:0] sum23;
-    sum01 = MERGE_BITS'(count0) + MERGE_BITS'(count1);
-    sum23 = MERGE_BITS'(count2) + MERGE_BITS'(count3);
-    return sum01 + sum23;
-  endfunction
 
   // clock gate
   // The gate stays open during reset so that the synchronous reset reaches every register.
@@ -142,26 +130,35 @@ module hist_scan
   end
 
   // lane merge
+  // The lanes' read data are added in pairs, lanes 0 and 1 and lanes 2 and 3, in the clock in which they
+  // leave the macros, so that only two partial sums travel to the centre. Both sums and the merged pair
+  // are loaded in every clock and hold valid data only in the clocks that the tags mark.
   assign even_count = scan_even;
   assign odd_count = scan_odd;
 
+  always_ff @(posedge gated_clk) begin
+    for (int h = 0; h < 2; h++) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        half_even[h][f] <= (COUNT_BITS+1)'(even_count[2*h][f]) + (COUNT_BITS+1)'(even_count[2*h+1][f]);
+        half_odd[h][f] <= (COUNT_BITS+1)'(odd_count[2*h][f]) + (COUNT_BITS+1)'(odd_count[2*h+1][f]);
+      end
+    end
+  end
+
   always_comb begin
     for (int f = 0; f < FIELDS; f++) begin
-      lane_sum[0][f] = lane_add(even_count[0][f], even_count[1][f], even_count[2][f], even_count[3][f]);
-      lane_sum[1][f] = lane_add(odd_count[0][f], odd_count[1][f], odd_count[2][f], odd_count[3][f]);
+      lane_sum[0][f] = MERGE_BITS'(half_even[0][f]) + MERGE_BITS'(half_even[1][f]);
+      lane_sum[1][f] = MERGE_BITS'(half_odd[0][f]) + MERGE_BITS'(half_odd[1][f]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (lane_valid) begin
-      merge_pair <= lane_sum;
-    end
+    merge_pair <= lane_sum;
   end
 
   // halo port flops
   assign merge_bins_62 = merge_valid && merge_addr == 5'd31;
   assign merge_bins_0 = merge_valid && merge_addr == 5'd0;
-  assign merge_bins_2 = merge_valid && merge_addr == 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -177,27 +174,22 @@ module hist_scan
     end
   end
 
+  // The input port flops sample in every clock, because the window logic reads the west word in the clock
+  // after the merge of bins 0 and 1 and the east word in the clock after bins 2 and 3, and an enable would
+  // cost time on the links' short budget.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       halo_w_valid <= 1'b0;
       halo_e_valid <= 1'b0;
     end else begin
-      if (merge_bins_0) begin
-        halo_w_valid <= halo_w_in_valid;
-      end
-      if (merge_bins_2) begin
-        halo_e_valid <= halo_e_in_valid;
-      end
+      halo_w_valid <= halo_w_in_valid;
+      halo_e_valid <= halo_e_in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_bins_0) begin
-      halo_w_data <= halo_w_in_data;
-    end
-    if (merge_bins_2) begin
-      halo_e_data <= halo_e_in_data;
-    end
+    halo_w_data <= halo_w_in_data;
+    halo_e_data <= halo_e_in_data;
   end
 
   window_sum u_window (

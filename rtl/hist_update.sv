@@ -19,6 +19,7 @@ module hist_update
 
   localparam int COUNT_BITS = 5;
   localparam int WORD_BITS = FIELDS * COUNT_BITS;
+  localparam int HALF_BITS = WORD_BITS / 2;
 
   logic [1:0][BINS-1:0] touched;
 
@@ -26,8 +27,9 @@ module hist_update
   logic                 write_bank;
   logic [5:0]           write_bin;
   logic [FIELDS-1:0]    write_field;
-  logic                 write_forward;
-  logic                 write_touched;
+  logic                 forward_next;
+  logic [1:0]           write_forward;
+  logic [1:0][3:0]      write_pick;
   logic [WORD_BITS-1:0] last_word;
 
   logic [1:0]           scan_hit;
@@ -44,7 +46,8 @@ module hist_update
   logic [WORD_BITS-1:0] new_word;
 
   logic                 scan_data;
-  logic                 scan_data_bank;
+  logic                 even_data_bank;
+  logic                 odd_data_bank;
   logic [31:0]          live_even;
   logic [31:0]          live_odd;
   logic [31:0]          snap_even;
@@ -117,35 +120,33 @@ module hist_update
     end
   end
 
+  assign forward_next = upd_valid && write_valid && upd_bank == write_bank && upd_bin == write_bin;
+
+  // last_word is read only in the clock after a write, so it needs no enable
   always_ff @(posedge clk) begin
     write_bank <= upd_bank;
     write_bin <= upd_bin;
     write_field <= FIELDS'(1) << upd_field;
-    write_forward <= upd_valid && write_valid && upd_bank == write_bank && upd_bin == write_bin;
-    write_touched <= touched[upd_bank][upd_bin];
-    if (write_valid) begin
-      last_word <= new_word;
+    for (int h = 0; h < 2; h++) begin
+      write_forward[h] <= forward_next;
+      for (int k = 0; k < 4; k++) begin
+        write_pick[h][k] <= !forward_next && {upd_bank, upd_bin[0]} == 2'(k) && touched[k/2][{upd_bin[5:1], 1'(k%2)}];
+      end
     end
+    last_word <= new_word;
   end
 
   // read, forward, increment
-  // Every select below comes from a register, because the macro read data arrive late in the clock.
+  // Every select below is a one-hot register, because the macro read data arrive late in the clock, and
+  // each half of the word has its own copy of the selects.
   always_comb begin
-    case ({write_bank, write_bin[0]})
-      2'b00:   read_word = even_rd_data[0];
-      2'b01:   read_word = odd_rd_data[0];
-      2'b10:   read_word = even_rd_data[1];
-      default: read_word = odd_rd_data[1];
-    endcase
-  end
-
-  always_comb begin
-    if (write_forward) begin
-      base_word = last_word;
-    end else if (write_touched) begin
-      base_word = read_word;
-    end else begin
-      base_word = '0;
+    for (int h = 0; h < 2; h++) begin
+      read_word[h*HALF_BITS +: HALF_BITS] = (even_rd_data[0][h*HALF_BITS +: HALF_BITS] & {HALF_BITS{write_pick[h][0]}})
+                                          | (odd_rd_data[0][h*HALF_BITS +: HALF_BITS] & {HALF_BITS{write_pick[h][1]}})
+                                          | (even_rd_data[1][h*HALF_BITS +: HALF_BITS] & {HALF_BITS{write_pick[h][2]}})
+                                          | (odd_rd_data[1][h*HALF_BITS +: HALF_BITS] & {HALF_BITS{write_pick[h][3]}});
+      base_word[h*HALF_BITS +: HALF_BITS] = read_word[h*HALF_BITS +: HALF_BITS]
+                                          | (last_word[h*HALF_BITS +: HALF_BITS] & {HALF_BITS{write_forward[h]}});
     end
   end
 
@@ -193,7 +194,8 @@ module hist_update
   end
 
   always_ff @(posedge clk) begin
-    scan_data_bank <= scan_bank;
+    even_data_bank <= scan_bank;
+    odd_data_bank <= scan_bank;
     if (scan_snap) begin
       snap_even <= {live_even[30:0], live_even[31]};
       snap_odd <= {live_odd[30:0], live_odd[31]};
@@ -203,12 +205,8 @@ module hist_update
     end
   end
 
-  // masked scan data
-  always_ff @(posedge clk) begin
-    if (scan_data) begin
-      scan_even <= even_rd_data[scan_data_bank] & {WORD_BITS{snap_even[0]}};
-      scan_odd <= odd_rd_data[scan_data_bank] & {WORD_BITS{snap_odd[0]}};
-    end
-  end
+  // masked scan data, registered by the scan
+  assign scan_even = even_rd_data[even_data_bank] & {WORD_BITS{snap_even[0]}};
+  assign scan_odd = odd_rd_data[odd_data_bank] & {WORD_BITS{snap_odd[0]}};
 
 endmodule

@@ -1,7 +1,6 @@
 module isqrt #(
   parameter int ROOT_WIDTH = 11,
-  parameter int FIRST_STEPS = 3,
-  parameter int STAGE_STEPS = 3
+  parameter logic [ROOT_WIDTH-1:0] STAGE_ENDS = 11'b100_1010_0100
 ) (
   input  logic                    clk,
   input  logic [2*ROOT_WIDTH-1:0] radicand,
@@ -9,100 +8,155 @@ module isqrt #(
   output logic [ROOT_WIDTH-1:0]   root
 );
 
-  // restoring square root, one result bit per step, with a register after the first FIRST_STEPS steps and after
-  // every STAGE_STEPS steps from there
+  // restoring square root, with a register after each step whose bit is set in STAGE_ENDS
+  // A unit of n steps appends n root bits at once: with Q the root so far and X the remainder followed by the
+  // next 2n radicand bits, the new bits are the largest b with X >= 2^(n+1) Q b + b^2, and all b are tried side
+  // by side. A unit is two steps, or one where a stage ends. The first and the last stage are one unit each,
+  // because the first compares with constants and the last needs no remainder.
   localparam int RADICAND_WIDTH = 2 * ROOT_WIDTH;
 
-  logic [RADICAND_WIDTH-1:0] step_radicand [ROOT_WIDTH+1] /* verilator split_var */;
-  logic [ROOT_WIDTH:0]       step_remainder [ROOT_WIDTH+1] /* verilator split_var */;
-  logic [ROOT_WIDTH-1:0]     step_root [ROOT_WIDTH+1] /* verilator split_var */;
-  logic                      step_clear [ROOT_WIDTH+1] /* verilator split_var */;
+  function automatic bit stage_end(int step);
+    return step == ROOT_WIDTH - 1 || STAGE_ENDS[step];
+  endfunction
 
-  logic [RADICAND_WIDTH-1:0] next_radicand [ROOT_WIDTH] /* verilator split_var */;
-  logic [ROOT_WIDTH:0]       next_remainder [ROOT_WIDTH] /* verilator split_var */;
-  logic [ROOT_WIDTH-1:0]     next_root [ROOT_WIDTH] /* verilator split_var */;
-
-  assign step_radicand[0] = radicand;
-  assign step_remainder[0] = '0;
-  assign step_root[0] = '0;
-  assign step_clear[0] = clear;
-
-  for (genvar k = 0; k < ROOT_WIDTH; k++) begin : g_step
-    localparam int PAIR_LSB = 2 * (ROOT_WIDTH - 1 - k);
-    localparam bit LAST = k == ROOT_WIDTH - 1;
-    localparam bit REGISTERED = LAST || (k + 1 >= FIRST_STEPS && (k + 1 - FIRST_STEPS) % STAGE_STEPS == 0);
-
-    logic [k+2:0] shifted;
-    logic [k+2:0] trial;
-    logic [k+3:0] difference;
-    logic         fits;
-
-    // the remainder before step k is at most 2 * root, which has k + 1 bits
-    assign shifted = {step_remainder[k][k:0], step_radicand[k][PAIR_LSB+1:PAIR_LSB]};
-
-    if (k == 0) begin : g_first
-      assign trial = 3'b001;
-      assign next_root[k] = {{(ROOT_WIDTH-1){1'b0}}, fits};
-    end else begin : g_next
-      assign trial = {1'b0, step_root[k][k-1:0], 2'b01};
-      assign next_root[k] = {{(ROOT_WIDTH-1-k){1'b0}}, step_root[k][k-1:0], fits};
+  function automatic int unit_steps(int step);
+    for (int later = step; later < ROOT_WIDTH - 1; later++) begin
+      if (STAGE_ENDS[later]) begin
+        if (step == 0) begin
+          return later + 1;
+        end
+        return stage_end(step) ? 1 : 2;
+      end
     end
+    return ROOT_WIDTH - step;
+  endfunction
 
-    assign difference = {1'b0, shifted} - {1'b0, trial};
-    assign fits = !difference[k+3];
+  function automatic int unit_start(int unit);
+    int step;
+    step = 0;
+    for (int u = 0; u < unit; u++) begin
+      step += unit_steps(step);
+    end
+    return step;
+  endfunction
 
-    assign next_radicand[k] = step_radicand[k];
+  function automatic int unit_count();
+    int units;
+    units = 0;
+    for (int step = 0; step < ROOT_WIDTH; step += unit_steps(step)) begin
+      units++;
+    end
+    return units;
+  endfunction
 
-    always_comb begin
-      next_remainder[k] = '0;
-      if (fits) begin
-        next_remainder[k][k+1:0] = difference[k+1:0];
-      end else begin
-        next_remainder[k][k+1:0] = shifted[k+1:0];
+  localparam int UNITS = unit_count();
+
+  logic [RADICAND_WIDTH-1:0] unit_radicand [UNITS+1] /* verilator split_var */;
+  logic [ROOT_WIDTH:0]       unit_remainder [UNITS+1] /* verilator split_var */;
+  logic [ROOT_WIDTH-1:0]     unit_root [UNITS+1] /* verilator split_var */;
+  logic                      unit_clear [UNITS+1] /* verilator split_var */;
+
+  assign unit_radicand[0] = radicand;
+  assign unit_remainder[0] = '0;
+  assign unit_root[0] = '0;
+  assign unit_clear[0] = clear;
+
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
+    localparam int K = unit_start(u);
+    localparam int STEPS = unit_steps(K);
+    localparam int LAST = K + STEPS - 1;
+    localparam int CHOICES = 1 << STEPS;
+    localparam int USED_LSB = 2 * (ROOT_WIDTH - 1 - LAST);
+    localparam int WIDE = K + 1 + 2 * STEPS;
+    localparam bit REGISTERED = stage_end(LAST);
+
+    // the remainder before step K is at most 2 Q, which has K + 1 bits
+    logic [WIDE-1:0]            wide;
+    logic [CHOICES-1:0][WIDE:0] difference;
+    logic [CHOICES:0]           fits;
+    logic [CHOICES-1:0]         select;
+    logic [STEPS-1:0]           digit;
+    logic [ROOT_WIDTH:0]        next_remainder;
+    logic [ROOT_WIDTH-1:0]      next_root;
+
+    assign wide = {unit_remainder[u][K:0], unit_radicand[u][USED_LSB+2*STEPS-1:USED_LSB]};
+    assign difference[0] = {1'b0, wide};
+
+    for (genvar b = 1; b < CHOICES; b++) begin : g_choice
+      localparam int SQUARE = b * b;
+
+      if (K == 0) begin : g_first
+        assign difference[b] = {1'b0, wide} - (WIDE+1)'(SQUARE);
+      end else begin : g_next
+        assign difference[b] = {1'b0, wide} - (WIDE+1)'(unit_root[u][K-1:0]) * (WIDE+1)'(b << (STEPS + 1)) - (WIDE+1)'(SQUARE);
       end
     end
 
-    if (REGISTERED && LAST) begin : g_result
-      logic [k:0] root_q;
+    // fits is a thermometer code, so exactly one choice is selected
+    always_comb begin
+      for (int b = 0; b < CHOICES; b++) begin
+        fits[b] = !difference[b][WIDE];
+      end
+      fits[CHOICES] = 1'b0;
+    end
+
+    always_comb begin
+      next_remainder = '0;
+      digit = '0;
+      for (int b = 0; b < CHOICES; b++) begin
+        select[b] = fits[b] && !fits[b+1];
+        next_remainder = next_remainder | ((ROOT_WIDTH+1)'(difference[b][LAST+1:0]) & {(ROOT_WIDTH+1){select[b]}});
+        digit = digit | (STEPS'(b) & {STEPS{select[b]}});
+      end
+    end
+
+    if (K == 0) begin : g_first_root
+      assign next_root = ROOT_WIDTH'(digit);
+    end else begin : g_next_root
+      assign next_root = ROOT_WIDTH'({unit_root[u][K-1:0], digit});
+    end
+
+    if (REGISTERED && LAST == ROOT_WIDTH - 1) begin : g_result
+      logic [ROOT_WIDTH-1:0] root_q;
 
       always_ff @(posedge clk) begin
-        if (step_clear[k]) begin
+        if (unit_clear[u]) begin
           root_q <= '0;
         end else begin
-          root_q <= next_root[k][k:0];
+          root_q <= next_root;
         end
       end
 
-      assign step_radicand[k+1] = '0;
-      assign step_remainder[k+1] = '0;
-      assign step_root[k+1] = ROOT_WIDTH'(root_q);
-      assign step_clear[k+1] = 1'b0;
+      assign unit_radicand[u+1] = '0;
+      assign unit_remainder[u+1] = '0;
+      assign unit_root[u+1] = root_q;
+      assign unit_clear[u+1] = 1'b0;
     end else if (REGISTERED) begin : g_reg
-      logic [k:0]          root_q;
-      logic [k+1:0]        remainder_q;
-      logic [PAIR_LSB-1:0] radicand_q;
+      logic [LAST:0]       root_q;
+      logic [LAST+1:0]     remainder_q;
+      logic [USED_LSB-1:0] radicand_q;
       logic                clear_q;
 
       // only the bits still in use are registered
       always_ff @(posedge clk) begin
-        root_q <= next_root[k][k:0];
-        remainder_q <= next_remainder[k][k+1:0];
-        radicand_q <= next_radicand[k][PAIR_LSB-1:0];
-        clear_q <= step_clear[k];
+        root_q <= next_root[LAST:0];
+        remainder_q <= next_remainder[LAST+1:0];
+        radicand_q <= unit_radicand[u][USED_LSB-1:0];
+        clear_q <= unit_clear[u];
       end
 
-      assign step_radicand[k+1] = RADICAND_WIDTH'(radicand_q);
-      assign step_remainder[k+1] = (ROOT_WIDTH+1)'(remainder_q);
-      assign step_root[k+1] = ROOT_WIDTH'(root_q);
-      assign step_clear[k+1] = clear_q;
+      assign unit_radicand[u+1] = RADICAND_WIDTH'(radicand_q);
+      assign unit_remainder[u+1] = (ROOT_WIDTH+1)'(remainder_q);
+      assign unit_root[u+1] = ROOT_WIDTH'(root_q);
+      assign unit_clear[u+1] = clear_q;
     end else begin : g_wire
-      assign step_radicand[k+1] = next_radicand[k];
-      assign step_remainder[k+1] = next_remainder[k];
-      assign step_root[k+1] = next_root[k];
-      assign step_clear[k+1] = step_clear[k];
+      assign unit_radicand[u+1] = unit_radicand[u];
+      assign unit_remainder[u+1] = next_remainder;
+      assign unit_root[u+1] = next_root;
+      assign unit_clear[u+1] = unit_clear[u];
     end
   end
 
-  assign root = step_root[ROOT_WIDTH];
+  assign root = unit_root[UNITS];
 
 endmodule

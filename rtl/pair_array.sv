@@ -13,6 +13,7 @@ module pair_array
   input  logic [dtt_pkg::LANES-1:0]       cand_valid,
   input  logic [dtt_pkg::LANES-1:0][63:0] cand_entry,
   input  logic                            cand_slot_live,
+  input  logic                            cand_first,
   input  logic [7:0]                      cand_xnum,
 
   input  logic                            xend,
@@ -43,14 +44,15 @@ module pair_array
 
   logic [3:0]           shadow_wr_en;
   logic [3:0][4:0]      shadow_wr_position;
-  logic                 load_stage;
-  logic                 load_shadow;
-  logic                 rotate;
+  logic [TESTERS-1:0]   load_stage;
+  logic [TESTERS-1:0]   load_shadow;
+  logic [TESTERS-1:0]   rotate;
   logic                 rotate_circle;
   logic [POSITIONS-1:0] load_mask;
+  logic                 slot_start;
+  logic                 slot_start_cfg_sel;
   logic                 slot_first;
   logic                 slot_last;
-  logic                 slot_cfg_sel;
   logic [7:0]           slot_xnum;
   logic [7:0]           slot_cands;
 
@@ -60,8 +62,9 @@ module pair_array
   logic [POSITIONS-1:0]       next_valid;
   logic [TESTERS-1:0]         pass;
 
-  logic [9:0]  s_min [2];
-  logic [11:0] z_window [2];
+  logic        s_min_load;
+  logic [11:0] slot_z_window;
+  logic [9:0]  slot_s_min;
 
   track_xbar #(
     .TESTERS (TESTERS)
@@ -71,6 +74,7 @@ module pair_array
     .cand_valid        (cand_valid),
     .cand_entry        (cand_entry),
     .cand_slot_live    (cand_slot_live),
+    .cand_first        (cand_first),
     .cand_xnum         (cand_xnum),
     .store_wr_en       (store_wr_en),
     .store_wr_addr     (store_wr_addr),
@@ -139,9 +143,10 @@ module pair_array
     .rotate             (rotate),
     .rotate_circle      (rotate_circle),
     .load_mask          (load_mask),
+    .slot_start         (slot_start),
+    .slot_start_cfg_sel (slot_start_cfg_sel),
     .slot_first         (slot_first),
     .slot_last          (slot_last),
-    .slot_cfg_sel       (slot_cfg_sel),
     .slot_xnum          (slot_xnum),
     .slot_cands         (slot_cands)
   );
@@ -168,13 +173,19 @@ module pair_array
     .next_valid         (next_valid)
   );
 
-  // pair-test constants of both copies, registered next to the testers
+  // pair-test constants of the slot's copy, loaded by every tester into its own registers
+  // The testers compare z0 in the first clock of a pair and Sm one clock later, so S_MIN
+  // changes one clock after Z_WINDOW and both apply from the slot's first pair.
   always_ff @(posedge clk) begin
-    s_min[0] <= cfg0.s_min;
-    s_min[1] <= cfg1.s_min;
-    z_window[0] <= cfg0.z_window;
-    z_window[1] <= cfg1.z_window;
+    if (!rst_sync_n) begin
+      s_min_load <= 1'b0;
+    end else begin
+      s_min_load <= slot_start;
+    end
   end
+
+  assign slot_z_window = slot_start_cfg_sel ? cfg1.z_window : cfg0.z_window;
+  assign slot_s_min = slot_start_cfg_sel ? cfg1.s_min : cfg0.s_min;
 
   // tester t takes position t as track i and position 2T-1-t as track j
   for (genvar t = 0; t < TESTERS; t++) begin : g_tester
@@ -182,22 +193,23 @@ module pair_array
     localparam int BOTTOM = POSITIONS - 1 - t;
 
     pair_tester u_tester (
-      .clk        (clk),
-      .rst_sync_n (rst_sync_n),
-      .scan_en    (scan_en),
-      .next_valid (next_valid[TOP] && next_valid[BOTTOM]),
-      .next_phi_i (next_data[TOP][dtt_pkg::E_PHI0_LSB +: 12]),
-      .next_phi_j (next_data[BOTTOM][dtt_pkg::E_PHI0_LSB +: 12]),
-      .next_z_i   (next_data[TOP][dtt_pkg::E_Z0_LSB +: 12]),
-      .next_z_j   (next_data[BOTTOM][dtt_pkg::E_Z0_LSB +: 12]),
-      .d0_i       (ring_data[TOP][dtt_pkg::E_D0_LSB +: 12]),
-      .d0_j       (ring_data[BOTTOM][dtt_pkg::E_D0_LSB +: 12]),
-      .lower_i    (ring_data[TOP][dtt_pkg::E_L_LSB +: 12]),
-      .upper_i    (ring_data[TOP][dtt_pkg::E_U_LSB +: 12]),
-      .cfg_sel    (slot_cfg_sel),
-      .s_min      (s_min),
-      .z_window   (z_window),
-      .pass       (pass[t])
+      .clk           (clk),
+      .rst_sync_n    (rst_sync_n),
+      .scan_en       (scan_en),
+      .next_valid    (next_valid[TOP] && next_valid[BOTTOM]),
+      .next_phi_i    (next_data[TOP][dtt_pkg::E_PHI0_LSB +: 12]),
+      .next_phi_j    (next_data[BOTTOM][dtt_pkg::E_PHI0_LSB +: 12]),
+      .next_z_i      (next_data[TOP][dtt_pkg::E_Z0_LSB +: 12]),
+      .next_z_j      (next_data[BOTTOM][dtt_pkg::E_Z0_LSB +: 12]),
+      .d0_i          (ring_data[TOP][dtt_pkg::E_D0_LSB +: 12]),
+      .d0_j          (ring_data[BOTTOM][dtt_pkg::E_D0_LSB +: 12]),
+      .lower_i       (ring_data[TOP][dtt_pkg::E_L_LSB +: 12]),
+      .upper_i       (ring_data[TOP][dtt_pkg::E_U_LSB +: 12]),
+      .z_window_load (slot_start),
+      .z_window_next (slot_z_window),
+      .s_min_load    (s_min_load),
+      .s_min_next    (slot_s_min),
+      .pass          (pass[t])
     );
   end
 

@@ -31,6 +31,7 @@ module pair_count #(
   logic [8:0]              test_sum;
   logic [9:0]              small_cands;
   logic [8:0]              cand_pairs;
+  logic [8:0]              pair_pairs;
   logic [TESTER_DEPTH-1:0] first_delay;
   logic [TESTER_DEPTH-1:0] last_delay;
   logic [3:0]              pass_now;
@@ -71,13 +72,19 @@ module pair_count #(
         pair_overflow <= slot_cands > 8'd64;
       end
       if (last_delay[0]) begin
-        pair_untested <= pair_cands >= 8'd32 || pair_tests < cand_pairs;
+        pair_untested <= pair_cands >= 8'd32 || pair_tests < pair_pairs;
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (slot_last) begin
+      pair_pairs <= cand_pairs;
+    end
+  end
+
   // n(n-1)/2 for fewer than 32 candidates, more pairs than any slot can test otherwise
-  assign small_cands = 10'(pair_cands[4:0]);
+  assign small_cands = 10'(slot_cands[4:0]);
   assign cand_pairs = 9'((small_cands * (small_cands - 10'd1)) >> 1);
 
   // pass bits leave the testers four clocks after the ring clock that holds the pair

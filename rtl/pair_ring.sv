@@ -15,9 +15,9 @@ module pair_ring
   input  logic [3:0][4:0]                 shadow_wr_position,
   input  logic [3:0][63:0]                shadow_wr_data,
 
-  input  logic                            load_stage,
-  input  logic                            load_shadow,
-  input  logic                            rotate,
+  input  logic [TESTERS-1:0]              load_stage,
+  input  logic [TESTERS-1:0]              load_shadow,
+  input  logic [TESTERS-1:0]              rotate,
   input  logic                            rotate_circle,
   input  logic [POSITIONS-1:0]            load_mask,
 
@@ -70,15 +70,18 @@ module pair_ring
     end
   end
 
+  // position p sits in column p of the top row or column 2T-1-p of the bottom row
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      if (load_stage) begin
+      int column;
+      column = p < TESTERS ? p : POSITIONS - 1 - p;
+      if (load_stage[column]) begin
         next_data[p] = staging[p];
         next_valid[p] = load_mask[p];
-      end else if (load_shadow) begin
+      end else if (load_shadow[column]) begin
         next_data[p] = shadow[p];
         next_valid[p] = load_mask[p];
-      end else if (rotate) begin
+      end else if (rotate[column]) begin
         next_data[p] = rotated_data[p];
         next_valid[p] = rotated_valid[p];
       end else begin

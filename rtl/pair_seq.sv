@@ -18,15 +18,16 @@ module pair_seq
   output logic [3:0]           shadow_wr_en,
   output logic [3:0][4:0]      shadow_wr_position,
 
-  output logic                 load_stage,
-  output logic                 load_shadow,
-  output logic                 rotate,
+  output logic [TESTERS-1:0]   load_stage,
+  output logic [TESTERS-1:0]   load_shadow,
+  output logic [TESTERS-1:0]   rotate,
   output logic                 rotate_circle,
   output logic [POSITIONS-1:0] load_mask,
 
+  output logic                 slot_start,
+  output logic                 slot_start_cfg_sel,
   output logic                 slot_first,
   output logic                 slot_last,
-  output logic                 slot_cfg_sel,
   output logic [7:0]           slot_xnum,
   output logic [7:0]           slot_cands
 );
@@ -332,26 +333,29 @@ module pair_seq
   always_ff @(posedge clk) begin
     slot_xnum <= slot_xnum_next;
     if (start) begin
-      slot_cfg_sel <= start_cfg_sel;
       slot_cands <= cand_count;
     end
   end
+
+  assign slot_start = start;
+  assign slot_start_cfg_sel = start_cfg_sel;
 
   assign slot_first = slot_active && slot_count == '0;
   assign slot_last = slot_active && (start || cap_end);
 
   // ring moves for the end of the next clock
+  // Each column of the ring gets its own copy of the moves, because every copy selects 120 bits.
   assign ring_busy_next = !start_delay[START_DELAY-2] && slot_active_next && slot_count_next != 6'(SLOT_MAX - 1) && run_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      load_stage <= 1'b0;
-      load_shadow <= 1'b0;
-      rotate <= 1'b0;
+      load_stage <= '0;
+      load_shadow <= '0;
+      rotate <= '0;
     end else begin
-      load_stage <= start_delay[START_DELAY-2];
-      load_shadow <= ring_busy_next && run_left_next == 5'd1 && next_valid_next;
-      rotate <= ring_busy_next && run_left_next != 5'd1;
+      load_stage <= {TESTERS{start_delay[START_DELAY-2]}};
+      load_shadow <= {TESTERS{ring_busy_next && run_left_next == 5'd1 && next_valid_next}};
+      rotate <= {TESTERS{ring_busy_next && run_left_next != 5'd1}};
     end
   end
 
@@ -362,7 +366,7 @@ module pair_seq
   // occupied positions of the task entering the ring
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      if (load_stage) begin
+      if (load_stage[p < TESTERS ? p : POSITIONS - 1 - p]) begin
         load_mask[p] = cand_count > 8'(p);
       end else begin
         load_mask[p] = slot_cands > cand_number[next_task][p];

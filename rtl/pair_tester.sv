@@ -14,9 +14,10 @@ module pair_tester (
   input  logic [11:0] lower_i,
   input  logic [11:0] upper_i,
 
-  input  logic        cfg_sel,
-  input  logic [9:0]  s_min [2],
-  input  logic [11:0] z_window [2],
+  input  logic        z_window_load,
+  input  logic [11:0] z_window_next,
+  input  logic        s_min_load,
+  input  logic [9:0]  s_min_next,
 
   output logic        pass
 );
@@ -24,8 +25,12 @@ module pair_tester (
   logic gate_enable;
   logic gated_clk;
 
+  logic [11:0] z_window;
+  logic [9:0]  s_min;
+
   logic        a_valid;
   logic        a_backward;
+  logic        a_flip;
   logic [6:0]  a_angle_forward;
   logic [6:0]  a_angle_backward;
   logic [12:0] a_dz_forward;
@@ -36,44 +41,77 @@ module pair_tester (
   logic [6:0]  angle_index;
   logic [7:0]  versine;
   logic [9:0]  sine;
-  logic        flip;
   logic        z_ok;
 
   logic               b_valid;
-  logic               b_sel;
+  logic               b_flip;
   logic               b_z_ok;
-  logic [7:0]         b_versine;
-  logic [9:0]         b_sine;
-  logic signed [12:0] b_d0_i;
-  logic signed [12:0] b_d0_j;
+  logic [7:0]         b_versine_i;
+  logic [7:0]         b_versine_j;
+  logic [9:0]         b_sine_lower;
+  logic [9:0]         b_sine_upper;
+  logic [11:0]        b_d0_i;
+  logic [11:0]        b_d0_j;
+  logic [12:0]        b_d0_difference;
   logic [11:0]        b_lower;
   logic [11:0]        b_upper;
 
-  logic signed [16:0] ni_low;
-  logic signed [16:0] ni_high;
-  logic signed [16:0] nj_low;
-  logic signed [16:0] nj_high;
+  logic [19:0]        product_i_sum;
+  logic [19:0]        product_i_carry;
+  logic [19:0]        product_j_sum;
+  logic [19:0]        product_j_carry;
+  logic [21:0]        lower_sum;
+  logic [21:0]        lower_carry;
+  logic [21:0]        upper_sum;
+  logic [21:0]        upper_carry;
 
   logic               c_valid;
+  logic [18:0]        correction;
+  logic [23:0]        c_base_i;
+  logic [23:0]        c_base_j;
   logic               c_ok;
-  logic signed [13:0] c_d0_difference;
-  logic signed [16:0] c_ni_low;
-  logic signed [16:0] c_ni_high;
-  logic signed [16:0] c_nj_low;
-  logic signed [16:0] c_nj_high;
-  logic [16:0]        c_lower_low;
-  logic [16:0]        c_lower_high;
-  logic [16:0]        c_upper_low;
-  logic [16:0]        c_upper_high;
+  logic [19:0]        c_product_i_sum;
+  logic [19:1]        c_product_i_carry;
+  logic [19:0]        c_product_j_sum;
+  logic [19:1]        c_product_j_carry;
+  logic [21:0]        c_lower_sum;
+  logic [21:1]        c_lower_carry;
+  logic [21:0]        c_upper_sum;
+  logic [21:1]        c_upper_carry;
 
   logic signed [23:0] ni;
-  logic signed [23:0] nj;
+  logic [12:0]        lower_low;
+  logic [12:0]        upper_low;
+  logic [23:0]        nj_less_one;
 
   logic               d_valid;
-  logic signed [23:0] d_ni;
-  logic signed [23:0] d_nj;
-  logic [21:0]        d_lower;
-  logic [21:0]        d_upper;
+  logic signed [11:0] d_ni_high;
+  logic               d_ni_low_set;
+  logic               d_lower_low_ok;
+  logic               d_upper_low_ok;
+  logic               d_nj_ahead;
+  logic [9:0]         d_lower_high_sum;
+  logic [9:0]         d_lower_high_carry;
+  logic               d_lower_high_in;
+  logic [9:0]         d_upper_high_sum;
+  logic [9:0]         d_upper_high_carry;
+  logic               d_upper_high_in;
+  logic [9:0]         lower_high;
+  logic [9:0]         upper_high;
+
+  logic               ni_ahead;
+  logic               above_lower;
+  logic               below_upper;
+
+  // pair-test constants of the slot, held next to their compares on the free-running clock
+  always_ff @(posedge clk) begin
+    if (z_window_load) begin
+      z_window <= z_window_next;
+    end
+    if (s_min_load) begin
+      s_min <= s_min_next;
+    end
+  end
 
   // stage a works on the ring's next state, so it holds the pair that the ring shows in this clock
   always_ff @(posedge clk) begin
@@ -88,8 +126,10 @@ module pair_tester (
   assign dphi_forward = {1'b0, next_phi_j} - {1'b0, next_phi_i};
   assign dphi_backward = {1'b0, next_phi_i} - {1'b0, next_phi_j};
 
+  // the sign of dphi is registered twice, once for the table index and once for the flip of d0
   always_ff @(posedge clk) begin
     a_backward <= dphi_forward[12];
+    a_flip <= dphi_forward[12];
     a_angle_forward <= dphi_forward[11:5];
     a_angle_backward <= dphi_backward[11:5];
     a_dz_forward <= {next_z_i[11], next_z_i} - {next_z_j[11], next_z_j};
@@ -107,8 +147,7 @@ module pair_tester (
   );
 
   // table index of |dphi| div 32
-  assign flip = a_backward;
-  assign angle_index = flip ? a_angle_backward : a_angle_forward;
+  assign angle_index = a_backward ? a_angle_backward : a_angle_forward;
 
   pair_trig_rom u_trig_rom (
     .index   (angle_index),
@@ -116,9 +155,8 @@ module pair_tester (
     .sine    (sine)
   );
 
-  assign z_ok = $signed(a_dz_forward) <= $signed({1'b0, z_window[cfg_sel]}) && $signed(a_dz_backward) <= $signed({1'b0, z_window[cfg_sel]});
+  assign z_ok = $signed(a_dz_forward) <= $signed({1'b0, z_window}) && $signed(a_dz_backward) <= $signed({1'b0, z_window});
 
-  // stage b folds the sign of S into both d0, so that Ni and Nj must come out positive
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
       b_valid <= 1'b0;
@@ -127,23 +165,64 @@ module pair_tester (
     end
   end
 
+  // stage b complements both d0 when S is negative, so that Ni and Nj must come out positive, and adds 2048
+  // to make them unsigned. Stage c makes up for both. The table values are registered twice, one copy for
+  // each pair of products, to halve their fan-out.
   always_ff @(posedge gated_clk) begin
-    b_sel <= cfg_sel;
+    b_flip <= a_flip;
     b_z_ok <= z_ok;
-    b_versine <= versine;
-    b_sine <= sine;
-    b_d0_i <= flip ? -{d0_i[11], d0_i} : {d0_i[11], d0_i};
-    b_d0_j <= flip ? -{d0_j[11], d0_j} : {d0_j[11], d0_j};
+    b_versine_i <= versine;
+    b_versine_j <= versine;
+    b_sine_lower <= sine;
+    b_sine_upper <= sine;
+    b_d0_i <= d0_i ^ {!a_flip, {11{a_flip}}};
+    b_d0_j <= d0_j ^ {!a_flip, {11{a_flip}}};
+    b_d0_difference <= a_flip ? 13'($signed(d0_j)) - 13'($signed(d0_i)) : 13'($signed(d0_i)) - 13'($signed(d0_j));
     b_lower <= lower_i;
     b_upper <= upper_i;
   end
 
-  // stage c forms partial products on the low and high halves of the table values
+  // stage c forms the four products in carry-save form, so that their carry chains fall into stage d
   // d0 Cq is formed as 1024 d0 - d0 (1024 - Cq), which needs only the 8-bit versine
-  assign ni_low = b_d0_i * $signed({1'b0, b_versine[3:0]});
-  assign ni_high = b_d0_i * $signed({1'b0, b_versine[7:4]});
-  assign nj_low = b_d0_j * $signed({1'b0, b_versine[3:0]});
-  assign nj_high = b_d0_j * $signed({1'b0, b_versine[7:4]});
+  carry_save_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (8)
+  ) u_product_i (
+    .a     (b_d0_i),
+    .b     (b_versine_i),
+    .sum   (product_i_sum),
+    .carry (product_i_carry)
+  );
+
+  carry_save_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (8)
+  ) u_product_j (
+    .a     (b_d0_j),
+    .b     (b_versine_j),
+    .sum   (product_j_sum),
+    .carry (product_j_carry)
+  );
+
+  carry_save_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (10)
+  ) u_product_lower (
+    .a     (b_lower),
+    .b     (b_sine_lower),
+    .sum   (lower_sum),
+    .carry (lower_carry)
+  );
+
+  carry_save_multiplier #(
+    .A_WIDTH (12),
+    .B_WIDTH (10)
+  ) u_product_upper (
+    .a     (b_upper),
+    .b     (b_sine_upper),
+    .sum   (upper_sum),
+    .carry (upper_carry)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
@@ -153,22 +232,33 @@ module pair_tester (
     end
   end
 
+  // The correction 2048 V, less V when S is negative, turns each product back into d0 times the versine.
+  // It is added to 1024 (d0_i - d0_j), formed in stage b, so that stage d adds three rows, and the base of
+  // Nj already holds the 1 taken off for its sign. Bit 0 of a carry row is always 0 and is not registered.
+  assign correction = {b_versine_i, 11'b0} - (b_flip ? 19'(b_versine_i) : '0);
+
   always_ff @(posedge gated_clk) begin
-    c_ok <= b_z_ok && b_sine >= s_min[b_sel];
-    c_d0_difference <= 14'(b_d0_i) - 14'(b_d0_j);
-    c_ni_low <= ni_low;
-    c_ni_high <= ni_high;
-    c_nj_low <= nj_low;
-    c_nj_high <= nj_high;
-    c_lower_low <= b_lower * b_sine[4:0];
-    c_lower_high <= b_lower * b_sine[9:5];
-    c_upper_low <= b_upper * b_sine[4:0];
-    c_upper_high <= b_upper * b_sine[9:5];
+    c_base_i <= (24'($signed(b_d0_difference)) <<< 10) + 24'(correction);
+    c_base_j <= (24'($signed(b_d0_difference)) <<< 10) - 24'(correction) - 24'd1;
+    c_ok <= b_z_ok && b_sine_upper >= s_min;
+    c_product_i_sum <= product_i_sum;
+    c_product_i_carry <= product_i_carry[19:1];
+    c_product_j_sum <= product_j_sum;
+    c_product_j_carry <= product_j_carry[19:1];
+    c_lower_sum <= lower_sum;
+    c_lower_carry <= lower_carry[21:1];
+    c_upper_sum <= upper_sum;
+    c_upper_carry <= upper_carry[21:1];
   end
 
   // stage d sums Ni = d0_i Cq - 1024 d0_j, Nj = 1024 d0_i - d0_j Cq and the bounds L Sm and U Sm
-  assign ni = (24'(c_d0_difference) <<< 10) - 24'(c_ni_low) - (24'(c_ni_high) <<< 4);
-  assign nj = (24'(c_d0_difference) <<< 10) + 24'(c_nj_low) + (24'(c_nj_high) <<< 4);
+  // Only the sign of Nj - 1 is kept. The compares of Ni with its bounds are split at bit 12: the low halves,
+  // which leave the adders first, are compared here and the high halves in stage e, where the bounds' high
+  // halves are added from their two rows and the carry out of the low half.
+  assign ni = c_base_i - 24'(c_product_i_sum) - 24'({c_product_i_carry, 1'b0});
+  assign nj_less_one = c_base_j + 24'(c_product_j_sum) + 24'({c_product_j_carry, 1'b0});
+  assign lower_low = 13'(c_lower_sum[11:0]) + 13'({c_lower_carry[11:1], 1'b0});
+  assign upper_low = 13'(c_upper_sum[11:0]) + 13'({c_upper_carry[11:1], 1'b0});
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
@@ -179,18 +269,31 @@ module pair_tester (
   end
 
   always_ff @(posedge gated_clk) begin
-    d_ni <= ni;
-    d_nj <= nj;
-    d_lower <= 22'(c_lower_low) + (22'(c_lower_high) << 5);
-    d_upper <= 22'(c_upper_low) + (22'(c_upper_high) << 5);
+    d_nj_ahead <= !nj_less_one[23];
+    d_ni_high <= ni[23:12];
+    d_ni_low_set <= ni[11:0] != '0;
+    d_lower_low_ok <= ni[11:0] >= lower_low[11:0];
+    d_upper_low_ok <= ni[11:0] <= upper_low[11:0];
+    d_lower_high_sum <= c_lower_sum[21:12];
+    d_lower_high_carry <= c_lower_carry[21:12];
+    d_lower_high_in <= lower_low[12];
+    d_upper_high_sum <= c_upper_sum[21:12];
+    d_upper_high_carry <= c_upper_carry[21:12];
+    d_upper_high_in <= upper_low[12];
   end
 
   // stage e passes a pair with both flight distances ahead and the radius within its bounds
+  assign ni_ahead = !d_ni_high[11] && (d_ni_high != '0 || d_ni_low_set);
+  assign lower_high = d_lower_high_sum + d_lower_high_carry + 10'(d_lower_high_in);
+  assign upper_high = d_upper_high_sum + d_upper_high_carry + 10'(d_upper_high_in);
+  assign above_lower = d_ni_high > $signed({2'b00, lower_high}) || (d_ni_high == $signed({2'b00, lower_high}) && d_lower_low_ok);
+  assign below_upper = d_ni_high < $signed({2'b00, upper_high}) || (d_ni_high == $signed({2'b00, upper_high}) && d_upper_low_ok);
+
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
       pass <= 1'b0;
     end else begin
-      pass <= d_valid && d_ni > 24'sd0 && d_nj > 24'sd0 && d_ni >= $signed({2'b00, d_lower}) && d_ni <= $signed({2'b00, d_upper});
+      pass <= d_valid && d_nj_ahead && ni_ahead && above_lower && below_upper;
     end
   end
 

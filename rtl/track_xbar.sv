@@ -9,6 +9,7 @@ module track_xbar
   input  logic [dtt_pkg::LANES-1:0]       cand_valid,
   input  logic [dtt_pkg::LANES-1:0][63:0] cand_entry,
   input  logic                            cand_slot_live,
+  input  logic                            cand_first,
   input  logic [7:0]                      cand_xnum,
 
   output logic [3:0]                      store_wr_en,
@@ -24,9 +25,6 @@ module track_xbar
   localparam int LANES = dtt_pkg::LANES;
   localparam int POSITIONS = 2 * TESTERS;
 
-  logic                  live_last;
-  logic [7:0]            xnum_last;
-  logic                  new_crossing;
   logic [LANES-1:0]      valid;
   logic [7:0]            base;
   logic [LANES-1:0][7:0] number;
@@ -35,10 +33,9 @@ module track_xbar
   logic [3:0][5:0]       wr_addr_next;
   logic [3:0][63:0]      wr_data_next;
 
-  // crossing boundary in the candidate stream
-  assign new_crossing = cand_slot_live && (!live_last || cand_xnum != xnum_last);
+  // a crossing's numbers start in the first clock of its frame
   assign valid = cand_valid & {LANES{cand_slot_live}};
-  assign base = new_crossing ? 8'd0 : cand_count;
+  assign base = cand_first ? 8'd0 : cand_count;
 
   // number by clock, then lane
   always_comb begin
@@ -51,12 +48,8 @@ module track_xbar
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      live_last <= 1'b0;
-      xnum_last <= '0;
       cand_count <= '0;
     end else begin
-      live_last <= cand_slot_live;
-      xnum_last <= cand_xnum;
       if (cand_slot_live) begin
         cand_count <= count_next;
       end

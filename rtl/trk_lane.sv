@@ -68,24 +68,17 @@ module trk_lane
     end
   end
 
-  // stage 1 magnitudes and quality
+  // stage 1 quality
   cfg_t        cfg_first;
   logic [12:0] word_d0;
   logic [14:0] word_rinv;
   logic [15:0] word_tanl;
-  logic [12:0] abs_d0_next;
-  logic [14:0] abs_rinv_next;
-  logic [15:0] abs_tanl_next;
   logic        quality_next;
 
   assign cfg_first = slot_cfg_sel ? cfg1 : cfg0;
   assign word_d0 = port_word[W_D0_LSB +: 13];
   assign word_rinv = port_word[W_RINV_LSB +: 15];
   assign word_tanl = port_word[W_TANL_LSB +: 16];
-
-  assign abs_d0_next = (word_d0 ^ {13{word_d0[12]}}) + 13'(word_d0[12]);
-  assign abs_rinv_next = (word_rinv ^ {15{word_rinv[14]}}) + 15'(word_rinv[14]);
-  assign abs_tanl_next = (word_tanl ^ {16{word_tanl[15]}}) + 16'(word_tanl[15]);
 
   assign quality_next = port_word[W_VALID_BIT]
                      && port_word[W_MVA_LSB +: 3] >= cfg_first.mva_min
@@ -94,20 +87,28 @@ module trk_lane
                      && port_word[W_BENDCHI2_LSB +: 3] <= cfg_first.bendchi2_max;
 
   // stage 1 d0 squared in carry-save form and taken from both radius limits
-  // with y = d0 ^ sign, |d0|^2 = y^2 + sign * (2y + 1) for every |d0| up to 2047
+  // With v = d0[10:0] and s the sign, d0^2 = v^2 - 2^12 s v + 2^22 s modulo 2^23 for every |d0| up to 2047,
+  // so d0 needs no complement. r^2 - d0^2 is then the sum of the complemented rows of v^2, the row s v from
+  // bit 12 with the 6 for the six complements in its low bits, and r^2 with s at bit 22. The limits join the
+  // tree in its second level, which keeps it four levels deep.
   logic        d0_sign;
-  logic [10:0] square_base;
-  logic [22:0] square_rows [7];
+  logic [10:0] d0_low;
+  logic [22:0] square_rows [6];
+  logic [22:0] sign_row;
   logic [22:0] level1_sum [2];
   logic [22:0] level1_carry [2];
   logic [22:0] level2_sum;
   logic [22:0] level2_carry;
-  logic [22:0] level3_sum;
-  logic [22:0] level3_carry;
-  logic [22:0] square_sum;
-  logic [22:0] square_carry;
-  logic [22:0] rmin_bias;
-  logic [22:0] rmax_bias;
+  logic [22:0] lower_limit;
+  logic [22:0] upper_limit;
+  logic [22:0] lower_level2_sum;
+  logic [22:0] lower_level2_carry;
+  logic [22:0] lower_level3_sum;
+  logic [22:0] lower_level3_carry;
+  logic [22:0] upper_level2_sum;
+  logic [22:0] upper_level2_carry;
+  logic [22:0] upper_level3_sum;
+  logic [22:0] upper_level3_carry;
   logic [22:0] lower_sum_next;
   logic [22:0] lower_carry_next;
   logic [22:0] upper_sum_next;
@@ -124,68 +125,71 @@ module trk_lane
   endfunction
 
   assign d0_sign = word_d0[12];
-  assign square_base = word_d0[10:0] ^ {11{d0_sign}};
+  assign d0_low = word_d0[10:0];
 
-  // diagonal terms, then the cross terms of rows m and m + 5, which do not overlap, and the sign correction
+  // diagonal terms, then the cross terms of rows m and m + 5, which do not overlap
   always_comb begin
-    for (int r = 0; r < 7; r++) begin
+    for (int r = 0; r < 6; r++) begin
       square_rows[r] = '0;
     end
 
     for (int i = 0; i < 11; i++) begin
-      square_rows[0][2*i] = square_base[i];
+      square_rows[0][2*i] = d0_low[i];
     end
 
     for (int m = 0; m < 5; m++) begin
       for (int j = m + 1; j < 11; j++) begin
-        square_rows[m+1][m+j+1] = square_base[m] & square_base[j];
+        square_rows[m+1][m+j+1] = d0_low[m] & d0_low[j];
       end
       for (int j = m + 6; j < 11; j++) begin
-        square_rows[m+1][m+j+6] = square_base[m+5] & square_base[j];
+        square_rows[m+1][m+j+6] = d0_low[m+5] & d0_low[j];
       end
     end
-
-    square_rows[6][11:0] = {square_base, 1'b1} & {12{d0_sign}};
   end
 
-  assign level1_sum[0] = csa_sum(square_rows[0], square_rows[1], square_rows[2]);
-  assign level1_carry[0] = csa_carry(square_rows[0], square_rows[1], square_rows[2]);
-  assign level1_sum[1] = csa_sum(square_rows[3], square_rows[4], square_rows[5]);
-  assign level1_carry[1] = csa_carry(square_rows[3], square_rows[4], square_rows[5]);
+  assign sign_row = {d0_low & {11{d0_sign}}, 9'b0, 3'b110};
+  assign lower_limit = {d0_sign, cfg_first.rmin_sq};
+  assign upper_limit = {d0_sign, cfg_first.rmax_sq};
+
+  // levels shared by both limits
+  assign level1_sum[0] = csa_sum(~square_rows[0], ~square_rows[1], ~square_rows[2]);
+  assign level1_carry[0] = csa_carry(~square_rows[0], ~square_rows[1], ~square_rows[2]);
+  assign level1_sum[1] = csa_sum(~square_rows[3], ~square_rows[4], ~square_rows[5]);
+  assign level1_carry[1] = csa_carry(~square_rows[3], ~square_rows[4], ~square_rows[5]);
 
   assign level2_sum = csa_sum(level1_sum[0], level1_carry[0], level1_sum[1]);
   assign level2_carry = csa_carry(level1_sum[0], level1_carry[0], level1_sum[1]);
 
-  assign level3_sum = csa_sum(level2_sum, level2_carry, level1_carry[1]);
-  assign level3_carry = csa_carry(level2_sum, level2_carry, level1_carry[1]);
+  // lower limit
+  assign lower_level2_sum = csa_sum(level1_carry[1], sign_row, lower_limit);
+  assign lower_level2_carry = csa_carry(level1_carry[1], sign_row, lower_limit);
+  assign lower_level3_sum = csa_sum(level2_sum, level2_carry, lower_level2_sum);
+  assign lower_level3_carry = csa_carry(level2_sum, level2_carry, lower_level2_sum);
+  assign lower_sum_next = csa_sum(lower_level3_sum, lower_level3_carry, lower_level2_carry);
+  assign lower_carry_next = csa_carry(lower_level3_sum, lower_level3_carry, lower_level2_carry);
 
-  assign square_sum = csa_sum(level3_sum, level3_carry, square_rows[6]);
-  assign square_carry = csa_carry(level3_sum, level3_carry, square_rows[6]);
-
-  // r^2 - a - b = r^2 + 2 + ~a + ~b in 23-bit two's complement
-  assign rmin_bias = {1'b0, cfg_first.rmin_sq} + 23'd2;
-  assign rmax_bias = {1'b0, cfg_first.rmax_sq} + 23'd2;
-
-  assign lower_sum_next = csa_sum(rmin_bias, ~square_sum, ~square_carry);
-  assign lower_carry_next = csa_carry(rmin_bias, ~square_sum, ~square_carry);
-  assign upper_sum_next = csa_sum(rmax_bias, ~square_sum, ~square_carry);
-  assign upper_carry_next = csa_carry(rmax_bias, ~square_sum, ~square_carry);
+  // upper limit
+  assign upper_level2_sum = csa_sum(level1_carry[1], sign_row, upper_limit);
+  assign upper_level2_carry = csa_carry(level1_carry[1], sign_row, upper_limit);
+  assign upper_level3_sum = csa_sum(level2_sum, level2_carry, upper_level2_sum);
+  assign upper_level3_carry = csa_carry(level2_sum, level2_carry, upper_level2_sum);
+  assign upper_sum_next = csa_sum(upper_level3_sum, upper_level3_carry, upper_level2_carry);
+  assign upper_carry_next = csa_carry(upper_level3_sum, upper_level3_carry, upper_level2_carry);
 
   // stage 2 registers
   logic        valid_second;
   logic        quality_second;
   logic        cfg_sel_second;
   logic        bank_second;
-  logic [12:0] abs_d0_second;
-  logic [14:0] abs_rinv_second;
-  logic [15:0] abs_tanl_second;
+  logic [12:0] d0_second;
+  logic [14:0] rinv_second;
+  logic [15:0] tanl_second;
   logic [11:0] phi0_second;
-  logic [11:0] d0_second;
   logic [11:0] z0_second;
   logic [22:0] lower_sum_second;
-  logic [22:0] lower_carry_second;
+  logic [22:1] lower_carry_second;
   logic [22:0] upper_sum_second;
-  logic [22:0] upper_carry_second;
+  logic [22:1] upper_carry_second;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
@@ -199,16 +203,15 @@ module trk_lane
     quality_second <= quality_next;
     cfg_sel_second <= slot_cfg_sel;
     bank_second <= slot_xnum[0];
-    abs_d0_second <= abs_d0_next;
-    abs_rinv_second <= abs_rinv_next;
-    abs_tanl_second <= abs_tanl_next;
+    d0_second <= word_d0;
+    rinv_second <= word_rinv;
+    tanl_second <= word_tanl;
     phi0_second <= port_word[W_PHI0_LSB +: 12];
-    d0_second <= word_d0[11:0];
     z0_second <= port_word[W_Z0_LSB +: 12];
     lower_sum_second <= lower_sum_next;
-    lower_carry_second <= lower_carry_next;
+    lower_carry_second <= lower_carry_next[22:1];
     upper_sum_second <= upper_sum_next;
-    upper_carry_second <= upper_carry_next;
+    upper_carry_second <= upper_carry_next[22:1];
   end
 
   // stage 2 cuts and binning
@@ -220,24 +223,34 @@ module trk_lane
   logic [22:0] lower_radicand;
   logic [22:0] upper_radicand;
 
+  // A magnitude is compared with a limit by the sign of the word, |x| <= m being x <= m or x + m >= 0,
+  // so that no word is negated on the way.
+  function automatic logic magnitude_within(input logic signed [17:0] value, input logic signed [17:0] limit);
+    return value < 0 ? value + limit >= 0 : value <= limit;
+  endfunction
+
+  function automatic logic magnitude_reaches(input logic signed [17:0] value, input logic signed [17:0] limit);
+    return value < 0 ? value + limit <= 0 : value >= limit;
+  endfunction
+
   assign cfg_second = cfg_sel_second ? cfg1 : cfg0;
 
   assign pass = valid_second
              && quality_second
-             && abs_d0_second <= cfg_second.d0_max
-             && abs_rinv_second <= cfg_second.rinv_max;
+             && magnitude_within(18'($signed(d0_second)), 18'(cfg_second.d0_max))
+             && magnitude_within(18'($signed(rinv_second)), 18'(cfg_second.rinv_max));
 
-  assign ring = 2'(abs_tanl_second >= cfg_second.eta_b0)
-              + 2'(abs_tanl_second >= cfg_second.eta_b1)
-              + 2'(abs_tanl_second >= cfg_second.eta_b2);
+  assign ring = 2'(magnitude_reaches(18'($signed(tanl_second)), 18'(cfg_second.eta_b0)))
+              + 2'(magnitude_reaches(18'($signed(tanl_second)), 18'(cfg_second.eta_b1)))
+              + 2'(magnitude_reaches(18'($signed(tanl_second)), 18'(cfg_second.eta_b2)));
 
-  assign displaced = abs_d0_second >= cfg_second.d0_disp;
+  assign displaced = magnitude_reaches(18'($signed(d0_second)), 18'(cfg_second.d0_disp));
 
   // stage 2 radicands, negative when the limit is below |d0|
-  assign lower_radicand = lower_sum_second + lower_carry_second;
-  assign upper_radicand = upper_sum_second + upper_carry_second;
+  assign lower_radicand = lower_sum_second + {lower_carry_second, 1'b0};
+  assign upper_radicand = upper_sum_second + {upper_carry_second, 1'b0};
 
-  assign candidate = pass && displaced && abs_d0_second[12:11] == 2'b00 && !upper_radicand[22];
+  assign candidate = pass && displaced && magnitude_within(18'($signed(d0_second)), 18'd2047) && !upper_radicand[22];
 
   // histogram request
   logic       upd_valid;
@@ -297,7 +310,7 @@ module trk_lane
   logic [SQRT_LATENCY-1:0][37:0] fields_pipe;
   logic [37:0]                   fields_third;
 
-  assign fields_third = {ring, z0_second, d0_second, phi0_second};
+  assign fields_third = {ring, z0_second, d0_second[11:0], phi0_second};
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin

@@ -31,20 +31,28 @@ module window_sum
   localparam int GROUPS = FIELDS / 2;
 
   typedef logic [1:0][FIELDS-1:0][MERGE_BITS-1:0] pair_t;
+  typedef logic [FIELDS-1:0][MERGE_BITS-1:0]      bin_t;
+  typedef logic [FIELDS-1:0][MERGE_BITS:0]        pair_sum_t;
 
   logic                             next_valid;
   logic [4:0]                       next_addr;
+  pair_t                            next_input;
   pair_t                            next_pair;
+  pair_sum_t                        next_sum;
   logic                             centre_valid;
   logic [4:0]                       centre_addr;
-  pair_t                            centre_pair;
+  bin_t                             centre_odd;
+  pair_sum_t                        centre_sum;
   logic                             window_valid;
   logic                             window_first;
-  logic                             window_held;
   logic                             window_last;
-  pair_t                            previous_pair;
-
+  logic                             load_west;
+  logic                             insert_held;
+  logic                             insert_east;
   pair_t                            west_pair;
+  bin_t                             previous_odd;
+  pair_sum_t                        previous_sum;
+
   logic                             west_miss;
   pair_t                            east_pair;
   logic                             east_miss;
@@ -53,9 +61,6 @@ module window_sum
   logic                             window_cfg_sel;
   logic                             window_w_miss;
 
-  pair_t                            operand_a;
-  pair_t                            operand_b;
-  pair_t                            operand_c;
   logic [FIELDS-1:0][SUM_BITS-1:0]  even_sum;
   logic [FIELDS-1:0][SUM_BITS-1:0]  odd_sum;
 
@@ -84,69 +89,86 @@ module window_sum
   assign busy = next_valid || centre_valid || window_valid || sum_valid || peak_valid || win_done;
 
   // merged bin stream
-  // Pair j (bins 2j, 2j+1) is summed when it sits in the centre register, so the stream
-  // runs three registers deep. Pair 31 arrives first and is held for the last two windows.
+  // Pair j (bins 2j, 2j+1) is summed when it sits in the centre register, between the previous and
+  // the next register. Pair 31 arrives first: it is held and put back into the stream after pair 30,
+  // followed by the east halo bins, and the west halo bins stand in for the pair before pair 0.
+  // The window adders so take their operands straight from registers, and each pair's two bins are
+  // added as it enters the stream. Pair 31 is held from the merge register, because the east bins
+  // overwrite it in the next register when a crossing's stream follows the last with one idle clock.
+  assign load_west = centre_valid && centre_addr == 5'd31;
+  assign insert_held = next_valid && next_addr == 5'd30;
+  assign west_pair = halo_w_valid ? halo_w_data : '0;
+
+  always_comb begin
+    if (insert_held) begin
+      next_input = held_pair;
+    end else if (insert_east) begin
+      next_input = east_pair;
+    end else begin
+      next_input = merge_pair;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       next_valid <= 1'b0;
       centre_valid <= 1'b0;
       window_valid <= 1'b0;
       window_first <= 1'b0;
-      window_held <= 1'b0;
       window_last <= 1'b0;
+      insert_east <= 1'b0;
     end else begin
       next_valid <= merge_valid;
       centre_valid <= next_valid;
       window_valid <= centre_valid;
-      window_first <= centre_valid && centre_addr == 5'd31;
-      window_held <= centre_valid && centre_addr == 5'd29;
+      window_first <= load_west;
       window_last <= centre_valid && centre_addr == 5'd30;
+      insert_east <= insert_held;
     end
   end
 
   always_ff @(posedge clk) begin
     next_addr <= merge_addr;
-    next_pair <= merge_pair;
     centre_addr <= next_addr;
-    centre_pair <= next_pair;
-    previous_pair <= centre_pair;
+    next_pair <= next_input;
+    centre_odd <= next_pair[1];
+    centre_sum <= next_sum;
+    for (int f = 0; f < FIELDS; f++) begin
+      next_sum[f] <= (MERGE_BITS+1)'(next_input[0][f]) + (MERGE_BITS+1)'(next_input[1][f]);
+    end
+    if (load_west) begin
+      previous_odd <= west_pair[1];
+      for (int f = 0; f < FIELDS; f++) begin
+        previous_sum[f] <= (MERGE_BITS+1)'(west_pair[0][f]) + (MERGE_BITS+1)'(west_pair[1][f]);
+      end
+    end else begin
+      previous_odd <= centre_odd;
+      previous_sum <= centre_sum;
+    end
   end
 
   // halo stage and held pair
   always_ff @(posedge clk) begin
-    if (centre_valid && centre_addr == 5'd31) begin
-      west_pair <= halo_w_valid ? halo_w_data : '0;
+    if (merge_valid && merge_addr == 5'd31) begin
+      held_pair <= merge_pair;
+    end
+    if (load_west) begin
       west_miss <= !halo_w_valid;
     end
     if (window_first) begin
       east_pair <= halo_e_valid ? halo_e_data : '0;
       east_miss <= !halo_e_valid;
-      held_pair <= previous_pair;
       window_xnum <= xnum;
       window_cfg_sel <= cfg_sel;
       window_w_miss <= west_miss;
     end
   end
 
-  // window sums
-  always_comb begin
-    operand_a = window_first ? west_pair : previous_pair;
-    operand_b = window_last ? held_pair : centre_pair;
-    if (window_last) begin
-      operand_c = east_pair;
-    end else if (window_held) begin
-      operand_c = held_pair;
-    end else begin
-      operand_c = next_pair;
-    end
-  end
-
+  // window sums: bins 2j-2 .. 2j+2 and 2j-1 .. 2j+3
   always_comb begin
     for (int f = 0; f < FIELDS; f++) begin
-      logic [SUM_BITS-1:0] inner;
-      inner = (SUM_BITS'(operand_a[1][f]) + SUM_BITS'(operand_b[0][f])) + (SUM_BITS'(operand_b[1][f]) + SUM_BITS'(operand_c[0][f]));
-      even_sum[f] = inner + SUM_BITS'(operand_a[0][f]);
-      odd_sum[f] = inner + SUM_BITS'(operand_c[1][f]);
+      even_sum[f] = SUM_BITS'(previous_sum[f]) + SUM_BITS'(centre_sum[f]) + SUM_BITS'(next_pair[0][f]);
+      odd_sum[f] = SUM_BITS'(previous_odd[f]) + SUM_BITS'(centre_sum[f]) + SUM_BITS'(next_sum[f]);
     end
   end
 
@@ -162,11 +184,11 @@ module window_sum
     end
   end
 
+  // The window and peak registers load in every clock, because only the accumulators below, which
+  // follow the valid tags, keep their values.
   always_ff @(posedge clk) begin
-    if (window_valid) begin
-      even_window <= even_sum;
-      odd_window <= odd_sum;
-    end
+    even_window <= even_sum;
+    odd_window <= odd_sum;
   end
 
   // thresholds and group maxima
@@ -201,10 +223,8 @@ module window_sum
   end
 
   always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      peak_fire <= fire_now;
-      peak_max <= group_max;
-    end
+    peak_fire <= fire_now;
+    peak_max <= group_max;
   end
 
   // crossing result
