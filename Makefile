@@ -21,7 +21,8 @@ export CLK_PERIOD_PS ?= 756
 # Flops and latches without a scan twin are barred, beside the platform's own list.
 DONT_USE = DFFHQx4_* DFFLQx4_* DHLx*_* DLLx*_* *x1p*_ASAP7* *xp*_ASAP7*
 
-.PHONY: all synth floorplan place cts route final views check-floorplan clean-layout
+.PHONY: all synth floorplan place cts route final views check-floorplan clean-layout \
+	report-timing report-clocks
 
 all: final
 
@@ -109,6 +110,25 @@ views: final
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
+# reports
+# Worst setup paths of a saved stage at SS, and clock latency and skew of the
+# routed block at each corner.
+REPORT_STAGE ?= 3_place
+REPORTS_DIR = $(abspath $(BUILD_DIR))/reports
+
+report-timing:
+	mkdir -p $(REPORTS_DIR)
+	RESULTS_DIR=$(RESULTS) REPORT_STAGE=$(REPORT_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/timing_report.tcl > $(REPORTS_DIR)/timing_$(REPORT_STAGE).txt
+	grep -v '^\[\|^read \|^generated-by' $(REPORTS_DIR)/timing_$(REPORT_STAGE).txt | head -40
+
+report-clocks:
+	mkdir -p $(REPORTS_DIR)
+	for corner in slow fast; do \
+		RESULTS_DIR=$(RESULTS) REPORT_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/clock_report.tcl > $(REPORTS_DIR)/clocks_$$corner.txt || exit 1; \
+	done
+
 # checks
 check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
@@ -116,3 +136,4 @@ check-floorplan:
 
 include scripts/checks.mk
 include $(TOOLS_DIR)/equiv.mk
+include scripts/verify.mk

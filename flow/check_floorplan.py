@@ -128,8 +128,10 @@ def main():
     utilization = synthesized / (core_width * core_height)
     check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
           f"outline sized for {100 * utilization:.1f}% of the synthesized area (63% wanted)")
-    aspect = core_width / core_height
-    check(ASPECT[0] <= aspect <= ASPECT[1], f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} east-west")
+    aspect = die_width / die_height
+    check(ASPECT[0] <= aspect <= ASPECT[1],
+          f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} east-west, "
+          f"core {core_width:.2f} x {core_height:.2f} um")
     placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                  if not c[0].startswith(("FILLER", "DECAP")))
     outside = [n for n, c in components.items() if c[0] in sizes and not (
@@ -225,11 +227,15 @@ def main():
     # scan chains
     drivers = {}
     loads = defaultdict(list)
+    inputs = defaultdict(list)
     for net, terminals in nets.items():
         for inst, pin in terminals:
             master = components.get(inst, (None,))[0] if inst != "PIN" else None
-            if inst != "PIN" and directions.get(master, {}).get(pin) == "OUTPUT":
+            direction = directions.get(master, {}).get(pin)
+            if inst != "PIN" and direction == "OUTPUT":
                 drivers[net] = (inst, pin)
+            elif direction == "INPUT":
+                inputs[inst].append(net)
             loads[(inst, pin)].append(net)
 
     def net_of(inst, pin):
@@ -274,6 +280,23 @@ def main():
         if behind is not None:
             next_of[behind] = flop
 
+    # a register of the other clock within a few gates before the D input
+    def samples_other_domain(flop):
+        level = [net_of(flop, "D")]
+        for _ in range(4):
+            following = []
+            for net in level:
+                if net not in drivers:
+                    continue
+                source = drivers[net][0]
+                if source in domain:
+                    if domain[source] != domain[flop]:
+                        return True
+                    continue
+                following.extend(inputs[source])
+            level = following
+        return False
+
     chains = {}
     for port in sorted(p for p in pins if p.startswith("scan_in")):
         chain = []
@@ -301,12 +324,10 @@ def main():
         out_port = port.replace("scan_in", "scan_out")
         out_net = next((net for net, terminals in nets.items() if ("PIN", out_port) in terminals), None)
         ok = source(out_net) == last
-        data = net_of(last, "D")
-        feeder = drivers.get(data, (None,))[0] if data else None
-        if feeder in domain and domain[feeder] != domain[last]:
+        if samples_other_domain(last):
             ok = False
         ends += ok
-    check(ends == len(chains), f"chains end at their scan outputs, none on a synchronizer's first stage ({ends} of {len(chains)})")
+    check(ends == len(chains), f"chains end at their scan outputs, none on a flip-flop that samples the other clock ({ends} of {len(chains)})")
     resets = [n for n in plain_flops if not components[n][0].startswith("DFFASR")]
     check(not resets, f"{len(plain_flops)} plain flip-flops, all reset synchronizers ({len(resets)} others)")
 

@@ -1,5 +1,3 @@
-# Clock insertion and skew of the routed block at one corner, from its
-# extracted parasitics.
 set results $::env(RESULTS_DIR)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set kit_corner [dict get {slow SS typical TT fast FF} $::env(REPORT_CORNER)]

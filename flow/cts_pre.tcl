@@ -1,6 +1,6 @@
 # The tree builder gives macros a tree of their own, which clocks the register
 # files well before their flip-flops. Their clock pins are taken off the clock
-# before the tree is built and put on the nearest leaf of the register tree after.
+# before the tree is built and hung on the register tree after it.
 set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {

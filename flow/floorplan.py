@@ -2,8 +2,8 @@
 """Write the outline, macro placement and pin placement of dtt_sector.
 
 The outline follows from the synthesized netlist: standard-cell area plus macro
-area at the target utilization, in a rectangle of the target aspect ratio with
-the long side east-west. Macros and ports are found in the netlist by name.
+area at the target utilization, in a die of the target aspect ratio with the
+long side east-west. Macros and ports are found in the netlist by name.
 """
 import argparse
 import math
@@ -80,12 +80,15 @@ def port_order(port):
 
 
 def outline(args, std_area, macro_area):
+    """Core width and height for the utilization, in a die of the aspect ratio."""
     if args.core:
         width, height = args.core
     else:
         area = (std_area + macro_area) / args.utilization
-        width = math.sqrt(area * args.aspect)
-        height = width / args.aspect
+        # (width + 2m) = aspect (height + 2m) with width * height = area
+        slack = 2 * DIE_MARGIN * (args.aspect - 1)
+        height = (-slack + math.sqrt(slack * slack + 4 * args.aspect * area)) / (2 * args.aspect)
+        width = area / height
     width = snap(width, CORE_X_GRID)
     height = snap(height, CORE_Y_GRID)
     return width, height

@@ -1,8 +1,6 @@
-# Scan flip-flops are stitched by place after global placement. The clk domain
-# is cut into chains along a serpentine through the die, and the pclk domain
-# makes the last chain. A chain never ends on the first stage of a
-# synchronizer, because its scan output would then sample an asynchronous
-# value in capture.
+# A chain never ends on a flip-flop that samples the other domain, such as the
+# first stage of a synchronizer, because its scan output would then carry an
+# asynchronous value in capture.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set strip [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
@@ -57,17 +55,43 @@ foreach inst [$block getInsts] {
   }
 }
 
-# first stages of synchronizers: the D input comes from a register of the other domain
-set first_stages {}
-dict for {inst source} $domain {
-  set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} continue
-  set driver [driver_of $net]
-  if {$driver ne "" && [dict exists $domain [$driver getInst]]
-      && [dict get $domain [$driver getInst]] ne $source} {
-    lappend first_stages $inst
+# Flip-flops that sample the other domain: a register of the other clock lies
+# within a few gates before their D input. These are the first stages of the
+# synchronizers and the registers that capture held words.
+proc samples_other_domain {inst domain} {
+  set own [dict get $domain $inst]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set source [$driver getInst]
+      if {[dict exists $domain $source]} {
+        if {[dict get $domain $source] ne $own} {
+          return 1
+        }
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+set samplers {}
+foreach inst [dict keys $domain] {
+  if {[samples_other_domain $inst $domain]} {
+    lappend samplers $inst
   }
 }
+utl::info FLW 7 "[llength $samplers] scan flip-flops sample the other clock domain"
 
 proc serpentine {insts strip} {
   set keyed {}
@@ -98,11 +122,14 @@ for {set chain 0} {$chain < $pclk_chain} {incr chain} {
 lappend chains $pclk_flops
 
 # stitching
+# The clk domain is cut into chains along a serpentine through the die, and
+# the pclk domain makes the last chain.
 set chain 0
 foreach flops $chains {
-  if {[llength $flops] > 1 && [lindex $flops end] in $first_stages} {
-    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
+    if {[lindex $flops $last] ni $samplers} break
   }
+  set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {

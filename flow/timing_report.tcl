@@ -1,5 +1,3 @@
-# Setup and hold at one layout stage: the worst ends, the worst paths and the
-# endpoints grouped by unit.
 set results $::env(RESULTS_DIR)
 set stage $::env(REPORT_STAGE)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM

@@ -7,11 +7,11 @@ from collections import Counter
 instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 
 cells = Counter()
-area_free = ("module", "input", "output", "wire", "assign", "endmodule")
+keywords = ("module", "input", "output", "wire", "assign", "endmodule")
 with open(sys.argv[1]) as netlist:
     for line in netlist:
         match = instance.match(line)
-        if not match or match.group(1) in area_free:
+        if not match or match.group(1) in keywords:
             continue
         name = match.group(2).lstrip("\\")
         unit = name.split(".")[0] if "." in name else "(top)"

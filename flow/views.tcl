@@ -1,6 +1,5 @@
-# Hand-off views of the routed block at one corner. Each corner runs in a
-# session of its own, since a session with several corners writes the slow
-# clock-to-output into the fast model.
+# Each corner runs in a session of its own, since a session with several
+# corners writes the slow clock-to-output into the fast model.
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)

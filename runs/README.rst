@@ -1,13 +1,17 @@
 Runs
 ====
 
-``runs.csv`` has one row for each run that decided something, and each row has
-a record of the same name here. All times are in ps at SS with 5% derates.
+``runs.csv`` has one row for each run that decided something. Each row has a
+record of the same name here, except a run that only shows the result of a
+fix, which is described in the record of the run before it (synth-02 in
+synth-01). Times are in ps, setup at SS and hold at the worst corner, with 5%
+derates.
 
 =========  ==============================================================
 column     meaning
 =========  ==============================================================
-stage      the last stage reached: synthesis, placement or final (GDS)
+stage      the last stage reached: synthesis, placement or final (GDS),
+           or a trial on a saved database
 wns_ps     worst setup slack; the synthesis estimate for synthesis rows,
            the flow's own report for later stages
 tns_ps     total negative setup slack from the same report

@@ -5,5 +5,8 @@ place-01,2026-12-25,uncommitted,placement,-51.7,-287.0,-3.0,,,13245,
 route-01,2026-12-25,uncommitted,final,13.9,0,2.4,,0,13815,
 place-02,2026-12-25,uncommitted,placement,-53.4,-161.5,-1.7,,,,76611
 final-02,2026-12-25,uncommitted,final,13.3,0,3.3,692,0,14850,
+pdn-01,2026-12-25,uncommitted,grid trial on final-02,,,,,,,
 final-03,2026-12-25,uncommitted,final,9.0,0,3.9,471,0,14874,79840
 final-04,2026-12-25,uncommitted,final,13.9,0,-6.9,395,0,15220,
+final-05,2026-12-25,uncommitted,final,14.5,0,7.6,453,0,15363,83677
+final-06,2026-12-25,uncommitted,final,6.2,0,9.2,639,0,15431,86017

@@ -83,3 +83,11 @@ check-xprop-netlist:
 		$(RTL_DIR)/dtt_pkg.sv $(FINAL_NETLIST) $(XPROP_BENCH),+seed=1 +view=netlist) \
 		> $(CHECKS_DIR)/xprop/netlist.log 2>&1; \
 	status=$$?; $(call verdict,$(CHECKS_DIR)/xprop/netlist.log,four-state outputs (netlist))
+
+# layout picture
+PICTURE = doc/layout.png
+
+picture:
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def IMAGE_RESOLUTION=0.25 \
+	IMAGE_FILE=$(CURDIR)/$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
+		> $(BUILD_DIR)/picture.log 2>&1

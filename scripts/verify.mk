@@ -1,0 +1,54 @@
+SIGNOFF_CONFIG = signoff/dtt_sector.toml
+SIGNOFF_OUT = build/signoff
+SIM_DIR = $(BUILD_DIR)/sim
+BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both vertex random
+BENCH_FILES = tb/apb_master.sv tb/dtt_sector_tb.sv
+ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: model-test cases cases-check sim signoff-function signoff-early signoff-layout signoff-full ci signoff
+
+# reference model and cases
+model-test:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The committed cases must be exactly what the generator writes.
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# bench on the RTL, outside sign-off, for quick turns
+sim:
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module dtt_sector_tb -Mdir $(SIM_DIR)/obj -o sim \
+		$(RTL_FILES) $(RTL_DIR)/models/*.v $(ICG_MODEL) $(BENCH_FILES) > $(SIM_DIR)/build.log 2>&1
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+		$(SIM_DIR)/obj/sim +test=$$run > $(SIM_DIR)/$$run.log 2>&1; \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1); \
+		echo "$$run: $${verdict:-no verdict} $$(grep FIGURE $(SIM_DIR)/$$run.log | tr '\n' ' ')"; \
+		[ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL sim:$$failed"; exit 1; fi
+
+# sign-off command, by group
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# The routed layout is held to its constraints, macros, supplies, wiring and
+# slack; whatever fails must be listed in signoff/pending.
+signoff-layout: final
+	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,sdc,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
+
+signoff-full: final
+	signoff run $(SIGNOFF_CONFIG)
+
+# continuous integration
+ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
+
+# full sign-off from a clean checkout
+signoff: signoff-full checks
