@@ -30,17 +30,18 @@ module pair_ring
   localparam int LANES = dtt_pkg::LANES;
   localparam int LAST = POSITIONS - 1;
 
-  logic [POSITIONS-1:0][59:0] staging;
+  logic [POSITIONS-1:0][57:0] staging;
   logic [POSITIONS-1:0][59:0] shadow;
   logic [POSITIONS-1:0][59:0] rotated_data;
   logic [POSITIONS-1:0]       rotated_valid;
 
   // staging buffer, filled as the lanes write the first 2T candidates
+  // Bit 11 of L and U is always 0, because both roots are below 2048, and is not held.
   always_ff @(posedge clk) begin
     for (int p = 0; p < POSITIONS; p++) begin
       for (int l = 0; l < LANES; l++) begin
         if (stage_wr_en[l] && stage_wr_position[l] == 5'(p)) begin
-          staging[p] <= cand_entry[l][59:0];
+          staging[p] <= {cand_entry[l][58:48], cand_entry[l][46:0]};
         end
       end
     end
@@ -76,7 +77,7 @@ module pair_ring
       int column;
       column = p < TESTERS ? p : POSITIONS - 1 - p;
       if (load_stage[column]) begin
-        next_data[p] = staging[p];
+        next_data[p] = {1'b0, staging[p][57:47], 1'b0, staging[p][46:0]};
         next_valid[p] = load_mask[p];
       end else if (load_shadow[column]) begin
         next_data[p] = shadow[p];

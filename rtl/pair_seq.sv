@@ -90,21 +90,37 @@ module pair_seq
     return most;
   endfunction
 
+  // shadow positions that some read of a store can fill, as a mask of position bits
+  function automatic logic [4:0] target_bits(int store);
+    logic [4:0] bits;
+    bits = '0;
+    for (int i = 0; i < TASKS; i++) begin
+      for (int r = 0; r < POSITIONS; r++) begin
+        if (read_position(i, store, r) >= 0) begin
+          bits = bits | 5'(read_position(i, store, r));
+        end
+      end
+    end
+    return bits;
+  endfunction
+
   localparam int READS = reads_per_task();
   localparam int READ_BITS = READS > 1 ? $clog2(READS) : 1;
+  localparam int READ_SLOTS = 1 << READ_BITS;
 
   // the second task is read from E+8 and must be in the shadow one clock before the first task ends
   if (READS > 2 * TESTERS - 4 || READS > TESTERS) begin : g_reads_fit
     $error("pair_seq: %0d reads per store do not fit the task schedule", READS);
   end
 
-  // tables are indexed by a 3-bit task number, codes 6 and 7 are never used
-  logic [TASKS-1:1][7:0]           full_from;
-  logic [TASKS-1:1][7:0]           useful_from;
-  logic [7:0][POSITIONS-1:0][7:0]  cand_number;
-  logic [7:0][3:0][READS-1:0]      read_used;
-  logic [7:0][3:0][READS-1:0][5:0] read_cand;
-  logic [7:0][3:0][READS-1:0][4:0] read_target;
+  // Tables cover every code of the task number and the read index, so that no read leaves them.
+  // Task codes 6 and 7 and the reads from READS on are never used and hold no read.
+  logic [TASKS-1:1][7:0]                full_from;
+  logic [TASKS-1:1][7:0]                useful_from;
+  logic [7:0][POSITIONS-1:0][7:0]       cand_number;
+  logic [7:0][3:0][READ_SLOTS-1:0]      read_used;
+  logic [7:0][3:0][READ_SLOTS-1:0][5:0] read_cand;
+  logic [7:0][3:0][READ_SLOTS-1:0][4:0] read_target;
 
   assign cand_number[7:TASKS] = '1;
   assign read_used[7:TASKS] = '0;
@@ -123,7 +139,7 @@ module pair_seq
       assign cand_number[i][p] = 8'(position_cand(i, p));
     end
     for (genvar s = 0; s < 4; s++) begin : g_store
-      for (genvar r = 0; r < READS; r++) begin : g_read
+      for (genvar r = 0; r < READ_SLOTS; r++) begin : g_read
         localparam int TARGET = read_position(i, s, r);
         localparam int CAND = TARGET >= 0 ? position_cand(i, TARGET) : 0;
         assign read_used[i][s][r] = TARGET >= 0;
@@ -150,7 +166,7 @@ module pair_seq
   logic                 read_active;
   logic [2:0]           read_task;
   logic [READ_BITS-1:0] read_index;
-  logic [2*LATER-1:0]   pending;
+  logic [2*LATER-1:1]   pending;
 
   logic               cap_end;
   logic [2*LATER-1:0] start_pending;
@@ -172,12 +188,11 @@ module pair_seq
   logic                 read_active_next;
   logic [2:0]           read_task_next;
   logic [READ_BITS-1:0] read_index_next;
-  logic [2*LATER-1:0]   pending_next;
+  logic [2*LATER-1:1]   pending_next;
   logic [7:0]           slot_xnum_next;
   logic                 ring_busy_next;
 
-  logic [3:0]      read_en_delay [2];
-  logic [3:0][4:0] read_target_delay [3];
+  logic [3:0] read_en_delay [2];
 
   // slot start at E+8, the ring loads the staging buffer at the end of E+7
   always_ff @(posedge clk) begin
@@ -199,7 +214,8 @@ module pair_seq
   assign cap_end = slot_active && slot_count == 6'(SLOT_MAX - 1);
 
   // tasks between full groups first, then the rest, each part in canonical order
-  // circle(G0,G1) is never pending because it always runs first, from the staging buffer
+  // circle(G0,G1) is never pending because it always runs first, from the staging buffer.
+  // A full circle(G2,G3) comes first at the slot start and leaves at once, so bit 0 is never held.
   always_comb begin
     for (int i = 1; i < TASKS; i++) begin
       start_pending[i-1] = cand_count >= full_from[i];
@@ -207,7 +223,7 @@ module pair_seq
     end
   end
 
-  assign pop_source = start ? start_pending : pending;
+  assign pop_source = start ? start_pending : {pending, 1'b0};
 
   always_comb begin
     pop_found = 1'b0;
@@ -256,7 +272,7 @@ module pair_seq
       read_active_next = pop_found;
       read_task_next = pop_task;
       read_index_next = '0;
-      pending_next = pop_rest;
+      pending_next = pop_rest[2*LATER-1:1];
     end else if (cap_end || !slot_active) begin
       slot_active_next = 1'b0;
       run_valid_next = 1'b0;
@@ -279,7 +295,7 @@ module pair_seq
         read_active_next = 1'b1;
         read_task_next = pop_task;
         read_index_next = '0;
-        pending_next = pop_rest;
+        pending_next = pop_rest[2*LATER-1:1];
       end
 
       if (run_valid && run_left == 5'd1) begin
@@ -388,7 +404,6 @@ module pair_seq
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       store_rd_addr[s] <= {slot_xnum_next[1:0], read_cand[read_task_next][s][read_index_next][5:2]};
-      read_target_delay[0][s] <= read_target[read_task_next][s][read_index_next];
     end
   end
 
@@ -403,12 +418,26 @@ module pair_seq
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_target_delay[1] <= read_target_delay[0];
-    read_target_delay[2] <= read_target_delay[1];
-  end
-
   assign shadow_wr_en = read_en_delay[1];
-  assign shadow_wr_position = read_target_delay[2];
+
+  // shadow position of each read, delayed alike
+  // A position bit that no read of the store can set is tied to 0 instead of being carried.
+  for (genvar s = 0; s < 4; s++) begin : g_target
+    localparam logic [4:0] USED_BITS = target_bits(s);
+
+    for (genvar b = 0; b < 5; b++) begin : g_bit
+      if (USED_BITS[b]) begin : g_delay
+        logic [2:0] target_delay;
+
+        always_ff @(posedge clk) begin
+          target_delay <= {target_delay[1:0], read_target[read_task_next][s][read_index_next][b]};
+        end
+
+        assign shadow_wr_position[s][b] = target_delay[2];
+      end else begin : g_unused
+        assign shadow_wr_position[s][b] = 1'b0;
+      end
+    end
+  end
 
 endmodule

@@ -70,14 +70,14 @@ module pair_tester (
   logic [23:0]        c_base_i;
   logic [23:0]        c_base_j;
   logic               c_ok;
-  logic [19:0]        c_product_i_sum;
-  logic [19:1]        c_product_i_carry;
-  logic [19:0]        c_product_j_sum;
-  logic [19:1]        c_product_j_carry;
-  logic [21:0]        c_lower_sum;
-  logic [21:1]        c_lower_carry;
-  logic [21:0]        c_upper_sum;
-  logic [21:1]        c_upper_carry;
+  logic [18:0]        c_product_i_sum;
+  logic [19:5]        c_product_i_carry;
+  logic [18:0]        c_product_j_sum;
+  logic [19:5]        c_product_j_carry;
+  logic [20:0]        c_lower_sum;
+  logic [21:6]        c_lower_carry;
+  logic [20:0]        c_upper_sum;
+  logic [21:6]        c_upper_carry;
 
   logic signed [23:0] ni;
   logic [12:0]        lower_low;
@@ -90,10 +90,10 @@ module pair_tester (
   logic               d_lower_low_ok;
   logic               d_upper_low_ok;
   logic               d_nj_ahead;
-  logic [9:0]         d_lower_high_sum;
+  logic [8:0]         d_lower_high_sum;
   logic [9:0]         d_lower_high_carry;
   logic               d_lower_high_in;
-  logic [9:0]         d_upper_high_sum;
+  logic [8:0]         d_upper_high_sum;
   logic [9:0]         d_upper_high_carry;
   logic               d_upper_high_in;
   logic [9:0]         lower_high;
@@ -234,31 +234,32 @@ module pair_tester (
 
   // The correction 2048 V, less V when S is negative, turns each product back into d0 times the versine.
   // It is added to 1024 (d0_i - d0_j), formed in stage b, so that stage d adds three rows, and the base of
-  // Nj already holds the 1 taken off for its sign. Bit 0 of a carry row is always 0 and is not registered.
+  // Nj already holds the 1 taken off for its sign. Only the row bits that the trees can set are registered.
+  // The carry rows start at bit 5 with 8 rows and at bit 6 with 10 rows, and no sum row reaches the top bit.
   assign correction = {b_versine_i, 11'b0} - (b_flip ? 19'(b_versine_i) : '0);
 
   always_ff @(posedge gated_clk) begin
     c_base_i <= (24'($signed(b_d0_difference)) <<< 10) + 24'(correction);
     c_base_j <= (24'($signed(b_d0_difference)) <<< 10) - 24'(correction) - 24'd1;
     c_ok <= b_z_ok && b_sine_upper >= s_min;
-    c_product_i_sum <= product_i_sum;
-    c_product_i_carry <= product_i_carry[19:1];
-    c_product_j_sum <= product_j_sum;
-    c_product_j_carry <= product_j_carry[19:1];
-    c_lower_sum <= lower_sum;
-    c_lower_carry <= lower_carry[21:1];
-    c_upper_sum <= upper_sum;
-    c_upper_carry <= upper_carry[21:1];
+    c_product_i_sum <= product_i_sum[18:0];
+    c_product_i_carry <= product_i_carry[19:5];
+    c_product_j_sum <= product_j_sum[18:0];
+    c_product_j_carry <= product_j_carry[19:5];
+    c_lower_sum <= lower_sum[20:0];
+    c_lower_carry <= lower_carry[21:6];
+    c_upper_sum <= upper_sum[20:0];
+    c_upper_carry <= upper_carry[21:6];
   end
 
   // stage d sums Ni = d0_i Cq - 1024 d0_j, Nj = 1024 d0_i - d0_j Cq and the bounds L Sm and U Sm
   // Only the sign of Nj - 1 is kept. The compares of Ni with its bounds are split at bit 12: the low halves,
   // which leave the adders first, are compared here and the high halves in stage e, where the bounds' high
   // halves are added from their two rows and the carry out of the low half.
-  assign ni = c_base_i - 24'(c_product_i_sum) - 24'({c_product_i_carry, 1'b0});
-  assign nj_less_one = c_base_j + 24'(c_product_j_sum) + 24'({c_product_j_carry, 1'b0});
-  assign lower_low = 13'(c_lower_sum[11:0]) + 13'({c_lower_carry[11:1], 1'b0});
-  assign upper_low = 13'(c_upper_sum[11:0]) + 13'({c_upper_carry[11:1], 1'b0});
+  assign ni = c_base_i - 24'(c_product_i_sum) - 24'({c_product_i_carry, 5'b0});
+  assign nj_less_one = c_base_j + 24'(c_product_j_sum) + 24'({c_product_j_carry, 5'b0});
+  assign lower_low = 13'(c_lower_sum[11:0]) + 13'({c_lower_carry[11:6], 6'b0});
+  assign upper_low = 13'(c_upper_sum[11:0]) + 13'({c_upper_carry[11:6], 6'b0});
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
@@ -274,18 +275,18 @@ module pair_tester (
     d_ni_low_set <= ni[11:0] != '0;
     d_lower_low_ok <= ni[11:0] >= lower_low[11:0];
     d_upper_low_ok <= ni[11:0] <= upper_low[11:0];
-    d_lower_high_sum <= c_lower_sum[21:12];
+    d_lower_high_sum <= c_lower_sum[20:12];
     d_lower_high_carry <= c_lower_carry[21:12];
     d_lower_high_in <= lower_low[12];
-    d_upper_high_sum <= c_upper_sum[21:12];
+    d_upper_high_sum <= c_upper_sum[20:12];
     d_upper_high_carry <= c_upper_carry[21:12];
     d_upper_high_in <= upper_low[12];
   end
 
   // stage e passes a pair with both flight distances ahead and the radius within its bounds
   assign ni_ahead = !d_ni_high[11] && (d_ni_high != '0 || d_ni_low_set);
-  assign lower_high = d_lower_high_sum + d_lower_high_carry + 10'(d_lower_high_in);
-  assign upper_high = d_upper_high_sum + d_upper_high_carry + 10'(d_upper_high_in);
+  assign lower_high = 10'(d_lower_high_sum) + d_lower_high_carry + 10'(d_lower_high_in);
+  assign upper_high = 10'(d_upper_high_sum) + d_upper_high_carry + 10'(d_upper_high_in);
   assign above_lower = d_ni_high > $signed({2'b00, lower_high}) || (d_ni_high == $signed({2'b00, lower_high}) && d_lower_low_ok);
   assign below_upper = d_ni_high < $signed({2'b00, upper_high}) || (d_ni_high == $signed({2'b00, upper_high}) && d_upper_low_ok);
 

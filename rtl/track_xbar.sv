@@ -32,6 +32,7 @@ module track_xbar
   logic [3:0]            wr_en_next;
   logic [3:0][5:0]       wr_addr_next;
   logic [3:0][63:0]      wr_data_next;
+  logic [3:0][61:0]      wr_entry;
 
   // a crossing's numbers start in the first clock of its frame
   assign valid = cand_valid & {LANES{cand_slot_live}};
@@ -80,12 +81,19 @@ module track_xbar
     end
   end
 
+  // Bit 11 of L and U is not registered and is written as 0, because both roots are below 2048.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (wr_en_next[s]) begin
         store_wr_addr[s] <= wr_addr_next[s];
-        store_wr_data[s] <= wr_data_next[s];
+        wr_entry[s] <= {wr_data_next[s][63:60], wr_data_next[s][58:48], wr_data_next[s][46:0]};
       end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      store_wr_data[s] = {wr_entry[s][61:58], 1'b0, wr_entry[s][57:47], 1'b0, wr_entry[s][46:0]};
     end
   end
 

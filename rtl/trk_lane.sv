@@ -187,9 +187,9 @@ module trk_lane
   logic [11:0] phi0_second;
   logic [11:0] z0_second;
   logic [22:0] lower_sum_second;
-  logic [22:1] lower_carry_second;
+  logic [22:2] lower_carry_second;
   logic [22:0] upper_sum_second;
-  logic [22:1] upper_carry_second;
+  logic [22:2] upper_carry_second;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_sync_n) begin
@@ -209,9 +209,9 @@ module trk_lane
     phi0_second <= port_word[W_PHI0_LSB +: 12];
     z0_second <= port_word[W_Z0_LSB +: 12];
     lower_sum_second <= lower_sum_next;
-    lower_carry_second <= lower_carry_next[22:1];
+    lower_carry_second <= lower_carry_next[22:2];
     upper_sum_second <= upper_sum_next;
-    upper_carry_second <= upper_carry_next[22:1];
+    upper_carry_second <= upper_carry_next[22:2];
   end
 
   // stage 2 cuts and binning
@@ -247,8 +247,9 @@ module trk_lane
   assign displaced = magnitude_reaches(18'($signed(d0_second)), 18'(cfg_second.d0_disp));
 
   // stage 2 radicands, negative when the limit is below |d0|
-  assign lower_radicand = lower_sum_second + {lower_carry_second, 1'b0};
-  assign upper_radicand = upper_sum_second + {upper_carry_second, 1'b0};
+  // The last carry rows are 0 in their two low bits, so those are not registered.
+  assign lower_radicand = lower_sum_second + {lower_carry_second, 2'b0};
+  assign upper_radicand = upper_sum_second + {upper_carry_second, 2'b0};
 
   assign candidate = pass && displaced && magnitude_within(18'($signed(d0_second)), 18'd2047) && !upper_radicand[22];
 
