@@ -10,3 +10,4 @@ final-03,2026-12-25,uncommitted,final,9.0,0,3.9,471,0,14874,79840
 final-04,2026-12-25,uncommitted,final,13.9,0,-6.9,395,0,15220,
 final-05,2026-12-25,uncommitted,final,14.5,0,7.6,453,0,15363,83677
 final-06,2026-12-25,uncommitted,final,6.2,0,9.2,639,0,15431,86017
+signoff-01,2026-12-25,051dec0,sign-off,3.8,0,9.2,,0,15314,85997
