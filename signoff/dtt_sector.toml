@@ -51,3 +51,12 @@ name = "decision_valid_unreset"
 build = "sed -i '/third_valid <= 1.b0;/d' rtl/decision.sv"
 command = "make check-xprop-rtl"
 says = "FAIL four-state outputs (RTL)"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; test_mode holds the reset synchronizers inactive and is 0 in operation"
+
+[power]
+workload = "test=workload"
