@@ -27,6 +27,11 @@ DONT_USE = DFFHQx4_* DFFLQx4_* DHLx*_* DLLx*_* *x1p*_ASAP7* *xp*_ASAP7*
 all: final
 
 # synthesis
+# Synthesis times clk SYNTH_ALLOWANCE_PS short of the layout's period. It maps
+# plain flip-flops, and the scan flip-flops that replace them after the
+# floorplan need 12 to 17 ps more setup at SS and drive the chain besides. The
+# rest of the allowance is kept for the clock tree and for the ECO revision.
+SYNTH_ALLOWANCE_PS ?= 36
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 
@@ -34,6 +39,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 	mkdir -p $(SYNTH_DIR)
+	CLK_PERIOD_PS=$$(($(CLK_PERIOD_PS) - $(SYNTH_ALLOWANCE_PS))) \
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC=$(FUNC_SDC) SDC_FREE_SCAN_ENABLE=1 \
 	SYNTH_VT_LIST="$(VT_LIST)" SYNTH_MACROS="$(MACROS)" SYNTH_DONT_USE="$(DONT_USE)" \
@@ -62,19 +68,27 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
-# Outline, macros and pins are worked out from the netlist. Until RTL freeze
-# the core follows the netlist's area; CORE_SIZE (width and height in um)
-# fixes it from then on.
-CORE_SIZE ?=
+# The outline is fixed in the floorplan script. Macros and pins are found in
+# the netlist.
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan/pins.tcl
 
 $(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@) \
-		$(if $(CORE_SIZE),--core $(CORE_SIZE))
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@)
 
-LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL)
+# Registers that the scan chains may end on, so that every scan output is known
+# in operation after a reset. Cell functions are the same in every threshold
+# flavour, so the LVT Liberty serves for all.
+RESET_REGISTERS = $(LAYOUT_DIR)/floorplan/reset_registers.txt
+FUNCTION_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+
+$(RESET_REGISTERS): $(SYNTH_NETLIST) flow/reset_registers.py
+	mkdir -p $(dir $@)
+	$(PYTHON) flow/reset_registers.py --netlist $(SYNTH_NETLIST) --lib $(FUNCTION_LIBS) > $@.tmp
+	mv $@.tmp $@
+
+LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL) $(RESET_REGISTERS)
 
 floorplan: $(LAYOUT_INPUTS)
 	$(LAYOUT) floorplan
@@ -130,9 +144,11 @@ report-clocks:
 	done
 
 # checks
-check-floorplan:
-	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/3_place.def --netlist $(SYNTH_NETLIST) \
-		--lef $(CELL_LEFS) --config flow/config.mk
+# The outline is sized for the routed block, so the floorplan and scan targets
+# are held on the final layout.
+check-floorplan: final
+	$(PYTHON) flow/check_floorplan.py --def $(RESULTS)/6_final.def --lef $(CELL_LEFS) \
+		--config flow/config.mk --reset-registers $(RESET_REGISTERS)
 
 include scripts/checks.mk
 include $(TOOLS_DIR)/equiv.mk

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed design and the flow settings to the floorplan and scan targets."""
+"""Hold the routed design and the flow settings to the floorplan and scan targets."""
 import argparse
 import re
 import sys
@@ -8,9 +8,10 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
-from floorplan import lef_sizes, read_netlist  # noqa: E402
+from floorplan import CORE_HEIGHT, CORE_WIDTH, lef_sizes  # noqa: E402
 
 UTILIZATION = (0.62, 0.64)
+CORE_TOLERANCE_UM = 0.3
 ASPECT = (1.38, 1.42)
 CLOCK_CENTRE_UM = 2.0
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
@@ -107,9 +108,10 @@ def def_sections(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--reset-registers", required=True,
+                        help="registers known after a reset, one name a line")
     args = parser.parse_args()
 
     check = Check()
@@ -120,25 +122,24 @@ def main():
     die_width, die_height = die[2] - die[0], die[3] - die[1]
 
     # outline
-    _, instances = read_netlist(args.netlist)
-    synthesized = sum(sizes[m][0] * sizes[m][1] for m, _ in instances)
     macros = {name: c for name, c in components.items() if c[0].startswith("fakeregfile")}
     core_x0, core_y0 = core[0], core[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    utilization = synthesized / (core_width * core_height)
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"outline sized for {100 * utilization:.1f}% of the synthesized area (63% wanted)")
+    check(abs(core_width - CORE_WIDTH) < CORE_TOLERANCE_UM and abs(core_height - CORE_HEIGHT) < CORE_TOLERANCE_UM,
+          f"core {core_width:.2f} x {core_height:.2f} um, the fixed outline of {CORE_WIDTH} x {CORE_HEIGHT} um")
     aspect = die_width / die_height
-    check(ASPECT[0] <= aspect <= ASPECT[1],
-          f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} east-west, "
-          f"core {core_width:.2f} x {core_height:.2f} um")
+    check(ASPECT[0] <= aspect <= ASPECT[1], f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} east-west")
+
+    # Utilization counts cells, taps and macros over the core, fill and decap
+    # aside, as sign-off does.
     placed = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in components.values()
                  if not c[0].startswith(("FILLER", "DECAP")))
+    utilization = placed / (core_width * core_height)
+    check(UTILIZATION[0] <= utilization <= UTILIZATION[1], f"utilization {100 * utilization:.1f}% (63% wanted)")
     outside = [n for n, c in components.items() if c[0] in sizes and not (
         core_x0 - 1e-3 <= c[1] and c[1] + sizes[c[0]][0] <= core[2] + 1e-3
         and core_y0 - 1e-3 <= c[2] and c[2] + sizes[c[0]][1] <= core[3] + 1e-3)]
-    check(not outside, f"placed utilization {100 * placed / (core_width * core_height):.1f}%, "
-          f"every cell inside the core ({len(outside)} outside)")
+    check(not outside, f"every cell inside the core ({len(outside)} outside)")
 
     # macros
     hist = {n: c for n, c in macros.items() if c[0] == "fakeregfile_32x46"}
@@ -316,6 +317,7 @@ def main():
     lengths = [len(chain) for chain in chains.values() if chain and domain[chain[0]] == "clk"]
     check(lengths and max(lengths) <= min(lengths) * (1 + CHAIN_SPREAD) + 1,
           f"clk chains of {min(lengths, default=0)} to {max(lengths, default=0)} flip-flops")
+    known = set(Path(args.reset_registers).read_text().split())
     ends = 0
     for port, chain in chains.items():
         if not chain:
@@ -323,11 +325,9 @@ def main():
         last = chain[-1]
         out_port = port.replace("scan_in", "scan_out")
         out_net = next((net for net, terminals in nets.items() if ("PIN", out_port) in terminals), None)
-        ok = source(out_net) == last
-        if samples_other_domain(last):
-            ok = False
-        ends += ok
-    check(ends == len(chains), f"chains end at their scan outputs, none on a flip-flop that samples the other clock ({ends} of {len(chains)})")
+        ends += source(out_net) == last and last in known and not samples_other_domain(last)
+    check(ends == len(chains), "chains end at their scan outputs on a flip-flop known after reset, none on one "
+          f"that samples the other clock ({ends} of {len(chains)})")
     resets = [n for n in plain_flops if not components[n][0].startswith("DFFASR")]
     check(not resets, f"{len(plain_flops)} plain flip-flops, all reset synchronizers ({len(resets)} others)")
 

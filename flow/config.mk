@@ -40,6 +40,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export RESET_REGISTERS = $(FLOORPLAN_DIR)/reset_registers.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 
 # clock tree
@@ -50,9 +51,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and clock pins see at most 60 ps of slew at the typical corner.
 export CTS_ARGS = -sink_clustering_enable -max_skew 30 -max_slew 45 \
 	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Setup is repaired 40 ps over the limit, so that the routed block keeps the
+# margin that the ECO revision's 734 ps needs. Repaired to the limit alone, it
+# kept 10 ps after global routing and 3.8 ps at sign-off (final-06).
 # Hold is repaired 20 ps over the limit, since latencies move after routing:
 # with 10 ps, two port inputs missed hold by up to 7 ps at sign-off.
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 20
 # Timing repair may not remove buffers, since it took out port buffers that
 # every switching port must keep.

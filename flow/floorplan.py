@@ -1,12 +1,9 @@
 #!/usr/bin/env python3
 """Write the outline, macro placement and pin placement of dtt_sector.
 
-The outline follows from the synthesized netlist: standard-cell area plus macro
-area at the target utilization, in a die of the target aspect ratio with the
-long side east-west. Macros and ports are found in the netlist by name.
+The outline is fixed. Macros and ports are found in the netlist by name.
 """
 import argparse
-import math
 import re
 from pathlib import Path
 
@@ -14,9 +11,14 @@ ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 DIE_MARGIN = 2.16
 
-# grids the outline and macros snap to, in um
-CORE_X_GRID = 0.216
-CORE_Y_GRID = 0.54
+# The core was fixed at RTL freeze for 63% utilization of the routed block
+# (cells, taps and macros over the core, fill aside), in a die of 1.4 to 1.
+# Width and height are multiples of 0.216 and 0.54 um. The derivation is in
+# the runs record closure-02.
+CORE_WIDTH = 186.192
+CORE_HEIGHT = 131.76
+
+# grid the macros snap to, in um
 MACRO_X_GRID = 0.432
 MACRO_Y_GRID = 2.16
 
@@ -77,21 +79,6 @@ def bit_index(port):
 
 def port_order(port):
     return (re.sub(r"\[\d+\]$", "", port), bit_index(port))
-
-
-def outline(args, std_area, macro_area):
-    """Core width and height for the utilization, in a die of the aspect ratio."""
-    if args.core:
-        width, height = args.core
-    else:
-        area = (std_area + macro_area) / args.utilization
-        # (width + 2m) = aspect (height + 2m) with width * height = area
-        slack = 2 * DIE_MARGIN * (args.aspect - 1)
-        height = (-slack + math.sqrt(slack * slack + 4 * args.aspect * area)) / (2 * args.aspect)
-        width = area / height
-    width = snap(width, CORE_X_GRID)
-    height = snap(height, CORE_Y_GRID)
-    return width, height
 
 
 def histogram_macros(instances):
@@ -221,10 +208,6 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--utilization", type=float, default=0.63)
-    parser.add_argument("--aspect", type=float, default=1.4)
-    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="fixed core size in um, in place of the computed one")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -233,7 +216,7 @@ def main():
     std_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if not m.startswith("fakeregfile"))
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m.startswith("fakeregfile"))
 
-    width, height = outline(args, std_area, macro_area)
+    width, height = CORE_WIDTH, CORE_HEIGHT
     core = (DIE_MARGIN, DIE_MARGIN)
     die_width, die_height = width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN
     macro_lines, bands = place_macros(instances, sizes, core, width, height)
@@ -250,7 +233,7 @@ def main():
     (out / "outline.txt").write_text(
         f"standard cells {std_area:.1f} um2\nmacros {macro_area:.1f} um2\n"
         f"core {width:.3f} x {height:.3f} um\ndie {die_width:.3f} x {die_height:.3f} um\n"
-        f"utilization {100 * utilization:.1f} %\n")
+        f"synthesized utilization {100 * utilization:.1f} %\n")
     print((out / "outline.txt").read_text(), end="")
 
 

@@ -1,2 +1,2 @@
-# The placed design as DEF, for the floorplan check and for pictures.
+# The placed design as DEF, for the early sign-off run.
 write_def $::env(RESULTS_DIR)/3_place.def

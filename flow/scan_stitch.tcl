@@ -1,6 +1,7 @@
-# A chain never ends on a flip-flop that samples the other domain, such as the
-# first stage of a synchronizer, because its scan output would then carry an
-# asynchronous value in capture.
+# Each chain ends on a flip-flop with a reset, so that its scan output is known
+# in operation once the block has been reset. It never ends on a flip-flop that
+# samples the other domain, such as the first stage of a synchronizer, because
+# its scan output would then carry an asynchronous value in capture.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set strip [expr {round(5.4 * [$block getDbUnitsPerMicron])}]
@@ -93,6 +94,16 @@ foreach inst [dict keys $domain] {
 }
 utl::info FLW 7 "[llength $samplers] scan flip-flops sample the other clock domain"
 
+# registers known after one clock edge in reset
+set reset_registers [dict create]
+set list_file [open $::env(RESET_REGISTERS)]
+foreach name [split [read $list_file] "\n"] {
+  if {$name ne ""} {
+    dict set reset_registers $name 1
+  }
+}
+close $list_file
+
 proc serpentine {insts strip} {
   set keyed {}
   foreach inst $insts {
@@ -126,8 +137,12 @@ lappend chains $pclk_flops
 # the pclk domain makes the last chain.
 set chain 0
 foreach flops $chains {
-  for {set last [expr {[llength $flops] - 1}]} {$last > 0} {incr last -1} {
-    if {[lindex $flops $last] ni $samplers} break
+  for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+    set flop [lindex $flops $last]
+    if {[dict exists $reset_registers [string map {\\ {}} [$flop getName]]] && $flop ni $samplers} break
+  }
+  if {$last < 0} {
+    utl::error FLW 8 "scan chain $chain has no flip-flop with a reset to end on"
   }
   set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -158,7 +173,7 @@ foreach flops $chains {
     $buffer setLocation {*}[[lindex $flops end] getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous
-    set out_net [odb::dbNet_create $block "scan_out_buffer_$chain"]
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
     [$buffer findITerm Y] connect $out_net
     $scan_out connect $out_net
   }
@@ -171,6 +186,7 @@ foreach flops $chains {
   if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
     odb::dbNet_destroy $tied
   }
-  utl::info FLW 4 "scan chain $chain: [llength $flops] flip-flops, clock [dict get $domain [lindex $flops 0]]"
+  utl::info FLW 4 "scan chain $chain: [llength $flops] flip-flops, clock [dict get $domain [lindex $flops 0]],\
+    ending on [[lindex $flops end] getName]"
   incr chain
 }
