@@ -88,6 +88,6 @@ check-xprop-netlist:
 PICTURE = doc/layout.png
 
 picture:
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def IMAGE_RESOLUTION=0.25 \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 \
 	IMAGE_FILE=$(CURDIR)/$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
 		> $(BUILD_DIR)/picture.log 2>&1

@@ -1,0 +1,68 @@
+# Ignimbrite-DTT sector processor
+
+`dtt_sector` is the displaced-track trigger sector processor of a Level-1
+track-trigger ASIC, on ASAP7. Each clock it takes four fitted track words of
+one azimuth sector, cuts and bins them into per-lane histograms, sums
+five-bin windows across the sector edges with its two neighbours over halo
+links, tests pairs of displaced tracks for a common vertex in an array of ten
+pair testers, and once per bunch crossing emits a 64-bit decision word. Nine
+sectors form a ring on the chip.
+
+![Routed layout](doc/layout.png)
+
+## Status
+
+The base revision is **not signed off yet**. RTL is frozen at commit
+`cc50404`; the outline is fixed at a die of 190.512 x 136.08 um. The figures
+below come from the whole sign-off run signoff-02 (layout of closure-02,
+configuration of commit `5e0d330`; record in [runs/signoff-02.rst](runs/signoff-02.rst))
+unless a row names another run. Open items are listed in `signoff/pending`.
+
+| target | limit | measured | state |
+|---|---|---|---|
+| main clock, base revision | 756 ps at SS, 5% OCV, 3% uncertainty | setup slack +41.9 ps | met |
+| hold, every corner | 8 ps uncertainty | +0.6 ps at FF | met |
+| APB clock | 10 ns, asynchronous | crossings listed and passing (`--only crossings`) | met |
+| clock insertion delay | at most 380 ps at SS | 298.6 ps worst pin (own check, closure-02) | met |
+| port register skew | sign-off window | 12.8 ps | met |
+| SLVT share | at most 35% of cells | 8.0% (own check, closure-02) | met |
+| utilization, aspect | 63%, 1.4:1 | 62.7%, 1.400:1 | met |
+| routing layers | signals on M1 to M7 | 0 router violations, DRC and LVS pass | met |
+| static IR drop | at most 3% per rail | 3.43% VDD, 3.60% VSS | **open** |
+| decision latency | at most 53 clocks | 50 | met |
+| pair tests per crossing | 264 (T = 8, C = 33) | 330 (T = 10) | met |
+| tester count | 3 to 10, nearest 85,000 cells | 10 (70,483 cells at synthesis) | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 83.3%, 90% | **open** |
+| coverage | 90% lines and branches | 100%, 99.8% | met |
+| equivalence, gate-level bench | pass | pass | met |
+| ECO revision at 734 ps | signed off, at most 6% of instances touched | see [eco/](eco/) | **open** |
+
+## Documents
+
+| document | content |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | function, pipeline, memories, pair-test arithmetic, decision word |
+| [doc/interface.rst](doc/interface.rst) | ports, APB registers, resets, requests that meet |
+| [doc/integration.rst](doc/integration.rst) | sector ring, clock and port budgets, bring-up |
+| [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
+| [runs/](runs/README.rst) | table and records of the layout runs |
+| [tools/](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and their versions |
+
+## Building and testing
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
+KLayout, Python 3 with pytest, and the tools listed in
+[tools/README.rst](tools/README.rst).
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, case check, sign-off lock, design, bench, coverage and mutants, synthesis and layout to GDS, the early and layout sign-off gates, the floorplan check and equivalence |
+| `make sim` | the bench on the RTL, every run |
+| `make final` | synthesis and layout to GDS in `build/` |
+| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make signoff` | the full sign-off run and the project's own checks |
+| `make eco` | the ECO rounds on the base's routed database |
+
+`build/` may be a link to a cache folder; every stage rebuilds from the
+committed files.
