@@ -74,6 +74,7 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=vertex",
+      "+test=bounds",
       "+test=random"
     ],
     "timescale": "1ns/1ps"

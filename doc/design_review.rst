@@ -40,6 +40,7 @@ runs are named by their ``+test`` argument (see ``tb/README.rst``).
      - Lanes compute L and U from R_min, R_max and d0; the tester checks
        ``L |S| <= |N| <= U |S|``.
      - model unit tests on vertices around R_min and R_max; bench ``vertex``
+       and ``bounds`` (pairs on and around every bound, on every tester)
    * - DR-4
      - A commit split a crossing between two configurations.
      - medium

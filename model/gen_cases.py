@@ -496,6 +496,18 @@ def stat_errors(before):
     return value
 
 
+def starts_at_decision(run, cfg):
+    """Frames from idle one clock before, in and one clock after the clock of the decision word before them.
+
+    The crossing before times out at 34 clocks, so after 49 idle clocks the new frame opens in the clock
+    of its decision word and on the same configuration copy.
+    """
+    first = run.traffic(cfg)
+    for gap in (48, 49, 50):
+        run.idle(first + 33 + gap - run.now)
+        first = run.traffic(cfg)
+
+
 # runs
 
 def loaded_frame(run, cfg, length):
@@ -673,7 +685,9 @@ def run_framing():
             words[1 + rng.randrange(3)] = prompt_track(rng, cfg_a)
         run.stimulus.append((k in start_set, words))
 
-    # idle commit, status read-back, then two more crossings
+    # frames that open in the clock of a decision word, on the copy of set A, then an idle commit that
+    # must find that copy drained, and the status registers
+    starts_at_decision(run, cfg_a)
     run.write_set(1)
     run.idle(90)
     commit_cycle = run.commit()
@@ -682,7 +696,13 @@ def run_framing():
     run.read_status(model.ADDR_STAT_ERRORS, stat_errors(commit_cycle))
     run.wait_apb()
     run.traffic(cfg_b)
-    run.traffic(cfg_b)
+
+    # the same on the copy of set B, and a commit back to set A
+    starts_at_decision(run, cfg_b)
+    run.write_set(0)
+    run.commit()
+    run.read_status(model.ADDR_COMMIT, 0x2)
+    run.settle(cfg_a)
     return run
 
 
@@ -747,9 +767,13 @@ def run_reset_clk():
     run.reach_safe_reset(cfg_a)
     release = run.rst(cfg_a) + RESET_LENGTH
 
-    # a start in the first clock after rst_n rises must be ignored, and a commit then gets pslverr
-    run.ignored_starts.add(release)
-    run.stimulus.append((True, [candidate_track(run.rng, cfg_a) for _ in range(4)]))
+    # Starts in the first clock after rst_n rises and before the reload can have arrived must be ignored,
+    # and a commit then gets pslverr. The pclk side sees rst_n released two pclk edges after it rises,
+    # more than 13 clocks, and only then sends the reload.
+    early = (release, release + 8, release + 12)
+    run.ignored_starts.update(early)
+    for cycle in range(release, release + 13):
+        run.stimulus.append((cycle in early, [candidate_track(run.rng, cfg_a) for _ in range(4)]))
     run.error_access(model.ADDR_COMMIT, write=True, data=1, cycle=release)
     run.read("THR0")
     run.read("THR1")
@@ -983,6 +1007,111 @@ def run_vertex():
     return run
 
 
+# bound cases: pairs that one compare decides, a chosen number of units inside or outside its bound
+
+BOUND_KINDS = ("lower", "upper", "ahead_j")
+BOUND_CROSSINGS = 200
+
+
+def candidate_terms(cfg):
+    """L and U of every d0 that makes a pair candidate under cfg."""
+    rng = random.Random(0)
+    terms = {}
+    for d0 in range(-2048, 2048):
+        selection = model.select_track(track(rng, cfg, 0, d0), 0, cfg)
+        if selection is not None and selection.candidate is not None:
+            terms[d0] = (selection.candidate.low, selection.candidate.high)
+    return terms
+
+
+def bound_pair(rng, cfg, terms, kind, inside, bits):
+    """phi0 and d0 of tracks i and j whose pair test turns on one compare.
+
+    The margin is sign Ni - max(L Sm, 1) for the lower bound, U Sm - sign Ni for the upper bound and
+    sign Nj - 1 for the flight of track j, S being the sign of dphi. It lies in [0, 2^bits) for a pair
+    inside and in [-2^bits, 0) for one outside, and every other condition of the pair test holds.
+    """
+    low, high = (0, (1 << bits) - 1) if inside else (-(1 << bits), -1)
+    smallest = min(index for index in range(128) if model.SIN_TABLE[index] >= cfg["S_MIN"])
+    d0_values = list(terms)
+    while True:
+        index = rng.randint(smallest, 127)
+        cos_q = model.COS_TABLE[index]
+        sin_m = model.SIN_TABLE[index]
+        sign = rng.choice((1, -1))
+        first = rng.randrange(len(d0_values))
+        for d0_i in d0_values[first:first + 256]:
+            lower, upper = terms[d0_i]
+            floor = lower * sin_m or 1
+            ceiling = upper * sin_m
+
+            # Ni moves in steps of 1024 with d0_j and Nj in steps of Cq, so the first value in the
+            # window with the right residue is taken
+            if kind == "ahead_j":
+                base, step, window = sign * 1024 * d0_i, cos_q, (1 + low, 1 + high)
+            elif kind == "lower":
+                base, step, window = sign * d0_i * cos_q, 1024, (floor + low, floor + high)
+            else:
+                base, step, window = sign * d0_i * cos_q, 1024, (ceiling - high, ceiling - low)
+            value = window[0] + (base - window[0]) % step
+            if value > window[1]:
+                continue
+            d0_j = sign * (base - value) // step
+            if d0_j not in terms:
+                continue
+
+            flight_i = sign * (d0_i * cos_q - 1024 * d0_j)
+            flight_j = sign * (1024 * d0_i - d0_j * cos_q)
+            holds = {"lower": flight_i >= floor, "upper": flight_i <= ceiling, "ahead_j": flight_j >= 1}
+            if not all(ok for name, ok in holds.items() if name != kind):
+                continue
+
+            angle = 32 * index + rng.randrange(32)
+            start = rng.randrange(4096 - angle)
+            phi_i, phi_j = (start, start + angle) if sign > 0 else (start + angle, start)
+            margin = {"lower": flight_i - floor, "upper": ceiling - flight_i, "ahead_j": flight_j - 1}[kind]
+            return (phi_i, d0_i), (phi_j, d0_j), margin
+
+
+def run_bounds():
+    cfg_a = base_config(D0_MAX=0x0FFF, D0_DISP=0x020, RMIN_SQ=1600 ** 2, RMAX_SQ=2047 ** 2, S_MIN=0x010,
+                        Z_WINDOW=24, VTX_COUNT=10)
+    cfg_b = base_config(D0_MAX=0x0FFF, D0_DISP=0x020, RMIN_SQ=300 ** 2, RMAX_SQ=1000 ** 2, S_MIN=0x010,
+                        Z_WINDOW=24, VTX_COUNT=10)
+    run = Run("bounds", 113, cfg_a, cfg_b)
+    rng = run.rng
+    terms = candidate_terms(cfg_a)
+    count = 4 * testers
+    schedule = model.slot_schedule(count, 33, testers)
+    run.bound_pairs = []
+
+    # Each clock of a circle task tests every track once, one pair on each tester. One clock of
+    # each of the two circle tasks carries designed pairs, and every pair has its own z level, so
+    # the other pairs of the crossing fail the z window.
+    spacing = 3 * cfg_a["Z_WINDOW"]
+    levels = range(-2000, 2000 - spacing, spacing)
+    for crossing in range(BOUND_CROSSINGS):
+        clocks = (rng.randrange(2 * testers - 1), rng.randrange(2 * testers - 1, min(33, 4 * testers - 2)))
+        tests = [test for clock in clocks for test in schedule[clock]]
+        heights = rng.sample(levels, len(tests))
+        words = [None] * count
+        for (tester, i, j), z0 in zip(tests, heights):
+            kind = rng.choice(BOUND_KINDS)
+            inside = rng.random() < 0.5
+            # small margins are drawn more often, because they show an error of any size
+            bits = rng.randint(0, rng.randint(0, 14))
+            (phi_i, d0_i), (phi_j, d0_j), margin = bound_pair(rng, cfg_a, terms, kind, inside, bits)
+            words[i] = track(rng, cfg_a, phi_i, d0_i, z0=z0)
+            z_offset = rng.randint(-cfg_a["Z_WINDOW"], cfg_a["Z_WINDOW"])
+            words[j] = track(rng, cfg_a, phi_j, d0_j, z0=z0 + z_offset)
+            pair = [model.select_track(word, 0, cfg_a).candidate for word in (words[i], words[j])]
+            assert model.pair_passes(pair[0], pair[1], cfg_a) == inside, ("bound pair", kind, inside, margin)
+            run.bound_pairs.append((crossing, tester, kind, margin))
+        assert None not in words
+        run.frame(33, run.spread(words, 33))
+    return run
+
+
 def random_config(rng):
     values = dict(D0_MAX=rng.randint(0x600, 0x1FFF), RINV_MAX=rng.randint(0x1000, 0x7FFF),
                   QUALITY=rng.randint(0, 3) | rng.randint(8, 15) << 4 | rng.randint(8, 15) << 8
@@ -1035,7 +1164,7 @@ def run_random():
 
 
 RUNS = [run_workload, run_frame34, run_counts, run_hist, run_framing, run_commit, run_reset_clk,
-        run_reset_apb, run_reset_both, run_vertex, run_random]
+        run_reset_apb, run_reset_both, run_vertex, run_bounds, run_random]
 
 
 def main():

@@ -170,6 +170,23 @@ def test_vertex_run_matches_geometry():
         assert (word >> 26) & 0xFF == expected
 
 
+def test_bound_pairs_reach_every_tester():
+    run = gen_cases.run_bounds()
+    crossings = run.finish()
+    assert len(crossings) == gen_cases.BOUND_CROSSINGS
+
+    # the z levels leave the designed pairs as the only ones that can pass
+    for number, crossing in enumerate(crossings):
+        inside = sum(margin >= 0 for index, _, _, margin in run.bound_pairs if index == number)
+        assert (crossing.results[0].word >> 26) & 0xFF == inside
+
+    # every tester meets each compare exactly at its bound and one unit outside it
+    for tester in range(model.TESTERS):
+        for kind in gen_cases.BOUND_KINDS:
+            margins = {margin for _, t, k, margin in run.bound_pairs if t == tester and k == kind}
+            assert {0, -1} <= margins, (tester, kind)
+
+
 # pair array schedule
 
 @pytest.mark.parametrize("testers, count, slot, tests", [
