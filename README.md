@@ -32,7 +32,7 @@ unless a row names another run. Open items are listed in `signoff/pending`.
 | decision latency | at most 53 clocks | 50 | met |
 | pair tests per crossing | 264 (T = 8, C = 33) | 330 (T = 10) | met |
 | tester count | 3 to 10, nearest 85,000 cells | 10 (70,483 cells at synthesis) | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 83.3%, 90% | **open** |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (`--only mutants` on the frozen RTL with the bounds run) | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
 | equivalence, gate-level bench | pass | pass | met |
 | ECO revision at 734 ps | signed off, at most 6% of instances touched | see [eco/](eco/) | **open** |
