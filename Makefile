@@ -153,3 +153,4 @@ check-floorplan: final
 include scripts/checks.mk
 include $(TOOLS_DIR)/equiv.mk
 include scripts/verify.mk
+include eco/eco.mk

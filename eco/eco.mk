@@ -1,0 +1,102 @@
+ECO_PERIOD_PS = 734
+ECO_ROUNDS = round1
+ECO_THREADS ?= 4
+ECO_DIR = $(abspath build/eco)
+
+# Setup is repaired with 10 ps in hand, because sign-off extracts the layout
+# on its own, and its worst setup slack has differed from the layout tool's
+# by up to 3 ps either way. Hold is repaired to 5 ps, and to 15 ps at the
+# link input registers, which sign-off reads about 10 ps worse.
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_PORT_HOLD_PS ?= 10
+
+# The touched cells of all rounds together, as a share of the base's cells.
+ECO_TOUCH_LIMIT_PCT = 6
+
+.PHONY: eco eco-start eco-count eco-views eco-equiv eco-cases eco-checks
+
+# start, as frozen
+ECO_START = $(ECO_DIR)/start
+ECO_START_FILES = $(foreach ext,odb def v sdc,$(ECO_START)/$(DESIGN).$(ext))
+
+$(ECO_START)/$(DESIGN).%: $(RESULTS)/6_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+eco-start: $(ECO_START_FILES)
+
+# rounds
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_RESULTS = $(ECO_LAYOUT_DIR)/results/asap7/$(DESIGN)/eco
+ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_LAYOUT_DIR) FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
+	ASAP7_USE_VT="$(VT_LIST)" FLOW_SDC=$(CURDIR)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR) \
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS)
+
+# Each round starts from the database of the round before it, the first
+# from the frozen base.
+ECO_PREVIOUS = $(ECO_START)/$(DESIGN).odb
+
+define eco_round
+$(ECO_RESULTS)/$(1).odb: $(ECO_PREVIOUS) eco/$(1).tcl eco/eco.mk
+	$(ECO_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=$(1) ECO_ROUND=$(1) \
+		ECO_INPUT=$(ECO_PREVIOUS) ECO_OUTPUT=$$@ \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_HOLD_PS=$(ECO_PORT_HOLD_PS)
+
+ECO_PREVIOUS := $(ECO_RESULTS)/$(1).odb
+endef
+
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
+
+# final database, report and GDS
+# The last round takes the place of the fill stage, so that the flow's own
+# final report and GDS merge run on it unchanged.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PREVIOUS)
+	cp $< $@
+	cp $(<:.odb=.sdc) $(@:.odb=.sdc)
+
+$(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_LAYOUT) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_LAYOUT) do-gds
+
+eco: eco-start $(ECO_RESULTS)/6_final.gds
+
+# touched cells
+eco-count: $(ECO_START)/$(DESIGN).def $(ECO_RESULTS)/6_final.def
+	$(PYTHON) eco/count_cells.py --base $(ECO_START)/$(DESIGN).def --eco $(ECO_RESULTS)/6_final.def \
+		--limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $(ECO_DIR)/touched.txt
+
+# equivalence with the frozen netlist
+include $(TOOLS_DIR)/eco_equiv.mk
+
+eco-equiv: $(ECO_START)/$(DESIGN).v $(ECO_RESULTS)/6_final.v
+	$(call eco_equiv,$(ECO_START)/$(DESIGN).v,$(ECO_RESULTS)/6_final.v)
+
+# hand-off views
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+
+eco-views: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(ECO_VIEWS_DIR)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_DIR)/$(DESIGN).gds
+	cp $(ECO_RESULTS)/6_final.def $(ECO_VIEWS_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS_DIR)/$(DESIGN).v
+	{ echo "set ::env(CLK_PERIOD_PS) $(ECO_PERIOD_PS)"; cat $(FUNC_SDC); } > $(ECO_VIEWS_DIR)/$(DESIGN)_func.sdc
+	cp $(SHIFT_SDC) $(ECO_VIEWS_DIR)/$(DESIGN)_shift.sdc
+	for corner in $(VIEW_CORNERS); do \
+		RESULTS_DIR=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+		FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLK_PERIOD_PS=$(ECO_PERIOD_PS) \
+		$(PNR_EXE) -exit -threads $(ECO_THREADS) flow/views.tcl > $(ECO_VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# own checks on the ECO database
+eco-checks: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
+		CLK_PERIOD_PS=$(ECO_PERIOD_PS)
+
+# test cases of 34-clock frames
+eco-cases:
+	$(PYTHON) eco/cases.py --out $(ECO_DIR)/cases

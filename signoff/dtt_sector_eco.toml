@@ -1,0 +1,67 @@
+include = "signoff/dtt_sector.limits.toml"
+design = "designs/dtt_sector_eco.json"
+patience = 3
+
+[files]
+synth = "build/dtt_sector/synth/dtt_sector.v"
+def = "build/eco/layout/results/asap7/dtt_sector/eco/6_final.def"
+gds = "build/eco/layout/results/asap7/dtt_sector/eco/6_final.gds"
+
+# The functional constraints read the clk period from CLK_PERIOD_PS.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "734" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan is added in layout, after the floorplan and placement. Operation holds scan_en and test_mode at 0, and test_mode at 1 bypasses the reset synchronizers"
+
+# clk at the ECO period
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.734
+uncertainty_ns = [0.008, 0.02202]
+
+# The ECO rounds resize, swap and add cells and move them on the base's
+# routed database. Its logic, ports, pins, outline and clock tree stay.
+[frozen]
+start = "build/eco/start/dtt_sector.def"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+# throughput and latency in frames of 34 clocks
+[[goal]]
+figure = "bench_pair_tests_per_crossing"
+min = 340                         # 10 testers x 34 clocks, in the workload run
+
+[[goal]]
+figure = "bench_max_decision_latency"
+max = 53                          # clocks after the crossing's last track word
+
+[[goal]]
+figure = "period_clk_ns"
+max = 0.734
+
+# Cells touched over all rounds, at most 6% of the base's cells. This bound
+# is stricter than the specification's, since a cell both resized and moved
+# counts twice and the synthesized netlist has fewer cells than the routed
+# base. The exact share is counted against the base's own cells by eco-count.
+[[goal]]
+figure = "eco_touched_share"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / synth_cells"
+max = 0.06
