@@ -12,30 +12,34 @@ sectors form a ring on the chip.
 
 ## Status
 
-The base revision is **not signed off yet**. RTL is frozen at commit
-`cc50404`; the outline is fixed at a die of 190.512 x 136.08 um. The figures
-below come from the whole sign-off run signoff-02 (layout of closure-02,
-configuration of commit `5e0d330`; record in [runs/signoff-02.rst](runs/signoff-02.rst))
-unless a row names another run. Open items are listed in `signoff/pending`.
+The base revision is **not signed off yet**. The whole sign-off run
+signoff-03 ([runs/signoff-03.rst](runs/signoff-03.rst); layout of pdn-02,
+project at commit `fae1491`) passed every check of the design and failed only
+on two pending rows that no longer covered a failure; they are removed, and
+the next whole run is expected to give SIGNOFF PASS but has not been made.
+RTL is frozen at commit `cc50404`; the outline is fixed at a die of
+190.512 x 136.08 um. Figures are from signoff-03 unless a row names another
+run. Open items are listed in `signoff/pending`.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| main clock, base revision | 756 ps at SS, 5% OCV, 3% uncertainty | setup slack +41.9 ps | met |
-| hold, every corner | 8 ps uncertainty | +0.6 ps at FF | met |
-| APB clock | 10 ns, asynchronous | crossings listed and passing (`--only crossings`) | met |
-| clock insertion delay | at most 380 ps at SS | 298.6 ps worst pin (own check, closure-02) | met |
-| port register skew | sign-off window | 12.8 ps | met |
-| SLVT share | at most 35% of cells | 8.0% (own check, closure-02) | met |
+| main clock, base revision | 756 ps at SS, 5% OCV, 3% uncertainty | setup slack +43.4 ps | met |
+| hold, every corner | 8 ps uncertainty | +6.8 ps at FF | met |
+| APB clock | 10 ns, asynchronous | crossings pass | met |
+| clock insertion delay | at most 380 ps at SS | 280.9 ps worst pin (own check, pdn-02) | met |
+| port register skew | sign-off window | 13.0 ps | met |
+| SLVT share | at most 35% of cells | 10.3% (own check, pdn-02) | met |
 | utilization, aspect | 63%, 1.4:1 | 62.7%, 1.400:1 | met |
 | routing layers | signals on M1 to M7 | 0 router violations, DRC and LVS pass | met |
-| static IR drop | at most 3% per rail | 3.43% VDD, 3.60% VSS | **open** |
+| static IR drop | at most 3% per rail | 1.73% VDD, 1.24% VSS (pdn-02) | met |
 | decision latency | at most 53 clocks | 50 | met |
 | pair tests per crossing | 264 (T = 8, C = 33) | 330 (T = 10) | met |
-| tester count | 3 to 10, nearest 85,000 cells | 10 (70,483 cells at synthesis) | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (`--only mutants` on the frozen RTL with the bounds run) | met |
+| tester count | 3 to 10, nearest 85,000 cells | 10 (70,483 cells at trial synthesis) | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
-| equivalence, gate-level bench | pass | pass | met |
-| ECO revision at 734 ps | signed off, at most 6% of instances touched | see [eco/](eco/) | **open** |
+| equivalence, gate-level bench, power | pass | pass (205.2 mW on the workload) | met |
+| whole sign-off, base | SIGNOFF PASS | not yet seen (see above) | **open** |
+| ECO revision at 734 ps | signed off, at most 6% of instances touched | round 1 touched 0.64% on closure-02, equivalent to the frozen netlist; no whole sign-off yet ([eco/round1.rst](eco/round1.rst)) | **open** |
 
 ## Documents
 
