@@ -5,7 +5,7 @@ BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb res
 BENCH_FILES = tb/apb_master.sv tb/dtt_sector_tb.sv
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: model-test cases cases-check sim signoff-function signoff-early signoff-layout signoff-full ci signoff
+.PHONY: model-test cases cases-check sim signoff-function signoff-early signoff-layout signoff-full signoff-eco ci signoff
 
 # reference model and cases
 model-test:
@@ -50,5 +50,8 @@ signoff-full: final
 # continuous integration
 ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
 
-# full sign-off from a clean checkout
-signoff: signoff-full checks
+signoff-eco: eco
+	signoff run signoff/dtt_sector_eco.toml
+
+# full sign-off from a clean checkout, the ECO revision included
+signoff: signoff-full checks eco-count eco-equiv eco-checks signoff-eco
