@@ -6,7 +6,7 @@ ECO_DIR = $(abspath build/eco)
 # Setup is repaired with 10 ps in hand, because sign-off extracts the layout
 # on its own, and its worst setup slack has differed from the layout tool's
 # by up to 3 ps either way. Hold is repaired to 5 ps, and to 15 ps at the
-# link input registers, which sign-off reads about 10 ps worse.
+# link input registers, which sign-off reads up to 10 ps worse.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 ECO_PORT_HOLD_PS ?= 10

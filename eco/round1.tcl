@@ -63,7 +63,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
 
 # hold repair
-# Sign-off reads hold at the link input registers about 10 ps worse than the
+# Sign-off reads hold at the link input registers up to 10 ps worse than the
 # layout tool, so their minimum input delay is taken ECO_PORT_HOLD_PS early
 # while hold is repaired, and set back to 0 after. Hold is repaired only where
 # an end falls short of the margin, since the repair would otherwise pad ends
