@@ -39,7 +39,7 @@ run. Open items are listed in `signoff/pending`.
 | coverage | 90% lines and branches | 100%, 99.8% | met |
 | equivalence, gate-level bench, power | pass | pass (205.2 mW on the workload) | met |
 | whole sign-off, base | SIGNOFF PASS | not yet seen (see above) | **open** |
-| ECO revision at 734 ps | signed off, at most 6% of instances touched | round 1 touched 0.64% on closure-02, equivalent to the frozen netlist; no whole sign-off yet ([eco/round1.rst](eco/round1.rst)) | **open** |
+| ECO revision at 734 ps | signed off, at most 6% of instances touched | round 1 on pdn-02: setup +17.7 ps and hold +13.1 ps at 734 ps by sign-off's slack check, 0.72% of instances touched, equivalent to the frozen netlist; no whole sign-off yet ([eco/round1.rst](eco/round1.rst)) | **open** |
 
 ## Documents
 
