@@ -94,17 +94,14 @@ Checks
 
 On both bases the final netlist is equivalent to the frozen netlist register by register, with scan held off. A
 gate swapped in a copy of the netlist (an OR for an AND in the pair array) was found different. On pdn-02 the
-frozen check kept ports, logic, clock tree, pins, pin order and outline unchanged. The testbench passes every run
-at 734 ps, with 340 pair tests in each crossing of the 34-clock workload and a largest latency of 50 clocks. The
-round itself takes about 30 s on four threads, and ``make eco`` about a minute.
-
-On closure-02, the base before pdn-02, the same round and its database passed sign-off's slack, frozen, placement,
-routing, electrical and clock checks and the project's own checks (clock insertion, SLVT share, scan shift through
-all 17 chains, four-state outputs).
+frozen check kept ports, logic, clock tree, pins, pin order and outline unchanged, and sign-off's placement,
+routing, electrical and clock checks pass. The project's own checks pass there too: clock insertion of 281.0 ps at
+the slow corner, SLVT share, scan shift through all 17 chains and four-state outputs. The testbench passes every
+run at 734 ps, with 340 pair tests in each crossing of the 34-clock workload and a largest latency of 50 clocks.
+The round itself takes about 30 s on four threads, and ``make eco`` about a minute.
 
 Not checked
 -----------
 
 DRC, LVS, the grid, the drop, gate-level simulation and the equivalence with the synthesized netlist were not run
-on any ECO database. On pdn-02, placement, routing, electrical and clock checks and the project's own checks are
-still to be run, and on final-06 only timing, equivalence and the cell count were checked.
+on either ECO database. On final-06 only timing, equivalence and the cell count were checked.

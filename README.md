@@ -12,11 +12,10 @@ sectors form a ring on the chip.
 
 ## Status
 
-The base revision is **not signed off yet**. The whole sign-off run
-signoff-03 ([runs/signoff-03.rst](runs/signoff-03.rst); layout of pdn-02,
-project at commit `fae1491`) passed every check of the design and failed only
-on two pending rows that no longer covered a failure; they are removed, and
-the next whole run is expected to give SIGNOFF PASS but has not been made.
+The base revision is **signed off at 756 ps**: the whole sign-off run
+signoff-04 ([runs/signoff-04.rst](runs/signoff-04.rst); layout of pdn-02,
+project at commit `1067fa4`) gave SIGNOFF PASS with 30 checks passed. The
+ECO revision at 734 ps is not signed off yet.
 RTL is frozen at commit `cc50404`; the outline is fixed at a die of
 190.512 x 136.08 um. Figures are from signoff-03 unless a row names another
 run. Open items are listed in `signoff/pending`.
@@ -38,7 +37,7 @@ run. Open items are listed in `signoff/pending`.
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
 | equivalence, gate-level bench, power | pass | pass (205.2 mW on the workload) | met |
-| whole sign-off, base | SIGNOFF PASS | not yet seen (see above) | **open** |
+| whole sign-off, base | SIGNOFF PASS | SIGNOFF PASS (signoff-04) | met |
 | ECO revision at 734 ps | signed off, at most 6% of instances touched | round 1 on pdn-02: setup +17.7 ps and hold +13.1 ps at 734 ps by sign-off's slack check, 0.72% of instances touched, equivalent to the frozen netlist; no whole sign-off yet ([eco/round1.rst](eco/round1.rst)) | **open** |
 
 ## Documents
