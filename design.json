@@ -94,7 +94,7 @@
   },
   "goal": {
     "figure": "bench_pair_tests_per_crossing",
-    "claimed": 264
+    "claimed": 330
   },
   "lineage": {
     "kind": "own",

@@ -65,8 +65,14 @@ load_ff = 5.0
 # throughput and latency, from the testbench's FIGURE lines
 [[goal]]
 figure = "bench_pair_tests_per_crossing"
-min = 264                         # 8 testers x 33 clocks, in the workload run
+min = 330                         # 10 testers x 33 clocks, in the workload run
 
 [[goal]]
 figure = "bench_max_decision_latency"
 max = 53                          # clocks after the crossing's last track word
+
+# outline fixed at RTL freeze: 63% utilization in a 1.4:1 die of 190.512 x 136.08 um
+[[goal]]
+figure = "die_area_um2"
+min = 25924.0
+max = 25925.0

@@ -32,7 +32,7 @@ run. Open items are listed in `signoff/pending`.
 | routing layers | signals on M1 to M7 | 0 router violations, DRC and LVS pass | met |
 | static IR drop | at most 3% per rail | 1.73% VDD, 1.24% VSS (pdn-02) | met |
 | decision latency | at most 53 clocks | 50 | met |
-| pair tests per crossing | 264 (T = 8, C = 33) | 330 (T = 10) | met |
+| pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | met |
 | tester count | 3 to 10, nearest 85,000 cells | 10 (70,483 cells at trial synthesis) | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 90%, 100% | met |
 | coverage | 90% lines and branches | 100%, 99.8% | met |
