@@ -21,7 +21,7 @@ export CLK_PERIOD_PS ?= 756
 # Flops and latches without a scan twin are barred, beside the platform's own list.
 DONT_USE = DFFHQx4_* DFFLQx4_* DHLx*_* DLLx*_* *x1p*_ASAP7* *xp*_ASAP7*
 
-.PHONY: all synth floorplan place cts route final views check-floorplan clean-layout \
+.PHONY: all synth floorplan place cts route final check-floorplan clean-layout \
 	report-timing report-clocks
 
 all: final
@@ -105,22 +105,6 @@ route: $(LAYOUT_INPUTS)
 final: $(LAYOUT_INPUTS)
 	$(LAYOUT) finish
 
-# hand-off views
-VIEWS_DIR = $(abspath $(BUILD_DIR))/views
-VIEW_CORNERS = slow typical fast
-
-views: final
-	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
-	cp $(FUNC_SDC) $(VIEWS_DIR)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/$(DESIGN)_shift.sdc
-	for corner in $(VIEW_CORNERS); do \
-		RESULTS_DIR=$(RESULTS) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-		FLOW_SDC=$(CURDIR)/$(FUNC_SDC) $(PNR_EXE) -exit -threads $(THREADS) flow/views.tcl \
-			> $(VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
-	done
-
 clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
@@ -154,3 +138,4 @@ include scripts/checks.mk
 include $(TOOLS_DIR)/equiv.mk
 include scripts/verify.mk
 include eco/eco.mk
+include scripts/views.mk

@@ -14,7 +14,7 @@ ECO_PORT_HOLD_PS ?= 10
 # The touched cells of all rounds together, as a share of the base's cells.
 ECO_TOUCH_LIMIT_PCT = 6
 
-.PHONY: eco eco-start eco-count eco-views eco-equiv eco-cases eco-checks
+.PHONY: eco eco-start eco-count eco-equiv eco-cases eco-checks
 
 # start, as frozen
 ECO_START = $(ECO_DIR)/start
@@ -75,22 +75,6 @@ include $(TOOLS_DIR)/eco_equiv.mk
 
 eco-equiv: $(ECO_START)/$(DESIGN).v $(ECO_RESULTS)/6_final.v
 	$(call eco_equiv,$(ECO_START)/$(DESIGN).v,$(ECO_RESULTS)/6_final.v)
-
-# hand-off views
-ECO_VIEWS_DIR = $(ECO_DIR)/views
-
-eco-views: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(ECO_VIEWS_DIR)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_VIEWS_DIR)/$(DESIGN).gds
-	cp $(ECO_RESULTS)/6_final.def $(ECO_VIEWS_DIR)/$(DESIGN).def
-	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS_DIR)/$(DESIGN).v
-	{ echo "set ::env(CLK_PERIOD_PS) $(ECO_PERIOD_PS)"; cat $(FUNC_SDC); } > $(ECO_VIEWS_DIR)/$(DESIGN)_func.sdc
-	cp $(SHIFT_SDC) $(ECO_VIEWS_DIR)/$(DESIGN)_shift.sdc
-	for corner in $(VIEW_CORNERS); do \
-		RESULTS_DIR=$(ECO_RESULTS) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEW_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-		FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLK_PERIOD_PS=$(ECO_PERIOD_PS) \
-		$(PNR_EXE) -exit -threads $(ECO_THREADS) flow/views.tcl > $(ECO_VIEWS_DIR)/$$corner.log 2>&1 || exit 1; \
-	done
 
 # own checks on the ECO database
 eco-checks: $(ECO_RESULTS)/6_final.def
