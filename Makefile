@@ -21,10 +21,18 @@ export CLK_PERIOD_PS ?= 756
 # Flops and latches without a scan twin are barred, beside the platform's own list.
 DONT_USE = DFFHQx4_* DFFLQx4_* DHLx*_* DLLx*_* *x1p*_ASAP7* *xp*_ASAP7*
 
-.PHONY: all synth floorplan place cts route final check-floorplan clean-layout \
+.PHONY: all synth floorplan place cts route final layout-copy layout-keys check-floorplan clean-layout \
 	report-timing report-clocks
 
 all: final
+
+# content keys
+# Each stage depends on a key file, a digest of its inputs' content and of
+# its settings, which is rewritten only when that digest changes. A stage is
+# therefore redone exactly when an input changes, and a checkout over a kept
+# build folder redoes nothing.
+STAGE_KEY = $(PYTHON) scripts/stage_key.py
+FORCE:
 
 # synthesis
 # Synthesis times clk SYNTH_ALLOWANCE_PS short of the layout's period. It maps
@@ -34,10 +42,19 @@ all: final
 SYNTH_ALLOWANCE_PS ?= 36
 SYNTH_DIR = $(BUILD_DIR)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_KEY = $(SYNTH_DIR)/inputs.key
+RTL_KEY = $(BUILD_DIR)/rtl.key
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
+$(RTL_KEY): FORCE
+	@$(STAGE_KEY) key $@ --files $(RTL_FILES)
+
+$(SYNTH_KEY): FORCE
+	@$(STAGE_KEY) key $@ --files $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl flow/unit_cells.py \
+		--values "$(CLK_PERIOD_PS) $(SYNTH_ALLOWANCE_PS) $(SYNTH_EFFORT) $(THREADS)" "$(VT_LIST)" "$(DONT_USE)" "$(MACROS)"
+
+$(SYNTH_NETLIST): $(SYNTH_KEY)
 	mkdir -p $(SYNTH_DIR)
 	CLK_PERIOD_PS=$$(($(CLK_PERIOD_PS) - $(SYNTH_ALLOWANCE_PS))) \
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -51,21 +68,31 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(TOOLS_DIR)/synth.tcl
 	tail -12 $(SYNTH_DIR)/reports/results.txt
 
 # layout
-# The layout flow takes the synthesized netlist as its first stage, and each
-# stage's database is kept, so a run restarts at the stage whose inputs changed.
+# The layout flow compares file dates, so it reads a copy of flow/ and
+# constraints/ in which a file is rewritten only when its content changes.
+# Each stage has a key over its own scripts and the stage before it, and a
+# changed key clears that stage's databases and those after it, so the flow
+# restarts at the stage whose inputs changed.
 LAYOUT_DIR = $(abspath $(BUILD_DIR))/layout
 RESULTS = $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
+LAYOUT_COPY = $(LAYOUT_DIR)/inputs
+LAYOUT_KEYS = $(LAYOUT_DIR)/keys
+LAYOUT_SETTINGS = "$(CLK_PERIOD_PS) $(THREADS)" "$(VT_LIST)" "$(DONT_USE)"
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+	DESIGN_CONFIG=$(LAYOUT_COPY)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	ASAP7_USE_VT="$(VT_LIST)" SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-	FLOW_SDC=$(CURDIR)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR)
+	FLOW_SDC=$(LAYOUT_COPY)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR)
 
-$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
+layout-copy: FORCE
+	@$(STAGE_KEY) sync flow $(LAYOUT_COPY)/flow
+	@$(STAGE_KEY) sync constraints $(LAYOUT_COPY)/constraints
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(LAYOUT_KEYS)/netlist.key | layout-copy
 	mkdir -p $(RESULTS)
 	echo $(CLK_PERIOD_PS) > $(RESULTS)/clock_period.txt
 	touch $(RESULTS)/1_1_yosys_canonicalize.rtlil
-	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_COPY)/$(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	cp $(SYNTH_NETLIST) $@
 
 # The outline is fixed in the floorplan script. Macros and pins are found in
@@ -73,8 +100,9 @@ $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
 FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan/pins.tcl
+OUTLINE_OUTPUTS = $(foreach file,outline.mk macros.tcl pins.tcl,$(LAYOUT_DIR)/floorplan/$(file))
 
-$(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py
+$(FLOORPLAN_TCL): $(LAYOUT_KEYS)/outline.key
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@)
 
 # Registers that the scan chains may end on, so that every scan output is known
@@ -83,27 +111,51 @@ $(FLOORPLAN_TCL): $(SYNTH_NETLIST) flow/floorplan.py
 RESET_REGISTERS = $(LAYOUT_DIR)/floorplan/reset_registers.txt
 FUNCTION_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
 
-$(RESET_REGISTERS): $(SYNTH_NETLIST) flow/reset_registers.py
+$(RESET_REGISTERS): $(LAYOUT_KEYS)/outline.key
 	mkdir -p $(dir $@)
 	$(PYTHON) flow/reset_registers.py --netlist $(SYNTH_NETLIST) --lib $(FUNCTION_LIBS) > $@.tmp
 	mv $@.tmp $@
 
-LAYOUT_INPUTS = $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL) $(RESET_REGISTERS)
+# stage keys
+# Scripts of each stage, as flow/config.mk names them. A change of
+# config.mk or of the constraints redoes every stage.
+OUTLINE_FILES = flow/floorplan.py flow/reset_registers.py
+FLOORPLAN_FILES = flow/config.mk $(FUNC_SDC) flow/parasitics.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/place_post.tcl
+CTS_FILES = flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_FILES =
+FINISH_FILES = flow/final_pre_report.tcl
+stage_results = $(foreach stage,$(1),'$(RESULTS)/$(stage)_*')
 
-floorplan: $(LAYOUT_INPUTS)
-	$(LAYOUT) floorplan
+$(LAYOUT_KEYS)/netlist.key: FORCE
+	@$(STAGE_KEY) key $@ --files $(SYNTH_NETLIST) $(FUNC_SDC) --values $(LAYOUT_SETTINGS)
 
-place: $(LAYOUT_INPUTS)
-	$(LAYOUT) place
+$(LAYOUT_KEYS)/outline.key: FORCE
+	@$(STAGE_KEY) key $@ --files $(SYNTH_NETLIST) $(OUTLINE_FILES)
 
-cts: $(LAYOUT_INPUTS)
-	$(LAYOUT) cts
+layout-keys: layout-copy $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL) $(RESET_REGISTERS)
+	@$(STAGE_KEY) key $(LAYOUT_KEYS)/floorplan.key --clear $(call stage_results,2 3 4 5 6) \
+		--files $(LAYOUT_KEYS)/netlist.key $(OUTLINE_OUTPUTS) $(FLOORPLAN_FILES)
+	@$(STAGE_KEY) key $(LAYOUT_KEYS)/place.key --clear $(call stage_results,3 4 5 6) \
+		--files $(LAYOUT_KEYS)/floorplan.key $(RESET_REGISTERS) $(PLACE_FILES)
+	@$(STAGE_KEY) key $(LAYOUT_KEYS)/cts.key --clear $(call stage_results,4 5 6) \
+		--files $(LAYOUT_KEYS)/place.key $(CTS_FILES)
+	@$(STAGE_KEY) key $(LAYOUT_KEYS)/route.key --clear $(call stage_results,5 6) \
+		--files $(LAYOUT_KEYS)/cts.key $(ROUTE_FILES)
+	@$(STAGE_KEY) key $(LAYOUT_KEYS)/finish.key --clear $(call stage_results,6) \
+		--files $(LAYOUT_KEYS)/route.key $(FINISH_FILES)
 
-route: $(LAYOUT_INPUTS)
-	$(LAYOUT) route
+floorplan place cts route: layout-keys
+	$(LAYOUT) $@
 
-final: $(LAYOUT_INPUTS)
-	$(LAYOUT) finish
+# The flow merges the GDS again at every call through a phony check of its
+# own, which -o skips.
+FINAL_FILES = $(foreach ext,odb def v gds sdc spef,$(RESULTS)/6_final.$(ext))
+
+$(FINAL_FILES) &: layout-keys
+	$(LAYOUT) -o check-klayout finish
+
+final: $(FINAL_FILES)
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR)

@@ -44,14 +44,27 @@ signoff-early: place
 signoff-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,sdc,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
+
 signoff-full: final
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+
+signoff-eco: eco $(ECO_CASES)
+	signoff run signoff/dtt_sector_eco.toml $(SIGNOFF_FLAGS)
 
 # continuous integration
 ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
 
-signoff-eco: eco
-	signoff run signoff/dtt_sector_eco.toml
-
 # full sign-off from a clean checkout, the ECO revision included
-signoff: signoff-full checks eco-count eco-equiv eco-checks signoff-eco
+# Every part runs, and the target fails at the end if any part failed.
+SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks
+
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+		echo "== $$part $$(date -u +%H:%M:%S)"; \
+		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff: $(SIGNOFF_PARTS)"
