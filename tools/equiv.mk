@@ -22,13 +22,13 @@ EQUIV_FINAL_CONSTANTS = {scan_en: 0, test_mode: 0}
 .PHONY: equiv-synth equiv
 
 # references
-$(EQUIV_DIR)/synth/reference.v: $(RTL_FILES)
+$(EQUIV_DIR)/synth/reference.v: $(RTL_KEY)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(EQUIV_LIBS:%=--lib %) --ignore-assertions \
 		--findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/reference.log 2>&1 \
 		|| (tail -20 $(@D)/reference.log; exit 1)
 
-$(EQUIV_DIR)/final/reference.v: $(RTL_FILES)
+$(EQUIV_DIR)/final/reference.v: $(RTL_KEY)
 	mkdir -p $(@D)
 	$(GATESYN) ref --top $(DESIGN) $(EQUIV_LIBS:%=--lib %) --ignore-assertions \
 		$(EQUIV_SCAN_OUTPUTS:%=--remove-port %) \
