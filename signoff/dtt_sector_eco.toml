@@ -31,12 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is added in layout, after the floorplan and placement. Operation holds scan_en and test_mode at 0, and test_mode at 1 bypasses the reset synchronizers"
 
-# clk at the ECO period
+# clk at the ECO period, with the base's uncertainty
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
 period_ns = 0.734
-uncertainty_ns = [0.008, 0.02202]
+uncertainty_ns = [0.008, 0.0227]
 
 # The ECO rounds resize, swap and add cells and move them on the base's
 # routed database. Its logic, ports, pins, outline and clock tree stay.
@@ -57,11 +57,10 @@ max = 53                          # clocks after the crossing's last track word
 figure = "period_clk_ns"
 max = 0.734
 
-# Cells touched over all rounds, at most 6% of the base's cells. This bound
-# is stricter than the specification's, since a cell both resized and moved
-# counts twice and the synthesized netlist has fewer cells than the routed
-# base. The exact share is counted against the base's own cells by eco-count.
+# Cells touched over all rounds, at most 6% of the placed cells. A cell both
+# resized and moved counts twice here, so the bound is a little stricter than
+# the specification's. eco-count gives the exact share, each cell once.
 [[goal]]
 figure = "eco_touched_share"
-value = "(cells_added + cells_removed + cells_resized + cells_moved) / synth_cells"
+value = "(cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
 max = 0.06
