@@ -87,7 +87,9 @@ check-xprop-netlist:
 # layout picture
 PICTURE = doc/layout.png
 
-picture:
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 \
-	IMAGE_FILE=$(CURDIR)/$(PICTURE) QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl \
-		> $(BUILD_DIR)/picture.log 2>&1
+.PHONY: picture
+
+picture: $(RESULTS)/6_final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $< --macros $(MACROS) \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+		--out $(PICTURE) > $(BUILD_DIR)/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/picture.log; exit 1)
