@@ -25,6 +25,12 @@ STATUS_MARGIN = 4 * PCLK
 OPTIONAL_SETTLE = 130
 SWITCH_SEEN = 100
 
+# both resets with rst_n released ahead of presetn: presetn length in pclk cycles, a read queued while presetn
+# is low, and the end of the reload after the second rst_n pulse
+SPLIT_PRESET = 7
+SPLIT_READ = 30
+SPLIT_WINDOW = (SPLIT_PRESET + 4) * PCLK + RESET_LENGTH + READY_AFTER_RESET
+
 KIND_WRITE = 1
 KIND_READ = 2
 KIND_COMMIT = 3
@@ -34,6 +40,7 @@ KIND_ERROR = 6
 KIND_WAITED_WRITE = 7
 KIND_COMMIT_SET = 8
 KIND_BOTH = 9
+KIND_SPLIT = 10
 
 
 class LinkIdle:
@@ -234,7 +241,7 @@ class Run:
         cycle = max(self.now, previous) if cycle is None else cycle
         assert previous <= cycle, (self.name, cycle)
         self.events.append([cycle, kind, arg0, arg1])
-        if kind in (KIND_RESET, KIND_PRESET, KIND_BOTH):
+        if kind in (KIND_RESET, KIND_PRESET, KIND_BOTH, KIND_SPLIT):
             return cycle
 
         # bench queue, with typical times: configuration writes and commits wait for the
@@ -356,16 +363,23 @@ class Run:
             self.target_known = False
         return cycle
 
-    def both(self, cfg):
+    def both(self, cfg, split=False):
+        """Both resets; split releases rst_n a pclk cycle before presetn and asserts it again as the pclk side
+        leaves reset."""
         cycle = self.now
         assert self.safe_for_reset(cycle)
         assert self.apb_free + PCLK <= cycle, (self.name, "presetn while an access may be in flight")
         assert self.configs[1] == model.reset_config()
-        self.event(KIND_BOTH, RESET_LENGTH, PRESET_LENGTH, cycle)
+        if split:
+            self.event(KIND_SPLIT, RESET_LENGTH, SPLIT_PRESET, cycle)
+            window, apb_busy = SPLIT_WINDOW, (SPLIT_PRESET + 4) * PCLK
+        else:
+            self.event(KIND_BOTH, RESET_LENGTH, PRESET_LENGTH, cycle)
+            window, apb_busy = READY_AFTER_BOTH, (PRESET_LENGTH + 2) * PCLK
         self.switches.append((cycle, "both"))
-        self.rst_windows.append((cycle, cycle + READY_AFTER_BOTH))
-        self.apb_free = cycle + (PRESET_LENGTH + 2) * PCLK
-        self.handshake_end = cycle + READY_AFTER_BOTH
+        self.rst_windows.append((cycle, cycle + window))
+        self.apb_free = cycle + apb_busy
+        self.handshake_end = cycle + window
         self.working = model.reset_config()
         self.target = 1
         self.target_known = True
@@ -915,6 +929,17 @@ def run_reset_both():
         run.idle(max(0, start + APB_ACCESS + 5 * PCLK - run.now))
         run.traffic(cfg_a)
         run.traffic(cfg_a)
+
+    # rst_n back low in the first pclk cycle out of reset, where COMMIT reads neither ready nor in progress
+    run.idle(50)
+    run.wait_apb()
+    run.reach_safe_reset(cfg_a)
+    start = run.both(cfg_a, split=True)
+    run.read_address(model.ADDR_COMMIT, 0x0, cycle=start + SPLIT_READ)
+    run.wait_ready()
+    run.read_status(model.ADDR_COMMIT, 0x2)
+    run.traffic(cfg_b)
+    run.traffic(cfg_b)
     return run
 
 

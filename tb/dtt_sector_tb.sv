@@ -26,6 +26,7 @@ module dtt_sector_tb;
   localparam int EV_WAIT_WRITE = 7;
   localparam int EV_COMMIT_SET = 8;
   localparam int EV_BOTH = 9;
+  localparam int EV_SPLIT = 10;
 
   // registers
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -186,6 +187,9 @@ module dtt_sector_tb;
   int preset_low_edges = 0;
   bit clk_reset_seen = 1'b0;
   bit pclk_reset_seen = 1'b0;
+  bit split_pending = 1'b0;
+  int split_rst_length = 0;
+  int split_preset_length = 0;
 
   // crossings
   bit           seen [3][MAX_CROSSINGS];
@@ -753,6 +757,14 @@ module dtt_sector_tb;
           last_committed = SET_B;
           due_set = SET_NONE;
         end
+        EV_SPLIT: begin
+          split_rst_length = int'(entry[71:40]);
+          split_preset_length = int'(entry[39:8]);
+          split_pending = 1'b1;
+          current_set = SET_B;
+          last_committed = SET_B;
+          due_set = SET_NONE;
+        end
         default: begin
           fail($sformatf("event %0d has unknown kind %0d", next_event, kind));
         end
@@ -827,7 +839,7 @@ module dtt_sector_tb;
         drive_cycle();
         drive_neighbours(east_index, west_index);
         if (cycle >= end_cycle && op_head == op_tail && !apb_busy && preset_remaining == 0
-            && preset_head == preset_tail && rst_release_cycle < 0) begin
+            && preset_head == preset_tail && rst_release_cycle < 0 && !split_pending) begin
           run_done = 1'b1;
         end
         if (cycle >= end_cycle + WATCHDOG_CYCLES) begin
@@ -860,6 +872,38 @@ module dtt_sector_tb;
         preset_remaining = preset_length[preset_head];
         preset_head++;
       end
+    end
+  end
+
+  // both resets from event kind 10
+  // rst_n rises about 5 ns before the last pclk edge that sees presetn low, and falls again 4 to 5 ns after
+  // the edge at which the pclk domain leaves reset, so that the synchronized rst_n is high at that edge and
+  // low when an access in the same cycle is sampled.
+  initial begin
+    forever begin
+      wait (split_pending);
+      #(clk_period / 4.0);
+      rst_n = 1'b0;
+      @(posedge pclk);
+      #0.5;
+      presetn = 1'b0;
+      repeat (split_preset_length - 1) @(posedge pclk);
+      #5.0;
+      @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b1;
+      @(posedge pclk);
+      #0.5;
+      presetn = 1'b1;
+      repeat (2) @(posedge pclk);
+      #4.0;
+      @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b0;
+      repeat (split_rst_length) @(posedge clk);
+      #(clk_period / 4.0);
+      rst_n = 1'b1;
+      split_pending = 1'b0;
     end
   end
 
