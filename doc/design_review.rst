@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases
-through it. The table keeps each fault that was shown, with its failing case,
-the fix now in the specification and the test or run that covers it. Bench
-runs are named by their ``+test`` argument (see ``tb/README.rst``).
+The design was reviewed by working concrete cases through it. The table keeps
+each fault that was shown, with its failing case, the fix now in the
+specification and the test or run that covers it. Bench runs are named by
+their ``+test`` argument (see the top-level testbench description, Runs).
 
 .. list-table::
    :header-rows: 1

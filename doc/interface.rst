@@ -72,8 +72,8 @@ listed read as 0 and ignore writes.
 ======= ================= ====== ================================== ===========
 Address Name              Access Fields                             Reset
 ======= ================= ====== ================================== ===========
-0x000   ``ID``            R      31:16 0x4454, 15:8 tester count T, 0x4454_0801
-                                 7:0 revision 1                     (T = 8)
+0x000   ``ID``            R      31:16 0x4454, 15:8 tester count T, 0x4454_0A01
+                                 7:0 revision 1                     (T = 10)
 0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready

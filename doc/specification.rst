@@ -8,10 +8,9 @@ sector of the Level-1 track trigger, four words per clock, and emits one
 edges with the two neighbour sectors, and tests pairs of displaced tracks for
 a common displaced vertex. Nine sectors sit in a ring on the chip.
 
-This document refines the Ignimbrite-DTT requirements and the architecture
-plan. Ports, registers and their timing as seen from outside are in the
-interface description (``doc/interface.rst``). Figures marked as estimates
-rest on the typical-only timing view of the memories.
+Ports, registers and their timing as seen from outside are given in the
+Ignimbrite-DTT interface description. Figures marked as estimates rest on the
+typical-only timing view of the register files.
 
 Clocks and modes
 ----------------
@@ -24,12 +23,32 @@ Clock        Port    Period                           Relation
 ``pclk``     pclk    10 ns                            asynchronous to ``clk``
 ============ ======= ================================ ==========================
 
-The base revision runs 33 clocks per bunch crossing at 1.323 GHz
-(33 x 40.079 MHz). The ECO revision runs at 1.363 GHz, where the next stepping
-uses 34 clocks per crossing. The same RTL serves both.
+A bunch crossing lasts 33 clocks in the base revision and 34 in the ECO
+revision, at a crossing rate of 40.079 MHz.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
+
+Revisions
+---------
+
+Both revisions are built from the same RTL. The ECO database is made from the
+base's routed database by timing ECO rounds, which change cells only by size,
+threshold voltage and added buffers and keep the clock tree as built.
+
+======== ==================== ======== ========= ========= ============ ========= =========
+Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency
+                                                 per       per crossing latency   limit
+                                                 crossing
+======== ==================== ======== ========= ========= ============ ========= =========
+base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks
+ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks
+======== ==================== ======== ========= ========= ============ ========= =========
+
+Pair tests per crossing and the largest decision latency are measured by the
+testbench's workload runs, in sign-off run signoff-04 for the base revision
+and in the 34-clock workload of ECO round 1 for the ECO revision. Latency
+counts clocks from the crossing's last track word to ``dec_valid``.
 
 Data flow
 ---------
@@ -157,7 +176,7 @@ Histograms
 Each lane holds two banks, one per crossing parity (bank = crossing number
 bit 0). A bank is two ``fakeregfile_32x46`` macros: bin ``b`` is held in the
 even macro (``b[0] = 0``) or the odd macro at address ``b[5:1]``. A word holds
-eight 5-bit counts, field ``f`` at bits ``5f+4:5f``; bits 45:40 are written 0.
+eight 5-bit counts, field ``f`` at bits ``5f+4:5f``, and bits 45:40 are written 0.
 A count saturates at 31.
 
 Each lane updates at most one bin per clock. The update reads the macro,
@@ -165,7 +184,7 @@ adds one to the selected field and writes the word back in one clock. When
 two consecutive updates of a lane hit the same bin of the same bank, the
 second takes the first's write data instead of the macro's read data. A
 64-bit first-touch map per bank marks the bins written in the current
-crossing; a bin not yet marked reads as zero, so the macros are never cleared
+crossing. A bin not yet marked reads as zero, so the macros are never cleared
 and their power-up contents do not matter. At E+5 the scan takes a copy of the
 bank's map and the live map is cleared, so the bank is ready for its next
 crossing (crossing n+2), whose first read address can come at E+37.
@@ -185,7 +204,7 @@ at bits ``7f+6:7f`` of its half. ``halo_e_out_valid`` is high for one clock at
 E+9 and ``halo_w_out_valid`` at E+10.
 
 The west input carries the west neighbour's bins 62 and 63, which are this
-sector's bins -2 and -1; the east input carries the east neighbour's bins 0
+sector's bins -2 and -1. The east input carries the east neighbour's bins 0
 and 1, which are bins 64 and 65. Because every sector sees the same
 ``trk_bx_start``, a neighbour's word arrives in the same clock as this
 sector's own word in the other direction: ``halo_w_in_valid`` is expected high
@@ -207,7 +226,7 @@ Track stores and pair array
 Candidates are numbered in arrival order, by clock and then by lane, from 0
 in each crossing. Candidate ``k`` goes to store ``k mod 4`` at address
 ``16 * (x mod 4) + k div 4``, where ``x`` is the crossing number. A crossing
-keeps at most 64 candidates; the rest are counted and set the overflow flag.
+keeps at most 64 candidates. The rest are counted and set the overflow flag.
 The array takes the first ``m = min(n, 4T)`` candidates, T being the tester
 count, in four groups: group ``g`` holds candidates ``gT`` to ``gT + T - 1``
 that exist.
@@ -233,20 +252,20 @@ The task list in canonical order is circle(G0, G1), circle(G2, G3),
 cross(G0, G2), cross(G0, G3), cross(G1, G2), cross(G1, G3). A task that would
 test no pair is dropped. Tasks whose groups all hold T tracks run first, in
 canonical order, then the others in canonical order, back to back. A task
-runs its full length even when its groups are part-filled; a position
+runs its full length even when its groups are part-filled, and a position
 without a track tests nothing. The first
 task is loaded from the staging buffer, which captures the crossing's first
-2T candidates as the lanes write them; every later task is loaded into a
+2T candidates as the lanes write them. Every later task is loaded into a
 shadow ring from the stores while the task before runs.
 
 The pair slot starts at E+8 and lasts S clocks: it ends when the next
 crossing's slot starts, or after 34 clocks if no frame follows. Tests in the
-slot's clocks are counted; tasks that do not fit are cut. The test count is
+slot's clocks are counted, and tasks that do not fit are cut. The test count is
 therefore the number of pairs tested in the first S clocks of the task
 sequence above. For ``n >= 4T`` and ``T >= 5`` every clock is full, so a
 crossing gets exactly ``T x S`` tests: 330 at T = 10 and S = 33, 340 at
 S = 34.
-The tester count is a parameter of the package, 3 to 10; trial synthesis
+The tester count is a parameter of the package, 3 to 10, and trial synthesis
 set it to 10 (see Size).
 
 The untested flag is set when fewer than ``n(n-1)/2`` pairs were tested, n
@@ -277,14 +296,14 @@ closest approach ``d0 (-sin phi0, cos phi0)`` with direction
 ``(cos phi0, sin phi0)``, so ``d0 = y cos phi0 - x sin phi0`` for every point
 ``(x, y)`` on it. The two tracks meet where their flight distances from the
 points of closest approach are ``t_i = Ni / S`` and
-``t_j = Nj / S`` in d0 units; both are positive when the meeting point is ahead of
+``t_j = Nj / S`` in d0 units. Both are positive when the meeting point is ahead of
 both tracks. The radius of the meeting point is ``sqrt(d0_i^2 + t_i^2)``, which
 lies in ``[R_min, R_max]`` when ``L_i <= |t_i| <= U_i``. One track settles the
 radius because both pass through the point. ``RMIN_SQ`` and ``RMAX_SQ`` hold
 the squared radii in d0 units.
 
 The four 12 x 12 products are ``d0_i Cq``, ``d0_j Cq``, ``L_i Sm`` and
-``U_i Sm``; there is no divide.
+``U_i Sm``. There is no divide.
 
 Decision word
 -------------
@@ -335,7 +354,7 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, asserted asynchronously and released through a two-stage
-synchronizer in their own domain; every other register resets synchronously.
+synchronizer in their own domain. Every other register resets synchronously.
 Each reset is also synchronized into the other domain, where it returns that
 side of the handshake to idle. The committed copy returns to its reset values
 only while both resets are asserted. ``rst_n`` must last at least 64 ``clk``
@@ -353,7 +372,7 @@ Size
 ----
 
 The tester count T was set from trial synthesis of the whole block at the
-slow corner, choosing the value whose cell count came nearest the planned
+slow corner, choosing the value whose cell count came nearest the target of
 85,000 cells:
 
 ===== ============ ===================
