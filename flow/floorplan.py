@@ -136,11 +136,26 @@ def place_macros(instances, sizes, core, width, height):
     store_y = snap(hist_y - STORE_GAP - store_h, MACRO_Y_GRID)
     channel = STORE_CHANNEL
     order = sorted(stores)
+    mouths = []
     for pair, share in enumerate(STORE_PAIR_CENTRES):
         centre = x0 + width * share
+        edges = []
         for store, (x, orient) in zip(order[2 * pair:2 * pair + 2], face_to_face(centre, store_w, channel)):
-            lines.append(f"place_macro -macro_name {{{stores[store][0]}}} -location {{{snap(x, MACRO_X_GRID)} {store_y}}}"
+            x = snap(x, MACRO_X_GRID)
+            lines.append(f"place_macro -macro_name {{{stores[store][0]}}} -location {{{x} {store_y}}}"
                          f" -orientation {orient}")
+            edges.append((x, x + store_w))
+        # the channel and the store between it and the core centre
+        (west, west_end), (east, east_end) = edges
+        mouths.append((west_end, east_end) if share < 0.5 else (west, east))
+
+    # Keep logic out of the rows under each channel mouth and its inner store.
+    # Wires between the pair logic and the channel run round the inner store
+    # there, and the readers of the store data packed into those rows.
+    lines.append("set block [ord::get_db_block]")
+    for left, right in mouths:
+        box = " ".join(f"[ord::microns_to_dbu {value:.3f}]" for value in (left, store_y - STORE_GAP, right, store_y))
+        lines.append(f"[odb::dbBlockage_create $block {box}] setSoft")
 
     bands = {"histogram_y": hist_y, "store_y": store_y, "store_top": store_y + store_h}
     return lines, bands

@@ -30,15 +30,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
 # The register files have their supplies on M4 stripes inside the outline, so
-# M5 straps cross every macro and join those stripes. A register file draws
-# about 12 mA at sign-off, too much for the three M6 straps and the one M7
-# strap of the core that cross it, so the macro grid has its own M6 and M7 at
-# half their pitch, joined to M8.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0.2
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid macros -layers {M7 M8}
+# M5 straps cross every macro and join those stripes. A histogram register file
+# draws about 12 mA at sign-off, too much for the three M6 straps and the one M7
+# strap of the core that cross it, so its grid has its own M6 and M7 at half
+# their pitch, joined to M8.
+define_pdn_grid -name histogram -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo 0.2
+add_pdn_stripe -grid histogram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid histogram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid histogram -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid histogram -layers {M4 M5}
+add_pdn_connect -grid histogram -layers {M5 M6}
+add_pdn_connect -grid histogram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid histogram -layers {M7 M8}
+
+# M6 is the only horizontal layer over a track store, and the stores stand
+# between the pair logic and their pin channels. Their grid keeps M6 at the
+# core's pitch, which still gives a store five M6 straps of each rail.
+define_pdn_grid -name stores -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo 0.2
+add_pdn_stripe -grid stores -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid stores -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
+add_pdn_stripe -grid stores -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid stores -layers {M4 M5}
+add_pdn_connect -grid stores -layers {M5 M6}
+add_pdn_connect -grid stores -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid stores -layers {M7 M8}
