@@ -108,3 +108,6 @@ $(ECO_CASES): $(ECO_CASES_KEY)
 	$(PYTHON) eco/cases.py --out $(ECO_DIR)/cases
 
 eco-cases: $(ECO_CASES)
+
+# The ECO revision's sign-off runs its testbench on these cases.
+signoff-eco: $(ECO_CASES)

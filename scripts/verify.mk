@@ -50,7 +50,7 @@ SIGNOFF_FLAGS ?=
 signoff-full: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
-signoff-eco: eco $(ECO_CASES)
+signoff-eco: eco
 	signoff run signoff/dtt_sector_eco.toml $(SIGNOFF_FLAGS)
 
 # continuous integration

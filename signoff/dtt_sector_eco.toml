@@ -1,4 +1,4 @@
-include = "signoff/dtt_sector.limits.toml"
+include = ["signoff/dtt_sector.limits.toml", "signoff/dtt_sector_shared.toml"]
 design = "designs/dtt_sector_eco.json"
 patience = 3
 
@@ -17,19 +17,8 @@ vars = { CLK_PERIOD_PS = "734" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan is added in layout, after the floorplan and placement. Operation holds scan_en and test_mode at 0, and test_mode at 1 bypasses the reset synchronizers"
+[power]
+workload = "test=../../build/eco/cases/workload34"
 
 # clk at the ECO period, with the base's uncertainty
 [[timing.clock]]
