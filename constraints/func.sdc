@@ -11,11 +11,14 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 
 # The setup uncertainty is rounded up to 0.1 ps so that it never falls below 3% of the period.
-# The ECO revision keeps the base's 22.7 ps at 734 ps, since the base's limit
-# binds the same clock.
-set base_clk_period 756
-set clk_setup_uncertainty [expr {ceil(0.3 * max($clk_period, $base_clk_period)) / 10.0}]
-set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
+# The ECO revision keeps the base's setup uncertainty, because the base's
+# limit binds the same clock. Its flow and sign-off set
+# CLK_UNCERTAINTY_PERIOD_PS to the base's period.
+set uncertainty_period $clk_period
+if {[info exists ::env(CLK_UNCERTAINTY_PERIOD_PS)]} {
+  set uncertainty_period $::env(CLK_UNCERTAINTY_PERIOD_PS)
+}
+set_clock_uncertainty -setup [expr {ceil(0.3 * $uncertainty_period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -setup [expr {ceil(0.3 * $pclk_period) / 10.0}] [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 

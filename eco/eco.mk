@@ -37,7 +37,7 @@ ECO_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_COPY)/flow/config.mk WORK_HOME=$(ECO_LAYOUT_DIR) FLOW_VARIANT=eco \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	ASAP7_USE_VT="$(VT_LIST)" FLOW_SDC=$(LAYOUT_COPY)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR) \
-	CLK_PERIOD_PS=$(ECO_PERIOD_PS)
+	CLK_PERIOD_PS=$(ECO_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS)
 ECO_SETTINGS = "$(ECO_PERIOD_PS) $(ECO_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_PORT_HOLD_PS)" \
 	"$(VT_LIST)" "$(DONT_USE)"
 
@@ -94,7 +94,7 @@ eco-equiv: $(ECO_START)/$(DESIGN).v $(ECO_RESULTS)/6_final.v
 # own checks on the ECO database
 eco-checks: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory checks RESULTS=$(ECO_RESULTS) CHECKS_DIR=$(ECO_DIR)/checks \
-		CLK_PERIOD_PS=$(ECO_PERIOD_PS)
+		CLK_PERIOD_PS=$(ECO_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS)
 
 # test cases of 34-clock frames
 # The ECO revision's testbench reads its 34-clock workload from here.

@@ -41,13 +41,14 @@ $(addprefix $(1)/,$(LAYOUT_VIEWS)) &: $(2)/6_final.odb $(2)/6_final.gds $(1)/inp
 	$(call layout_session,$(2),$(1),flow/abstract.tcl,,abstract)
 	for corner in $(VIEW_CORNERS); do \
 		$(call layout_session,$(2),$(1),flow/views.tcl,VIEW_CORNER=$$$$corner \
-			FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLK_PERIOD_PS=$(3),views_$$$$corner); \
+			FLOW_SDC=$(CURDIR)/$(FUNC_SDC) CLK_PERIOD_PS=$(3) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS),views_$$$$corner); \
 		for mode in $(VIEW_MODES); do \
 			$(call layout_session,$(2),$(1),flow/clock_arrival.tcl,VIEW_CORNER=$$$$corner \
-				MODE_SDC=$(CURDIR)/constraints/$$$$mode.sdc CLK_PERIOD_PS=$(3) \
+				MODE_SDC=$(CURDIR)/constraints/$$$$mode.sdc CLK_PERIOD_PS=$(3) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS) \
 				ARRIVAL_FILE=$(1)/logs/arrival_$$$${mode}_$$$$corner.txt,arrival_$$$${mode}_$$$$corner); \
 			$(PYTHON) flow/handoff_sdc.py --sdc constraints/$$$$mode.sdc --corner $$$$corner \
 				--arrivals $(1)/logs/arrival_$$$${mode}_$$$$corner.txt --env CLK_PERIOD_PS=$(3) \
+				--env CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS) \
 				--out $(1)/$(DESIGN)_$$$${mode}_$$$$corner.sdc || exit 1; \
 		done; \
 	done
@@ -76,7 +77,7 @@ done
 		side=$${run%_driven}; drivers=0; \
 		case $$run in *_driven) drivers=1;; esac; \
 		log=$(1)/check/logs/$${run}_$$corner.log; \
-		env -u CLK_PERIOD_PS RESULTS_DIR=$(2) VIEWS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
+		env -u CLK_PERIOD_PS -u CLK_UNCERTAINTY_PERIOD_PS RESULTS_DIR=$(2) VIEWS_DIR=$(1) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_CORNER=$$corner \
 		ARCS_SIDE=$$side ARCS_DRIVERS=$$drivers ARCS_FILE=$(1)/check/$${run}_$$corner.txt \
 		ARCS_SDC=$(1)/check/$${run}_$$corner.sdc WRAPPER_FILE=$(1)/check/wrapper.v \
 		$(PNR_EXE) -exit -threads $(VIEW_THREADS) scripts/port_arcs.tcl > $$log 2>&1 \

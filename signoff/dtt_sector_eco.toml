@@ -7,11 +7,12 @@ synth = "build/dtt_sector/synth/dtt_sector.v"
 def = "build/eco/layout/results/asap7/dtt_sector/eco/6_final.def"
 gds = "build/eco/layout/results/asap7/dtt_sector/eco/6_final.gds"
 
-# The functional constraints read the clk period from CLK_PERIOD_PS.
+# The functional constraints read the clk period from CLK_PERIOD_PS, and the
+# period that sets the setup uncertainty from CLK_UNCERTAINTY_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD_PS = "734" }
+vars = { CLK_PERIOD_PS = "734", CLK_UNCERTAINTY_PERIOD_PS = "756" }
 
 [[mode]]
 name = "shift"
