@@ -23,3 +23,13 @@ cells      cells without taps and fill; the netlist's for synthesis rows
 =========  ==============================================================
 
 An empty field was not measured in that run.
+
+Notes
+-----
+
+Continuous integration runs ``make ci`` from ``.ci/run``: the model tests,
+the case check, sign-off's lock, design, bench, coverage and mutant checks,
+synthesis and layout through detailed routing and GDS, the early and layout
+sign-off gates, the floorplan check and the equivalence of the final netlist
+with the RTL. On this machine it took 1,798 s (30.0 minutes) for the landing
+of commit d140fd8.
