@@ -1,16 +1,32 @@
 name,figure,value
 dtt_sector,bench_decision_latency,50
 dtt_sector,bench_pair_tests_per_crossing,330
-dtt_sector,cell_area_um2,12688
+dtt_sector,cell_area_um2,12641.4
 dtt_sector,core_area_um2,24532.7
 dtt_sector,die_area_um2,25924.9
 dtt_sector,excepted_endpoints,2360
 dtt_sector,exceptions,16
-dtt_sector,hold_slack_ns,0.006762
+dtt_sector,hold_slack_ns,0.007626
 dtt_sector,max_delays_ns,10.756
 dtt_sector,period_ns,0.756
-dtt_sector,power_mw,205.208
-dtt_sector,setup_slack_ns,0.043363
+dtt_sector,power_mw,205.133
+dtt_sector,setup_slack_ns,0.041363
 dtt_sector,synth_cells,70080
 dtt_sector,timed_endpoints,63622
-dtt_sector,wire_length_um,571400
+dtt_sector,wire_length_um,558739
+dtt_sector_eco,bench_decision_latency,50
+dtt_sector_eco,bench_pair_tests_per_crossing,340
+dtt_sector_eco,cell_area_um2,12675.2
+dtt_sector_eco,core_area_um2,24532.7
+dtt_sector_eco,die_area_um2,25924.9
+dtt_sector_eco,eco_touched_share,0.00717766
+dtt_sector_eco,excepted_endpoints,2360
+dtt_sector_eco,exceptions,16
+dtt_sector_eco,hold_slack_ns,0.016808
+dtt_sector_eco,max_delays_ns,10.734
+dtt_sector_eco,period_ns,0.734
+dtt_sector_eco,power_mw,210.283
+dtt_sector_eco,setup_slack_ns,0.016156
+dtt_sector_eco,synth_cells,70080
+dtt_sector_eco,timed_endpoints,63622
+dtt_sector_eco,wire_length_um,559637

@@ -56,9 +56,11 @@ signoff-eco: eco
 # continuous integration
 ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
 
-# full sign-off from a clean checkout, the ECO revision included
-# Every part runs, and the target fails at the end if any part failed.
-SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks
+# full sign-off from a clean checkout, the ECO revision and the hand-off
+# views included. Every part runs, and the target fails at the end if any
+# part failed.
+SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
+	views views-check eco-views eco-views-check
 
 signoff:
 	@failed=""; \

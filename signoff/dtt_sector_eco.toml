@@ -19,7 +19,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "test=../../build/eco/cases/workload34"
+workload = "test=workload34"
 
 # clk at the ECO period, with the base's uncertainty
 [[timing.clock]]
