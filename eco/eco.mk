@@ -72,7 +72,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PREVIOUS)
 	cp $< $@
 	cp $(<:.odb=.sdc) $(@:.odb=.sdc)
 
-$(foreach ext,odb def v sdc spef,$(ECO_RESULTS)/6_final.$(ext)) &: $(ECO_RESULTS)/6_1_fill.odb
+$(foreach ext,odb def v spef,$(ECO_RESULTS)/6_final.$(ext)) &: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_LAYOUT) do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
