@@ -6,9 +6,10 @@ Every sector of a chip is the same routed block, delivered in one of two
 revisions: the base revision from the base routed database, with ``clk`` at
 756 ps, and the ECO revision from the ECO database, with ``clk`` at 734 ps.
 Both come from the same RTL and have the same ports, pins, outline and clock
-tree (see the specification, Revisions). Figures below name the run they come
-from: sign-off run signoff-04 and layout run pdn-02 for the base revision,
-ECO round 1 for the ECO revision.
+tree (see the specification, Revisions). Figures below come from sign-off run
+signoff-06, ``make signoff`` from a clean checkout of commit 05521bc, which
+signed off both databases. Its base is the layout of congestion-01, and its
+ECO database was made from that base by ECO round 1 (``eco/round1.tcl``).
 
 Sector ring
 -----------
@@ -47,30 +48,39 @@ port budgets of every sector count from the mean clock arrival at its own
 registers, so the insertion delays of two sectors of the same revision cancel
 on a halo link. The ECO rounds keep the clock tree as built, so both revisions
 have the same insertion delay. The latest clock pin of a register or register
-file is reached 280.9 ps after the ``clk`` port at the slow corner in pdn-02,
-and 281.0 ps in ECO round 1.
+file, the read clock of ``u_lane3.u_hist.u_ram_b1_odd``, is reached 277.3 ps
+after the ``clk`` port at the slow corner in the base of signoff-06, and
+277.4 ps in its ECO revision.
 
-The mean clock arrival and skew of the base revision at each corner are
-listed below. The skew over all registers is the spread of their clock
-arrivals, macros left out. The port register skew is the largest distance of
-a port register's clock arrival from the mean, held to 5% of the period
-(37.8 ps) for ``clk``.
+The mean clock arrival and skew of both revisions at each corner are listed
+below. The skew over all registers is the spread of their clock arrivals,
+macros left out. The port register skew is the largest distance of a port
+register's clock arrival from the mean, held to 5% of the period for ``clk``
+(37.8 ps in the base, 36.7 ps in the ECO revision).
 
-========================================= ========= ========= =========
-Figure (base revision)                    SS        TT        FF
-========================================= ========= ========= =========
-``clk`` mean arrival (signoff-04)         236.2 ps  171.2 ps  135.0 ps
-``clk`` skew, all registers               25.1 ps   21.9 ps   19.7 ps
-``clk`` port register skew (signoff-04)   13.0 ps   10.9 ps   9.4 ps
-``pclk`` mean arrival (signoff-04)        137.0 ps  99.1 ps   78.7 ps
-``pclk`` skew, all registers              8.4 ps    8.5 ps    9.1 ps
-``pclk`` port register skew (signoff-04)  4.8 ps    4.9 ps    5.3 ps
-========================================= ========= ========= =========
+============================================ ========= ========= =========
+Figure (signoff-06)                          SS        TT        FF
+============================================ ========= ========= =========
+``clk`` mean arrival, base                   232.5 ps  168.5 ps  133.0 ps
+``clk`` mean arrival, ECO                    232.6 ps  168.5 ps  133.0 ps
+``clk`` skew, all registers, base            19.9 ps   18.5 ps   18.1 ps
+``clk`` skew, all registers, ECO             20.0 ps   18.7 ps   18.2 ps
+``clk`` port register skew, base             9.2 ps    8.9 ps    9.1 ps
+``clk`` port register skew, ECO              9.2 ps    9.1 ps    9.2 ps
+``pclk`` mean arrival, base                  143.8 ps  108.7 ps  88.6 ps
+``pclk`` mean arrival, ECO                   143.8 ps  108.7 ps  88.5 ps
+``pclk`` skew, all registers, base           3.6 ps    3.4 ps    4.0 ps
+``pclk`` skew, all registers, ECO            3.6 ps    3.4 ps    4.0 ps
+``pclk`` port register skew, base            2.2 ps    2.0 ps    2.5 ps
+``pclk`` port register skew, ECO             2.2 ps    2.0 ps    2.5 ps
+============================================ ========= ========= =========
 
-signoff-04 reports the skew over all ``clk`` registers only at the slow
-corner (25.1 ps). The other skew figures were measured on the layout and
-parasitics of signoff-04 with the functional constraints, in the same way,
-and the measurement gives the same 25.1 ps at the slow corner.
+signoff-06 reports the skew over all ``clk`` registers only at the slow corner
+(19.9 ps in the base, 20.0 ps in the ECO revision). The other skew figures are
+the spread of the register clock arrivals that its timing of each corner
+recorded. A separate measurement on the databases and parasitics of
+signoff-06, with the functional constraints and the same midpoint of early and
+late arrival, gives the same skews at every corner of both revisions.
 
 Halo link timing
 ----------------
@@ -92,16 +102,17 @@ wire, skew between sectors, chip            226.8 ps      220.2 ps
 uncertainty
 =========================================== ============= ============
 
-At 756 ps, signoff-04 leaves further setup slack of +71.0 ps on the halo
-output paths and +43.4 ps on the halo input paths at the slow corner. At
-734 ps, ECO round 1 leaves +17.7 ps at a halo east input register.
+At 756 ps, signoff-06 leaves further setup slack of +84.1 ps on the halo
+output paths and +41.4 ps on the halo input paths at the slow corner. At
+734 ps it leaves +74.8 ps and +16.2 ps, the latter at a halo west input
+register (``halo_w_in_data[74]``).
 
 For hold, the receiving sector's analysis takes its halo inputs with a
 minimum input delay of 0, as if they changed right at its mean clock arrival.
 The sending sector's halo outputs in fact change later, by the clock to
 output of the port register, its inverter and its output buffer. The
 receiving sector's constraints also place a ``BUFx4_ASAP7_75t_R`` driver at
-every input and count its delay, about 15 ps at FF, in the data path. On the
+every input and count its delay, 12 to 14 ps at FF, in the data path. On the
 chip the sender's output buffer drives the link instead, and its delay is
 already part of the sender's output change. The hold margin of a link is
 therefore the receiving sector's hold slack with its inputs undriven, plus
@@ -111,32 +122,38 @@ sector's 8 ps hold uncertainty once, and the link wire adds its own minimum
 delay to it.
 
 ================================================ ================ ================
-Hold of a halo link at FF                        base             ECO
+Hold of a halo link at FF (signoff-06)           base             ECO
 ================================================ ================ ================
-hold slack at the halo input registers, inputs   +6.8 ps          +13.1 ps
-driven by ``BUFx4_ASAP7_75t_R``                  (signoff-04)     (ECO round 1)
-hold slack at the halo input registers, inputs   -3.3 ps          +3.4 ps
+hold slack at the halo input registers, inputs   +8.9 ps          +16.8 ps
+driven by ``BUFx4_ASAP7_75t_R``
+hold slack at the halo input registers, inputs   -3.0 ps          +3.2 ps
 undriven
-earliest halo output change after the sending    51.3 ps          51.1 ps
+earliest halo output change after the sending    51.7 ps          52.5 ps
 sector's mean clock arrival, 5 fF load
-hold margin of the link, before its wire         48.1 ps          54.5 ps
+hold margin of the link, before its wire         48.7 ps          55.7 ps
 ================================================ ================ ================
 
-The undriven slacks and the output changes were measured with the
-functional constraints, on the layout and parasitics of signoff-04 for the
-base and on the ECO database with parasitics extracted as sign-off extracts
-them. The driven slacks of the same measurement agree with signoff-04 and
-ECO round 1. The worst ends are ``halo_e_in_data[43]`` (base) and
-``halo_e_in_data[107]`` (ECO), and ``halo_w_out_data[21]`` on the output
-side. The track inputs, which the chip drives from elsewhere, are at -3.9 ps
-undriven in the base (``trk_l0_word[46]``, +9.0 ps driven). The fast corner
-binds, since at TT and SS the driven hold slacks of signoff-04 are +14.7 and
-+19.6 ps and the outputs change later.
+The output change is sign-off's output hold slack at the halo outputs with
+the 8 ps hold uncertainty added back. The slacks at the halo inputs were
+measured on the databases and parasitics of signoff-06 with the functional
+constraints, in read-only sessions of the layout tool, once with the inputs
+undriven and once with the drivers of sign-off. The ``clk`` and ``pclk`` ports
+were driven in both. With the drivers, the sessions give sign-off's worst
+setup and hold slacks of both revisions at every corner to 0.01 ps. The worst
+ends are ``halo_e_in_data[32]`` (base) and ``halo_e_in_data[37]`` (ECO), and
+``halo_w_out_data[89]`` on the output side. The track inputs, which the chip
+drives from elsewhere, are at -0.41 ps undriven in the base at FF and
+-3.55 ps at SS (``trk_l0_word[51]``), and at +18.7 ps or more in the ECO
+revision.
+
+The fast corner binds. The same measurement gives link margins of 64.1 ps at
+TT and 83.8 ps at SS in the base, and 73.7 ps and 95.1 ps in the ECO
+revision, since the outputs change later there.
 
 The chip must therefore guarantee, for every pair of adjacent sectors:
 
 * at the fast corner, a sector's ``clk`` arrives at its port no more than
-  48.1 ps (base) or 54.5 ps (ECO) after its neighbour's, plus the minimum
+  48.7 ps (base) or 55.7 ps (ECO) after its neighbour's, plus the minimum
   delay of the link wire and less any hold uncertainty that the chip's own
   analysis adds,
 * at the slow corner, the skew between the two ``clk`` ports in either
@@ -155,7 +172,7 @@ Port delays count from the mean clock arrival at the block's registers.
 Minimum input and output delays are 0 for every port. The constraints assume
 every input driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with
 5 fF. ``clk`` has a setup uncertainty of 22.7 ps in both revisions (3% of the
-base's 756 ps) and a hold uncertainty of 8 ps. ``pclk`` has 300 ps and 8 ps.
+base's 756 ps, which the ECO revision keeps) and a hold uncertainty of 8 ps. ``pclk`` has 300 ps and 8 ps.
 
 ================================================ ===== ====== ====== ========== ==========
 Ports                                            Dir   Clock  Budget base,      ECO,
@@ -227,55 +244,67 @@ Chains                              Clock  Flops   Output inverted
 16                                  pclk   587     yes
 =================================== ====== ======= ===============
 
-The chains hold 15,156 registers in all. The lengths were counted on the
-routed netlist of pdn-02 by tracing each chain through the scan inputs of its
-registers (``scripts/scan_chains.py``), and the netlist of ECO round 1 gives
-the same chains. An inverted output is the complement of the value shifted in.
-The longest chain needs 911 shift clocks, 9.11 us at 100 MHz.
+The chains hold 15,156 registers in all. The lengths were counted in
+signoff-06 on the routed netlists of both revisions, which give the same
+chains, by tracing each chain through the scan inputs of its registers
+(``scripts/scan_chains.py``). The same check shifted patterns through every
+chain in simulation. An inverted output is the complement of the value
+shifted in. The longest chain needs 911 shift clocks, 9.11 us at 100 MHz.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. In the layout of pdn-02, which
+The block has one supply pair, VDD and VSS. In the layout of signoff-06, which
 both databases keep, the grid carries both rails on these layers:
 
-============ ============== =========== ========== =====================================
-Layer        Grid           Width       Pitch      Use
-============ ============== =========== ========== =====================================
-M1, M2       core           0.018 um    0.54 um    rails along the cell rows
-M5           core           0.12 um     2.7 um
-M5           register files 0.12 um     2.16 um    joins the macros' M4 supply stripes
-M6, M7       core           0.288 um    5.4 um
-M6, M7       register files 0.288 um    2.7 um     over each register file and its halo
-M8           core           1.6 um      5.4 um
-M9           core           1.6 um      10.8 um    supply pins
-============ ============== =========== ========== =====================================
+============ ================= =========== ========== =====================================
+Layer        Grid              Width       Pitch      Use
+============ ================= =========== ========== =====================================
+M1, M2       core              0.018 um    0.54 um    rails along the cell rows
+M5           core              0.12 um     2.7 um
+M5           register files    0.12 um     2.16 um    joins the macros' M4 supply stripes
+M6, M7       core              0.288 um    5.4 um
+M6, M7       histogram         0.288 um    2.7 um     over each histogram register file
+             register files                           and its halo
+M6           track stores      0.288 um    5.4 um     leaves M6 tracks over each store for
+                                                      signals
+M7           track stores      0.288 um    2.7 um     over each track store and its halo
+M8           core              1.6 um      5.4 um
+M9           core              1.6 um      10.8 um    supply pins
+============ ================= =========== ========== =====================================
 
-The chip connects to the M9 straps, which run the height of the block and are
-its supply pins in the abstract LEF (17 for VDD, 18 for VSS). M8 and M9 carry
-no signals.
+A track store obstructs M1 to M4, so M6 is the only horizontal signal layer
+across it, and its own grid keeps M6 at the core's pitch (see
+``runs/congestion-01.rst``). A store is still crossed by five M6 straps of
+each rail. The chip connects to the M9 straps, which run the height of the
+block and are its supply pins in the abstract LEF (17 for VDD, 18 for VSS). M8
+and M9 carry no signals.
 
 The register files have no power model. Sign-off adds an assumed 1.4 mW to
-what each register file's timing view states, 8.65 mW per register file in
-signoff-04. The static drop is held to 3% per rail inside the block, with
-every M9 strap taken at the ideal supply.
+what each register file's timing view states. In signoff-06 this gives
+8.65 mW per register file in the base and 8.86 mW in the ECO revision. Each
+revision's power is taken on its own workload, 33 clocks per crossing at
+756 ps for the base and 34 at 734 ps for the ECO revision. The static drop is
+held to 3% per rail inside the block, with every M9 strap taken at the ideal
+supply.
 
-========================================== =================================
-Figure (signoff-04)                        Value
-========================================== =================================
-power on the workload                      205.2 mW, of which 173.0 mW in
-                                           the 20 register files
-worst static drop, VDD                     12.1 mV, 1.73%, at
-                                           ``u_lane3.u_hist.u_ram_b1_odd``
-worst static drop, VSS                     8.71 mV, 1.24%, at
-                                           ``u_lane2.u_hist.u_ram_b1_odd``
-========================================== =================================
+========================== ================================ ================================
+Figure (signoff-06)        base                             ECO
+========================== ================================ ================================
+power on the workload      205.1 mW, of which 173.0 mW in   210.3 mW, of which 177.2 mW in
+                           the 20 register files            the 20 register files
+worst static drop, VDD     12.1 mV, 1.73%, at               12.4 mV, 1.77%, at
+                           ``u_lane3.u_hist.u_ram_b1_odd``  ``u_lane3.u_hist.u_ram_b1_odd``
+worst static drop, VSS     9.02 mV, 1.29%, at               9.24 mV, 1.32%, at
+                           ``u_pair.u_store3``              ``u_pair.u_store3``
+========================== ================================ ================================
 
-At 0.7 V, the supply against which the drop percentages are given, the
-workload power is about 293 mA per rail for each sector. Drops
-add across levels, so the chip's grid, from its supply pins down to the M9
-straps, adds its own drop to the block's, and the chip's supply budget must
-hold both.
+The ECO revision's power and drop come from a separate sign-off run on the
+same database in signoff-06. At 0.7 V, the supply against which the drop
+percentages are given, the workload power is about 293 mA per rail for each
+sector in the base and 300 mA in the ECO revision. Drops add across levels, so the chip's grid, from
+its supply pins down to the M9 straps, adds its own drop to the block's, and
+the chip's supply budget must hold both.
 
 Hand-off views
 --------------
@@ -298,19 +327,52 @@ Liberty         ``dtt_sector_slow.lib``,                timing model of the func
 netlist         ``dtt_sector.v``                        routed netlist
 SPEF            ``dtt_sector_slow.spef``, ``_typical``, extracted parasitics
                 ``_fast``
-SDC             ``dtt_sector_func_slow.sdc`` and the    port budgets of each mode, with the
-                other modes and corners                 corner's mean clock arrival written in
+SDC             ``dtt_sector_func_slow.sdc``,           constraints of one mode at one corner,
+                ``dtt_sector_func_typical.sdc``,        with the port delays resolved to
+                ``dtt_sector_func_fast.sdc``,           numbers
+                ``dtt_sector_shift_slow.sdc``,
+                ``dtt_sector_shift_typical.sdc``,
+                ``dtt_sector_shift_fast.sdc``
 =============== ======================================= ==========================================
 
 The kit has one set of RC rules, so the three SPEF files carry the same
-parasitics. The hand-off constraints add each corner's mean clock arrival to
-the port delays as a number, since a chip-level analysis has no access to the
-block's registers.
+parasitics.
+
+The hand-off constraints are written by ``flow/handoff_sdc.py`` from
+``constraints/func.sdc`` and ``constraints/shift.sdc``. The revision's ``clk``
+period and the base's setup uncertainty are filled in, the input drivers are
+kept, ``scan_en`` is held at 0 in ``func``, both clocks are propagated, and
+every exception is kept. A chip-level analysis has no access to the block's
+registers, so each port delay is given from the clock port as a number, in
+one file for each corner. For each mode and corner the layout tool finds the
+register nearest the mean clock arrival, which is sign-off's reference pin,
+and reads its early and late arrival. Input delays add its late arrival to
+the maximum delay and its early arrival to the minimum delay. Output delays
+take its early arrival off the maximum delay and its late arrival off the
+minimum delay. Each file states the mean and the reference register's
+arrivals in a comment.
+
+Compared with sign-off's constraints in ``runs/views-01.rst``, the input
+ports read the same slack under these constraints to 0.01 ps. The output
+ports read 4 to 11 ps tighter on the base, and up to 21 ps tighter at the ECO
+revision's halo output hold at the slow corner, because sign-off credits the
+clock path that a launching register shares with the reference register, and
+a fixed number cannot.
+
+The model lumps each input's net into the pin's capacitance, so a driver at
+the chip sees the whole net as its load where the port buffer is far from the
+pin. With a ``BUFx4_ASAP7_75t_R`` driver, the model reads chip-level hold at
+the halo inputs up to about 10 ps better than the netlist with SPEF does
+(9.98 ps in views-01, ECO revision, slow corner). Hold of the halo links at the chip
+must therefore be timed on the netlist and SPEF, or with 10 ps kept over the
+model's figure.
 
 Not checked
 -----------
 
-These were not checked for either revision:
+Both databases had the whole sign-off in signoff-06, and DRC, LVS, the grid
+check, the static drop and gate-level simulation passed on each. These were
+not checked for either revision:
 
 * chip-level timing of the ring with nine sectors, the halo wires and the
   chip's clock tree,
@@ -323,7 +385,5 @@ These were not checked for either revision:
 * LVS beyond tracing the metal to the cells' pins, since the kit has no LVS
   deck, and DRC beyond the 56 of the die's 280 windows that sign-off sampled.
 
-The ECO database has had no whole sign-off yet. DRC, LVS, the grid, the
-static drop and gate-level simulation were not run on it in ECO round 1, and
-its hold at the slow and typical corners and its clock skew were not measured
-for these notes.
+The hand-off views were not part of signoff-06. The comparisons of the views
+above come from ``runs/views-01.rst``, on databases written before signoff-06.

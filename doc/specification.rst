@@ -46,8 +46,8 @@ ECO      ECO database         734 ps   1.363 GHz 34        340          50 clock
 ======== ==================== ======== ========= ========= ============ ========= =========
 
 Pair tests per crossing and the largest decision latency are measured by the
-testbench's workload runs, in sign-off run signoff-04 for the base revision
-and in the 34-clock workload of ECO round 1 for the ECO revision. Latency
+testbench's workload runs in sign-off run signoff-06, on the 33-clock workload
+for the base revision and on the 34-clock workload for the ECO revision. Latency
 counts clocks from the crossing's last track word to ``dec_valid``.
 
 Data flow
