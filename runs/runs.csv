@@ -20,3 +20,4 @@ signoff-04,2026-12-26,1067fa4,sign-off,43.4,0,6.8,568,0,15259,84920
 congestion-01,2026-12-26,369efd6,final,38.5,0,7.6,354,0,15344,84169
 signoff-05,2026-12-26,659e4cd,sign-off,31.2,0,2.8,495,0,15355,85221
 signoff-06,2026-12-26,05521bc,sign-off,41.4,0,7.6,354,0,15344,84169
+signoff-07,2026-12-26,4d79018,sign-off,41.4,0,7.6,354,0,15344,84169

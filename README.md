@@ -17,7 +17,8 @@ the die. Below it the window scan sits on the west side between the halo links
 on the west and east edges, and the four track-store macros feed the pair ring
 and the ten pair testers that fill the south half, where the decision word and
 APB leave the block. The picture is drawn by `make picture`
-(`scripts/layout_picture.py`) from the routed DEF of signoff-06.
+(`scripts/layout_picture.py`) from the routed DEF of signoff-06, which
+signoff-07 rebuilt unchanged.
 
 ## Revisions
 
@@ -37,12 +38,13 @@ link inputs.
 
 ## Status
 
-Both revisions are **signed off**. `make signoff` from a clean checkout of
-commit `05521bc` (run signoff-06, [runs/signoff-06.rst](runs/signoff-06.rst))
-gave SIGNOFF PASS for the base, and for the ECO revision every check passed
-but power and drop, whose workload name was corrected and which then passed
-on the same database. The own checks passed on both. The figures below are
-from signoff-06. `signoff/pending` is empty.
+Both revisions are **signed off**, and release 1.0 is made (see Releases).
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`4d79018` (run signoff-07, [runs/signoff-07.rst](runs/signoff-07.rst)) gave
+SIGNOFF PASS with the release bars for `dtt_sector` and `dtt_sector_eco`, and
+every own check passed. Its figures equal those of signoff-06
+([runs/signoff-06.rst](runs/signoff-06.rst)), as the record check confirmed,
+and the table below is from signoff-07. `signoff/pending` is empty.
 
 | target | limit | base, 756 ps | ECO, 734 ps | state |
 |---|---|---|---|---|
@@ -63,7 +65,8 @@ from signoff-06. `signoff/pending` is empty.
 | ECO equivalence with the frozen netlist | proved | | equivalent, strict | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | met |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS | every check passed | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+| hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop rest on the assumed 1.4 mW of each register file, which has no
 power model, and paths through the register files on their typical-only
@@ -77,6 +80,16 @@ link's hold margin between two sectors is given in the integration notes,
 and the hand-off Liberty model reads hold at the halo inputs up to about
 10 ps better than the netlist with its parasitics
 ([runs/views-01.rst](runs/views-01.rst)).
+
+## Releases
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.0 | `4d79018` | signoff-07, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 55.8 minutes | SIGNOFF PASS for `dtt_sector` (base, 756 ps) and `dtt_sector_eco` (ECO, 734 ps), own checks, ECO count and equivalence, views |
+
+Release 1.0 is tagged `v1.0` in the repository. The commits after it change
+documents, run records, the picture and the triage script
+`eco/touched_units.py` only, none of which the build or sign-off reads.
 
 ## Documents
 
