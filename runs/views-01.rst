@@ -256,6 +256,18 @@ a fast model that passed, and with no corner named the layout tool refused
 to write. The last row was a real fault of the first check on the base: the
 copies of 20:06 were left from the earlier rule.
 
+In the release run
+------------------
+
+``make signoff`` runs ``views``, ``views-check``, ``eco-views`` and
+``eco-views-check`` on the databases it has just built. In signoff-07 (commit
+4d79018) both checks passed, with the largest difference of one port's arc
+between model and block at 1.06 ps, in both revisions at a late
+clock-to-output arc of ``apb_prdata`` at the slow corner::
+
+    apb output       clock to output, late      34    539.38    538.55      +0.83   +1.06 apb_prdata[8]               +0.96
+    PASS views check: 16 views, port arcs within 2 ps at slow, typical, fast
+
 Not checked
 -----------
 
