@@ -87,7 +87,7 @@ and the hand-off Liberty model reads hold at the halo inputs up to about
 |---|---|---|---|
 | 1.0 | `4d79018` | signoff-07, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 55.8 minutes | SIGNOFF PASS for `dtt_sector` (base, 756 ps) and `dtt_sector_eco` (ECO, 734 ps), own checks, ECO count and equivalence, views |
 
-Release 1.0 is tagged `v1.0` in the repository. The commits after it change
+Release 1.0 is commit `4d79018`. The commits after it change
 documents, run records, the picture and the triage script
 `eco/touched_units.py` only, none of which the build or sign-off reads.
 
