@@ -32,4 +32,6 @@ the case check, sign-off's lock, design, bench, coverage and mutant checks,
 synthesis and layout through detailed routing and GDS, the early and layout
 sign-off gates, the floorplan check and the equivalence of the final netlist
 with the RTL. On this machine it took 1,798 s (30.0 minutes) for the landing
-of commit d140fd8.
+of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when ``.ci/run`` was
+run from a clean clone of commit cc51186 with no ``HOME`` set, after release
+1.0.
