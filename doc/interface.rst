@@ -2,7 +2,10 @@ Ignimbrite-DTT interface
 ========================
 
 This is what is seen at the ports and registers of ``dtt_sector``. The
-functions behind them are in the specification.
+functions behind them are in the specification. The ports and timing are the
+same in all three revisions. The veto revision differs from the ECO revision
+in two registers only: ``ID`` reads revision 2, and ``VTX_COUNT`` has the
+VETO bit.
 
 Ports
 -----
@@ -73,7 +76,9 @@ listed read as 0 and ignore writes.
 Address Name              Access Fields                             Reset
 ======= ================= ====== ================================== ===========
 0x000   ``ID``            R      31:16 0x4454, 15:8 tester count T, 0x4454_0A01
-                                 7:0 revision 1                     (T = 10)
+                                 7:0 revision: 1 in the base and    (T = 10),
+                                 ECO revisions, 2 in the veto       0x4454_0A02
+                                 revision                           (veto)
 0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready
@@ -94,7 +99,8 @@ Address Name              Access Fields                             Reset
 0x030   ``RMAX_SQ``       R/W    21:0                               0x3FFFFF
 0x034   ``S_MIN``         R/W    9:0                                0x010
 0x038   ``Z_WINDOW``      R/W    11:0                               0x040
-0x03C   ``VTX_COUNT``     R/W    7:0                                0x01
+0x03C   ``VTX_COUNT``     R/W    7:0 VTX_COUNT, 8 VETO (veto        0x001
+                                 revision only)
 0x040   ``THR0`` ..       R/W    9:0, one register per field f at   0x020
 ..0x05C ``THR7``                 0x040 + 4f
 ======= ================= ====== ================================== ===========
@@ -174,6 +180,11 @@ configuration write during a commit         waits until the handshake is idle, t
                                             next commit or ``rst_n`` reload
 ``rst_n`` during a commit                   the ``pclk`` side drops the request and after
                                             the reset resends the committed set
+a commit that changes VETO while frames     crossings whose frame opened before the
+run (veto revision)                         capture keep the old VETO up to their
+                                            decision word, even when the capture
+                                            falls in the clock that assembles it;
+                                            later crossings use the new VETO
 early or missing ``trk_bx_start``           see the specification, Framing
 halo input valid outside its clock          ignored
 =========================================== ==============================================

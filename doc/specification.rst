@@ -18,13 +18,13 @@ Clocks and modes
 ============ ======= ================================ ==========================
 Clock        Port    Period                           Relation
 ============ ======= ================================ ==========================
-``clk``      clk     756 ps (base), 734 ps (ECO),     main clock
-                     10 ns in scan shift
+``clk``      clk     756 ps (base), 734 ps (ECO,      main clock
+                     veto), 10 ns in scan shift
 ``pclk``     pclk    10 ns                            asynchronous to ``clk``
 ============ ======= ================================ ==========================
 
-A bunch crossing lasts 33 clocks in the base revision and 34 in the ECO
-revision, at a crossing rate of 40.079 MHz.
+A bunch crossing lasts 33 clocks in the base revision and 34 in the ECO and
+veto revisions, at a crossing rate of 40.079 MHz.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
@@ -32,23 +32,30 @@ low. In ``shift`` both are high and both clocks run at 100 MHz.
 Revisions
 ---------
 
-Both revisions are built from the same RTL. The ECO database is made from the
-base's routed database by timing ECO rounds, which change cells only by size,
-threshold voltage and added buffers and keep the clock tree as built.
+The base and ECO revisions are built from the same RTL. The ECO database is
+made from the base's routed database by timing ECO rounds, which change cells
+only by size, threshold voltage and added buffers and keep the clock tree as
+built. The veto revision is the ECO revision with one functional change, the
+error veto of the trigger bits (see Veto). Its RTL is the frozen RTL with a
+patch, and its database is made from the ECO database by a functional ECO
+round.
 
-======== ==================== ======== ========= ========= ============ ========= =========
-Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency
-                                                 per       per crossing latency   limit
+======== ==================== ======== ========= ========= ============ ========= ========= ========
+Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency   ``ID``
+                                                 per       per crossing latency   limit     revision
                                                  crossing
-======== ==================== ======== ========= ========= ============ ========= =========
-base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks
-ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks
-======== ==================== ======== ========= ========= ============ ========= =========
+======== ==================== ======== ========= ========= ============ ========= ========= ========
+base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks 1
+ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks 1
+veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
+======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
 testbench's workload runs in sign-off run signoff-06, on the 33-clock workload
-for the base revision and on the 34-clock workload for the ECO revision. Latency
-counts clocks from the crossing's last track word to ``dec_valid``.
+for the base revision and on the 34-clock workload for the ECO revision. The
+veto revision changes no schedule, so its figures are expected to equal the
+ECO revision's, and its own sign-off measures them. Latency counts clocks
+from the crossing's last track word to ``dec_valid``.
 
 Data flow
 ---------
@@ -329,6 +336,35 @@ Bits   Field                    Content
 63:58  zero
 ====== ======================== ============================================
 
+Veto
+~~~~
+
+The veto revision adds the configuration field VETO (bit 8 of ``VTX_COUNT``).
+A crossing is incomplete when its decision word has the frame error, halo
+west missing, halo east missing or store overflow flag set (bits 35 to 38).
+When the crossing's configuration copy has VETO at 1 and the crossing is
+incomplete, its fire bits (15:8) and its vertex bit (34) are 0. Every other
+field of the word, the halo outputs and the status counters are the same as
+without the veto. The untested flag (bit 39) alone does not veto.
+
+VETO is applied where the word is assembled, three clocks before
+``dec_valid``, so the decision word keeps its clock, 16 + S clocks after E.
+With VETO at 0 every output of the veto revision equals the ECO revision's in
+every clock, except ``apb_prdata`` in a read of ``ID``, which gives revision 2.
+
+VETO is a configuration field like every other. It is written to the working
+registers, read back, committed, and captured into the ``clk`` domain's
+copies, and each crossing uses the VETO of the copy that its frame opened
+with. A commit that changes VETO therefore takes effect from the first
+crossing whose frame opens after the capture. Crossings already in flight,
+including one whose decision word is being assembled, keep the VETO of their
+own copy. VETO resets to 0 with the working registers and with the committed
+copy, so a reload after ``rst_n`` alone carries the committed VETO, and a
+reset of both domains clears it.
+
+VETO is the most significant bit of the configuration set in every copy, so
+that every other configuration register keeps its bit position and name.
+
 Configuration
 -------------
 
@@ -364,7 +400,10 @@ Test
 ----
 
 Every register but the reset synchronizers is a scan flop, stitched into 16
-chains in the ``clk`` domain and one in the ``pclk`` domain. Clock gates take
+chains in the ``clk`` domain and one in the ``pclk`` domain. In the veto
+revision the working and committed VETO registers join the ``pclk`` chain and
+the two ``clk``-side copies join one ``clk`` chain, neither at its end, because
+every chain ends on a register with a reset. Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
 inactive, so that scan controls every register.
 
