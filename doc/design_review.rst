@@ -135,3 +135,101 @@ their ``+test`` argument (see the top-level testbench description, Runs).
      - Scan reads at E+5 to E+36; the map is copied for the scan and the live
        map cleared at E+5.
      - bench ``hist`` and ``workload`` at 33 clocks
+
+Veto revision
+-------------
+
+The veto revision's change (specification, Veto) was reviewed in the same way
+before its patch was written, against the requirements and the frozen RTL.
+DR-18 to DR-21 were found in the plan of the change and fixed before the text
+was written; DR-22 to DR-27 were found in the text. The bench run ``veto`` is
+the veto revision's own; the other runs named are those of the ECO revision,
+run on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The four new registers could be placed on the wrong clock, behind a
+       clock gate, or on a chain of the other domain, which would break the
+       idle commit and scan shift.
+     - high
+     - Working and committed VETO on ``pclk`` and chain 16, the two
+       ``clk``-side copies on ``clk`` and a ``clk`` chain, each on an ungated
+       leaf net, never at a chain's end.
+     - round log (leaf net and chain of each register); scan shift check
+       through all 17 chains and clock insertion check on the veto database;
+       sign-off crossings
+   * - DR-19
+     - "Nothing else changes" was false for a read of ``ID``, which must tell
+       the revisions apart.
+     - medium
+     - ``ID`` reads revision 2; the equality with the ECO revision is stated
+       with the ``ID`` read left out.
+     - bench ``veto`` and every run's reset check (revision 2); equivalence
+       with VETO held at 0 against the frozen RTL with revision 2
+   * - DR-20
+     - VETO placed beside ``vtx_count`` would shift about 700 register names
+       by one bit, so equivalence would pair the wrong registers and the count
+       of touched cells would see them removed and added.
+     - high
+     - VETO is the most significant bit of the configuration set.
+     - synthesis of the patched RTL has exactly four new registers (bit 257);
+       equivalence proofs and the touched-cell count of the veto round
+   * - DR-21
+     - Gating the trigger bits at the port register would move the decision
+       word by a clock or need a new stage.
+     - medium
+     - VETO is applied where the word is assembled, three clocks before
+       ``dec_valid``; the word keeps its clock, 16 + S after E.
+     - bench ``veto`` and ``workload34`` (decision latency 50 clocks)
+   * - DR-22
+     - The claim that VETO at 0 gives the ECO revision's outputs failed for a
+       read of ``VTX_COUNT`` after an uncommitted write of bit 8, and "VETO at
+       0" did not say which copy.
+     - medium
+     - The claim holds while VETO is 0 in the working register, the committed
+       copy and both ``clk``-side copies, in ``func`` mode; bit 8 reads back
+       as last written.
+     - bench ``veto`` (``VTX_COUNT`` read-back); equivalence with the four
+       VETO registers held at 0
+   * - DR-23
+     - The text did not say how the scan chains change, and its equality
+       claims were false in ``shift`` mode.
+     - medium
+     - Chains named, two registers longer, output inversion unchanged;
+       equality claimed in ``func`` mode; lengths in the integration notes.
+     - scan shift check on the veto database; chain lengths before and after
+       in the round's record
+   * - DR-24
+     - "Incomplete" named the wrong crossings after an early or a missing
+       start: the crossing cut short carries no flag.
+     - low
+     - The veto acts on the flags as the word carries them; both framing
+       outcomes are stated.
+     - bench ``veto`` (early start and missing start under VETO 0 and 1)
+   * - DR-25
+     - The decision word table still gave fire and vertex without the veto.
+     - low
+     - Both rows say they are 0 when vetoed.
+     - model unit tests of the veto
+   * - DR-26
+     - A start in the capture clock was covered by neither "opened before" nor
+       "opens after" the capture, and the capture clock is not visible at the
+       ports.
+     - low
+     - The rule is stated by the configuration changed flag (bit 40): the
+       crossing that carries it and every later one use the new VETO.
+     - bench ``veto`` (a commit at every clock offset 0 to 33)
+   * - DR-27
+     - The revisions table gave the veto revision measured figures that had
+       not been measured.
+     - low
+     - The figures are left to the veto revision's own sign-off.
+     - sign-off of the veto revision (workload figures)

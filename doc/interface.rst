@@ -4,8 +4,9 @@ Ignimbrite-DTT interface
 This is what is seen at the ports and registers of ``dtt_sector``. The
 functions behind them are in the specification. The ports and timing are the
 same in all three revisions. The veto revision differs from the ECO revision
-in two registers only: ``ID`` reads revision 2, and ``VTX_COUNT`` has the
-VETO bit.
+in two registers: ``ID`` reads revision 2, and ``VTX_COUNT`` has the VETO bit,
+which clears the trigger bits of flagged crossings (see the specification,
+Veto). Its scan chains that hold the VETO registers are two registers longer.
 
 Ports
 -----
@@ -180,11 +181,12 @@ configuration write during a commit         waits until the handshake is idle, t
                                             next commit or ``rst_n`` reload
 ``rst_n`` during a commit                   the ``pclk`` side drops the request and after
                                             the reset resends the committed set
-a commit that changes VETO while frames     crossings whose frame opened before the
-run (veto revision)                         capture keep the old VETO up to their
-                                            decision word, even when the capture
-                                            falls in the clock that assembles it;
-                                            later crossings use the new VETO
+a commit that changes VETO while frames     the first crossing whose decision word has
+run (veto revision)                         the configuration changed flag set and
+                                            every later one use the new VETO; every
+                                            earlier crossing keeps the old VETO, even
+                                            when the capture falls in the clock that
+                                            assembles its word
 early or missing ``trk_bx_start``           see the specification, Framing
 halo input valid outside its clock          ignored
 =========================================== ==============================================

@@ -47,15 +47,16 @@ Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest 
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks 1
 ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks 1
-veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
+veto     veto database        734 ps   1.363 GHz 34        see below    see below 53 clocks 2
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
 testbench's workload runs in sign-off run signoff-06, on the 33-clock workload
 for the base revision and on the 34-clock workload for the ECO revision. The
 veto revision changes no schedule, so its figures are expected to equal the
-ECO revision's, and its own sign-off measures them. Latency counts clocks
-from the crossing's last track word to ``dec_valid``.
+ECO revision's. They are measured by its own sign-off and given in the
+integration notes. Latency counts clocks from the crossing's last track word
+to ``dec_valid``.
 
 Data flow
 ---------
@@ -321,10 +322,12 @@ Decision word
 Bits   Field                    Content
 ====== ======================== ============================================
 7:0    crossing number          accepted starts since ``rst_n``, modulo 256
-15:8   fire                     fire bit of each field
+15:8   fire                     fire bit of each field, 0 when vetoed
+                                (veto revision, see Veto)
 25:16  largest window sum       over all bins and fields
 33:26  pass count               passing pairs, saturating at 255
-34     vertex                   pass count ``>= VTX_COUNT``
+34     vertex                   pass count ``>= VTX_COUNT``, 0 when
+                                vetoed (veto revision, see Veto)
 35     frame error              see Framing
 36     halo west missing
 37     halo east missing
@@ -340,27 +343,39 @@ Veto
 ~~~~
 
 The veto revision adds the configuration field VETO (bit 8 of ``VTX_COUNT``).
-A crossing is incomplete when its decision word has the frame error, halo
-west missing, halo east missing or store overflow flag set (bits 35 to 38).
-When the crossing's configuration copy has VETO at 1 and the crossing is
-incomplete, its fire bits (15:8) and its vertex bit (34) are 0. Every other
-field of the word, the halo outputs and the status counters are the same as
-without the veto. The untested flag (bit 39) alone does not veto.
+A crossing is flagged when its decision word has the frame error, halo west
+missing, halo east missing or store overflow flag set (bits 35 to 38). When
+the crossing's configuration copy has VETO at 1 and the crossing is flagged,
+its fire bits (15:8) and its vertex bit (34) are 0. Every other field of the
+word, the halo outputs and the status counters are the same as without the
+veto. The untested flag (bit 39) alone does not veto.
+
+The veto acts on the flags as the word carries them (see Framing). After an
+early start, the crossing closed at 33 clocks carries no flag and is not
+vetoed, while the next crossing times out with the frame error and is. When a
+start is missing, the crossing before it times out with the frame error and is
+vetoed, and the missing crossing has no decision word.
 
 VETO is applied where the word is assembled, three clocks before
 ``dec_valid``, so the decision word keeps its clock, 16 + S clocks after E.
-With VETO at 0 every output of the veto revision equals the ECO revision's in
-every clock, except ``apb_prdata`` in a read of ``ID``, which gives revision 2.
 
 VETO is a configuration field like every other. It is written to the working
-registers, read back, committed, and captured into the ``clk`` domain's
-copies, and each crossing uses the VETO of the copy that its frame opened
-with. A commit that changes VETO therefore takes effect from the first
-crossing whose frame opens after the capture. Crossings already in flight,
-including one whose decision word is being assembled, keep the VETO of their
-own copy. VETO resets to 0 with the working registers and with the committed
+register, read back in bit 8 of ``VTX_COUNT`` as last written, committed, and
+captured into the ``clk`` domain's copies, and each crossing uses the VETO of
+the copy that its frame opened with. After a commit that changes VETO, the
+first crossing whose decision word has the configuration changed flag (bit 40)
+set and every later crossing use the new VETO. Every earlier crossing, including
+one whose decision word is being assembled when the capture comes, uses the
+old VETO. VETO resets to 0 with the working registers and with the committed
 copy, so a reload after ``rst_n`` alone carries the committed VETO, and a
 reset of both domains clears it.
+
+In ``func`` mode, while VETO is 0 in the working register, in the committed
+copy and in both ``clk``-side copies, every output of the veto revision equals
+the ECO revision's in every clock, except ``apb_prdata`` in a read of ``ID``,
+which gives revision 2. A working VETO of 1, even uncommitted, shows in a read
+of ``VTX_COUNT``, and a committed VETO of 1 changes decision words. In ``shift``
+mode the chains that hold the new registers are longer (see Test).
 
 VETO is the most significant bit of the configuration set in every copy, so
 that every other configuration register keeps its bit position and name.
@@ -402,8 +417,10 @@ Test
 Every register but the reset synchronizers is a scan flop, stitched into 16
 chains in the ``clk`` domain and one in the ``pclk`` domain. In the veto
 revision the working and committed VETO registers join the ``pclk`` chain and
-the two ``clk``-side copies join one ``clk`` chain, neither at its end, because
-every chain ends on a register with a reset. Clock gates take
+the two ``clk``-side copies join a ``clk`` chain, neither at its end, because
+every chain ends on a register with a reset. Each of these chains is two
+registers longer, and its output inversion is unchanged. The chains, their
+lengths and inversions in each revision are given in the integration notes. Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
 inactive, so that scan controls every register.
 
