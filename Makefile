@@ -190,4 +190,6 @@ include scripts/checks.mk
 include $(TOOLS_DIR)/equiv.mk
 include scripts/verify.mk
 include eco/eco.mk
+include eco/veto/veto.mk
+include $(TOOLS_DIR)/veto_equiv.mk
 include scripts/views.mk
