@@ -56,11 +56,12 @@ signoff-eco: eco
 # continuous integration
 ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
 
-# full sign-off from a clean checkout, the ECO revision and the hand-off
-# views included. Every part runs, and the target fails at the end if any
-# part failed.
+# full sign-off from a clean checkout, the ECO and veto revisions and the
+# hand-off views included. Every part runs, and the target fails at the end if
+# any part failed.
 SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
-	views views-check eco-views eco-views-check
+	views views-check eco-views eco-views-check \
+	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check
 
 signoff:
 	@failed=""; \

@@ -1,8 +1,9 @@
-.PHONY: views eco-views views-check eco-views-check
+.PHONY: views eco-views veto-views views-check eco-views-check veto-views-check
 
 # hand-off views
 VIEWS_DIR = $(abspath $(BUILD_DIR))/views
 ECO_VIEWS_DIR = $(ECO_DIR)/views
+VETO_VIEWS_DIR = $(abspath $(VETO_DIR))/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4
@@ -56,10 +57,13 @@ endef
 
 $(eval $(call revision_views,$(VIEWS_DIR),$(RESULTS),$(CLK_PERIOD_PS)))
 $(eval $(call revision_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(VETO_VIEWS_DIR),$(VETO_RESULTS),$(ECO_PERIOD_PS)))
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES))
+
+veto-views: $(addprefix $(VETO_VIEWS_DIR)/,$(VIEW_FILES))
 
 # port arcs of the views against the routed block
 # The model and the block are timed at each corner in sessions of their own,
@@ -93,3 +97,6 @@ views-check:
 
 eco-views-check:
 	$(call check_port_arcs,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_PERIOD_PS))
+
+veto-views-check:
+	$(call check_port_arcs,$(VETO_VIEWS_DIR),$(VETO_RESULTS),$(ECO_PERIOD_PS))
