@@ -280,19 +280,25 @@ each rail. The chip connects to the M9 straps, which run the height of the
 block and are its supply pins in the abstract LEF (17 for VDD, 18 for VSS). M8
 and M9 carry no signals.
 
-The register files have no power model. Sign-off adds an assumed 1.4 mW to
-what each register file's timing view states. In signoff-06 this gives
-8.65 mW per register file in the base and 8.86 mW in the ECO revision. Each
-revision's power is taken on its own workload, 33 clocks per crossing at
-756 ps for the base and 34 at 734 ps for the ECO revision. The static drop is
-held to 3% per rail inside the block, with every M9 strap taken at the ideal
-supply.
+The register files have no power model of their own, only the kit's
+placeholder Liberty views. These charge 1.345 pJ on every edge of ``rclk``
+and ``wclk`` and 0.129 mW of leakage, whether the file is read or written or
+not, so each register file draws 7.25 mW at 756 ps and 7.46 mW at 734 ps.
+Sign-off adds the assumed 1.4 mW of the locked limits to each, so a register
+file counts 8.65 mW in the base and 8.86 mW in the ECO revision, both in the
+power and in the currents of the static drop. Of the base's 205.1 mW,
+145.0 mW is thus the kit's placeholder and 28.0 mW the assumed addition
+(149.2 mW and 28.0 mW of the ECO revision's 210.3 mW). Each revision's
+power is taken on its own workload, 33 clocks per crossing at 756 ps for the
+base and 34 at 734 ps for the ECO revision. The static drop is held to 3% per
+rail inside the block, with every M9 strap taken at the ideal supply.
 
 ========================== ================================ ================================
 Figure (signoff-06)        base                             ECO
 ========================== ================================ ================================
 power on the workload      205.1 mW, of which 173.0 mW in   210.3 mW, of which 177.2 mW in
-                           the 20 register files            the 20 register files
+                           the 20 register files (145.0     the 20 register files (149.2
+                           placeholder, 28.0 assumed)       placeholder, 28.0 assumed)
 worst static drop, VDD     12.1 mV, 1.73%, at               12.4 mV, 1.77%, at
                            ``u_lane3.u_hist.u_ram_b1_odd``  ``u_lane3.u_hist.u_ram_b1_odd``
 worst static drop, VSS     9.02 mV, 1.29%, at               9.24 mV, 1.32%, at
@@ -305,6 +311,49 @@ percentages are given, the workload power is about 293 mA per rail for each
 sector in the base and 300 mA in the ECO revision. Drops add across levels, so the chip's grid, from
 its supply pins down to the M9 straps, adds its own drop to the block's, and
 the chip's supply budget must hold both.
+
+The power by group and kind below is the instance table of the power check
+in signoff-07, the release run from a clean checkout of commit 4d79018, whose
+figures equal those of signoff-06. It is taken at TT on each revision's
+workload, in mW. The table holds the register files' placeholder power but
+not the assumed 1.4 mW, which sign-off adds only to its total and to the
+drop analysis. The clock tree is the 487 CTS buffers and the 15 clock gates,
+and the registers are the scan and reset flip-flops. Other logic includes the
+tie cells, and fill, decap and tap cells draw nothing.
+
+==================== ====== ========= ========= ======= ======== =====
+base, 756 ps         cells  internal  switching leakage total    share
+==================== ====== ========= ========= ======= ======== =====
+register files       20     142.359   0.036     2.578   144.973  81.8%
+registers            15164  17.748    1.129     0.021   18.898   10.7%
+clock tree           502    2.234     5.345     0.002   7.582    4.3%
+other logic          68503  2.276     3.288     0.116   5.680    3.2%
+instance table       84189  164.617   9.798     2.718   177.133
+assumed, 20 x 1.4                                       28.000
+sign-off power                                          205.133
+==================== ====== ========= ========= ======= ======== =====
+
+==================== ====== ========= ========= ======= ======== =====
+ECO, 734 ps          cells  internal  switching leakage total    share
+==================== ====== ========= ========= ======= ======== =====
+register files       20     146.626   0.036     2.578   149.239  81.9%
+registers            15164  18.256    1.153     0.021   19.431   10.7%
+clock tree           502    2.301     5.505     0.002   7.808    4.3%
+other logic          68902  2.343     3.346     0.115   5.805    3.2%
+instance table       84588  169.525   10.041    2.717   182.283
+assumed, 20 x 1.4                                       28.000
+sign-off power                                          210.283
+==================== ====== ========= ========= ======= ======== =====
+
+A chip's power budget takes the block without its register files, 32.16 mW
+in the base and 33.04 mW in the ECO revision, and adds its own figure for
+each of the 20 register files at the revision's clock, in place of both the
+register files' row and the assumed 28.0 mW. The static drop is linear in
+the currents. With P mW per register file it is at most the drop above times
+the larger of 1 and P / 8.65 (base) or P / 8.86 (ECO), so up to about 15 mW
+per register file keeps VDD within 3% in both revisions. This bound is
+inferred and was not measured. The split is printed by
+``scripts/power_split.py`` (run record power-01).
 
 Hand-off views
 --------------
