@@ -1,11 +1,12 @@
 SIGNOFF_CONFIG = signoff/dtt_sector.toml
+comma = ,
 SIGNOFF_OUT = build/signoff
 SIM_DIR = $(BUILD_DIR)/sim
 BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both vertex bounds random
 BENCH_FILES = tb/apb_master.sv tb/dtt_sector_tb.sv
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: model-test cases cases-check sim signoff-function signoff-early signoff-layout signoff-full signoff-eco ci signoff
+.PHONY: power-split model-test cases cases-check sim signoff-function signoff-early signoff-layout signoff-full signoff-eco ci signoff
 
 # reference model and cases
 model-test:
@@ -53,15 +54,21 @@ signoff-full: final
 signoff-eco: eco
 	signoff run signoff/dtt_sector_eco.toml $(SIGNOFF_FLAGS)
 
+# power of each revision by group and kind, from its sign-off's power check
+POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto,build/signoff/$(name)/power)
+
+power-split:
+	$(PYTHON) scripts/power_split.py --macros $(subst $(eval) ,$(comma),$(MACROS)) $(POWER_FOLDERS)
+
 # continuous integration
-ci: model-test cases-check signoff-function signoff-early check-floorplan signoff-layout equiv
+ci: model-test cases-check veto-ci signoff-function signoff-early check-floorplan signoff-layout equiv
 
 # full sign-off from a clean checkout, the ECO and veto revisions and the
 # hand-off views included. Every part runs, and the target fails at the end if
 # any part failed.
 SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
 	views views-check eco-views eco-views-check \
-	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check
+	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check power-split
 
 signoff:
 	@failed=""; \

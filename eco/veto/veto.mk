@@ -9,7 +9,7 @@ VETO_SOURCES = $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py))
 VETO_SRC_KEY = $(VETO_DIR)/src.key
 VETO_SRC_DONE = $(VETO_SRC)/patched
 
-.PHONY: veto-src veto-synth veto-sim veto-cases veto-cases-check
+.PHONY: veto-src veto-synth veto-sim veto-cases veto-cases-check veto-model-test veto-ci
 
 $(VETO_SRC_KEY): FORCE
 	@$(STAGE_KEY) key $@ --files $(VETO_SOURCES) $(VETO_PATCHES)
@@ -41,6 +41,10 @@ veto-cases-check: veto-cases
 	git diff --exit-code --stat -- $(VETO_CASE_DIRS)
 	@untracked=$$(git ls-files --others --exclude-standard -- $(VETO_CASE_DIRS)); \
 	if [ -n "$$untracked" ]; then echo "veto cases not committed: $$untracked"; exit 1; fi
+
+# model tests of the patched model
+veto-model-test: $(VETO_SRC_DONE)
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(VETO_SRC)/model
 
 # testbench of the veto revision on the patched RTL, outside sign-off
 # Its runs are the ECO revision's, with the 34-clock workload, and the veto
@@ -160,3 +164,6 @@ veto-checks: $(VETO_SRC_DONE) $(VETO_RESULTS)/6_final.def
 # the ECO revision's 34-clock cases.
 signoff-veto: veto $(VETO_SRC_DONE) $(ECO_CASES)
 	signoff run signoff/dtt_sector_veto.toml $(SIGNOFF_FLAGS)
+
+# the veto revision's part of continuous integration, RTL level only
+veto-ci: veto-model-test veto-cases-check veto-sim
