@@ -4,14 +4,18 @@
 # the base revision run on the patched copy.
 .PHONY: veto-equiv veto-equiv-synth veto-equiv-off
 
-VETO_EQUIV_VARS = BUILD_DIR=$(VETO_DIR) RTL_DIR=$(VETO_SRC)/rtl EQUIV_DIR=$(VETO_DIR)/equiv \
+# The proofs get the veto revision's files one by one, and the netlists are
+# taken as made (-o), because with the patched RTL a prerequisite leading back
+# to the base's synthesis would rebuild the base from the patched RTL.
+VETO_EQUIV_VARS = RTL_DIR=$(VETO_SRC)/rtl RTL_KEY=$(VETO_DIR)/rtl.key EQUIV_DIR=$(VETO_DIR)/equiv \
+	EQUIV_SYNTH_NETLIST=$(VETO_SYNTH_NETLIST) EQUIV_STAGES=$(VETO_DIR)/synth/stages \
 	EQUIV_FINAL_NETLIST=$(VETO_RESULTS)/6_final.v
 
 veto-equiv: $(VETO_SRC_DONE) $(VETO_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory equiv $(VETO_EQUIV_VARS)
+	$(MAKE) --no-print-directory equiv $(VETO_EQUIV_VARS) -o $(VETO_RESULTS)/6_final.v
 
 veto-equiv-synth: $(VETO_SRC_DONE) veto-synth
-	$(MAKE) --no-print-directory equiv-synth $(VETO_EQUIV_VARS)
+	$(MAKE) --no-print-directory equiv-synth $(VETO_EQUIV_VARS) -o $(VETO_SYNTH_NETLIST)
 
 # The veto revision with its four VETO registers held at 0 against the frozen
 # RTL. The ID read is left out by giving the frozen RTL's copy revision 2.
