@@ -1,10 +1,3 @@
-"""Cells of a functional ECO, taken from a synthesis of the changed RTL.
-
-The patch holds the new registers and the logic cones in front of their D
-inputs and in front of the changed endpoints, cut at the outputs of
-registers and at input ports, which the routed database has as well. It is
-written as Tcl lists for the round script, which builds it by query.
-"""
 import argparse
 import re
 import sys
@@ -69,6 +62,9 @@ def read_netlist(path):
     return ports, instances
 
 
+# The patch holds the new registers and the cones in front of their inputs and
+# of the changed endpoints, cut at register outputs and input ports, which the
+# routed database has too.
 def main():
     parser = argparse.ArgumentParser(description="Write the cells of a functional ECO as Tcl lists.")
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the changed RTL")
@@ -76,6 +72,7 @@ def main():
     parser.add_argument("--registers", nargs="+", required=True, help="names of the new registers")
     parser.add_argument("--endpoints", nargs="+", required=True,
                         help="changed endpoints: a register's D pin as INSTANCE/D, or an output port")
+    parser.add_argument("--port-unit", default="u_apb", help="unit of the logic in front of changed output ports")
     parser.add_argument("--macros", nargs="*", default=[], help="macro masters, left out of the cones")
     parser.add_argument("--scan-master", default="SDF{edge}x{size}_ASAP7_75t_{vt}",
                         help="scan twin of a plain flip-flop")
@@ -125,12 +122,21 @@ def main():
             roots.append(("output", endpoint, "", endpoint))
 
     # cones, cut at registers and input ports
+    # A cell belongs to the unit of the first root whose cone reaches it, an
+    # output port to the register interface.
+    def unit_of(root):
+        kind, target = root[0], root[1]
+        if kind == "output":
+            return args.port_unit
+        return target.split(".", 1)[0] if "." in target else args.port_unit
+
     cells = set()
+    units = {}
     leaves = {}
-    pending = [root[3] for root in roots]
+    pending = [(root[3], unit_of(root)) for root in roots]
     seen = set()
     while pending:
-        net = pending.pop()
+        net, unit = pending.pop(0)
         if net in seen:
             continue
         seen.add(net)
@@ -148,13 +154,14 @@ def main():
         if not re.match(r"^[A-Z]", master) or "fakeregfile" in master or master.startswith("ICG"):
             sys.exit(f"patch: cone reaches {master} {inst}")
         cells.add(inst)
+        units.setdefault(inst, unit)
         for other_pin, other_net in instances[inst]["pins"].items():
             if directions[master][other_pin] == "INPUT":
-                pending.append(other_net)
+                pending.append((other_net, unit))
 
     # names in the database
     order = sorted(cells)
-    cell_names = {inst: f"veto_cell_{index}" for index, inst in enumerate(order)}
+    cell_names = {inst: f"{units[inst]}.veto_cell_{index}" for index, inst in enumerate(order)}
     net_names = {}
 
     def patch_net(net):

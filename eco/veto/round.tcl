@@ -83,10 +83,30 @@ proc patch_net {reference} {
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [loads_of $net]
-      if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      if {[llength $loads] != 1} {
+        utl::error FLW 42 "input $name has [llength $loads] loads, not one input buffer"
       }
-      return $net
+      set input [[lindex $loads 0] getInst]
+      set output [[$input findITerm Y] getNet]
+      if {[is_buffer $input]} {
+        return $output
+      }
+      if {![string match INV* [[$input getMaster] getName]]} {
+        utl::error FLW 43 "input $name is buffered by [[$input getMaster] getName]"
+      }
+
+      # The repair put an inverter in place of this port's buffer, so the
+      # patch takes the port from a second inverter behind it.
+      set suffix [string map {[ _ ] _} $name]
+      set inverted [$block findNet veto_net_$suffix]
+      if {$inverted eq "NULL"} {
+        set inverted [odb::dbNet_create $block veto_net_$suffix]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] u_apb.veto_cell_$suffix]
+        [$inverter findITerm A] connect $output
+        [$inverter findITerm Y] connect $inverted
+        lappend ::new_cells $inverter
+      }
+      return $inverted
     }
   }
   utl::error FLW 31 "unknown patch reference $reference"
@@ -99,7 +119,7 @@ global_route -start_incremental
 source $::env(VETO_PATCH)
 set touched [dict create]
 set released {}
-set new_cells {}
+set ::new_cells {}
 set new_registers {}
 
 proc touch {net} {
@@ -113,11 +133,15 @@ foreach item $patch {
   switch [lindex $item 0] {
     register {
       lassign $item kind name master clock data output
+
+      # Register names keep their brackets escaped, as the database has them
+      # from the netlist, so that every view names the register alike.
+      set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
       set inst [odb::dbInst_create $block [$db findMaster $master] $name]
       [$inst findITerm D] connect [patch_net $data]
       [$inst findITerm QN] connect [patch_net [list net $output]]
       lappend new_registers [list $inst $clock]
-      lappend new_cells $inst
+      lappend ::new_cells $inst
     }
     cell {
       lassign $item kind name master source connections
@@ -126,7 +150,7 @@ foreach item $patch {
         lassign $connection pin reference
         [$inst findITerm $pin] connect [patch_net $reference]
       }
-      lappend new_cells $inst
+      lappend ::new_cells $inst
     }
     endpoint {
       lassign $item entry kind target pin reference
@@ -147,7 +171,7 @@ foreach item $patch {
     }
   }
 }
-utl::info FLW 33 "[llength $new_cells] cells added, [llength $released] endpoints connected to new logic"
+utl::info FLW 33 "[llength $::new_cells] cells added, [llength $released] endpoints connected to new logic"
 
 # logic left without loads
 # The replaced cones are removed back to the first cell that still has a
@@ -189,7 +213,7 @@ utl::info FLW 34 "$removed cells without loads removed"
 # Each new cell starts at the mean of its drivers and loads, taking first
 # those already placed, so that the legalizer puts it into free sites next to
 # them.
-set unplaced $new_cells
+set unplaced $::new_cells
 while {[llength $unplaced]} {
   set waiting {}
   foreach inst $unplaced {
@@ -249,7 +273,7 @@ proc clock_root {net} {
   return ""
 }
 
-set new_names [lmap inst $new_cells {$inst getName}]
+set new_names [lmap inst $::new_cells {$inst getName}]
 foreach item $new_registers {
   lassign $item inst clock
   lassign [$inst getLocation] x y
@@ -282,7 +306,7 @@ foreach item $new_registers {
   utl::info FLW 37 "[$inst getName] on [$clock_net getName], stitched ahead of [$best getName]"
 }
 
-foreach inst $new_cells {
+foreach inst $::new_cells {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
