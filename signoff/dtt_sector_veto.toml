@@ -30,13 +30,14 @@ uncertainty_ns = [0.008, 0.0227]
 
 # The round adds the VETO registers and their logic to the ECO revision's
 # routed database, removes the logic that they replace and resizes cells on
-# new paths. Placement is left out because removed cells count as a change
-# (eco-count shows that no start cell moved), and the clock tree because the
-# four new registers are new sinks on its leaf nets (its buffers stay; the
-# insertion check and the skew of the slack check show that the tree holds).
+# new paths. Placement is left out, because it counts every removed cell as a
+# change (eco-count shows that no start cell moved). The four new registers
+# are new sinks on two leaf nets of the clock tree, and are excepted from it.
 [frozen]
 start = "build/veto/start/dtt_sector.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+except = ["u_apb.working*257*", "u_apb.committed*257*", "u_cfg.cfg0*257*", "u_cfg.cfg1*257*"]
+reason = "the VETO registers are new sinks on ungated leaf nets of the tree, whose buffers stay as built"
 
 # throughput and latency in frames of 34 clocks
 [[goal]]
