@@ -30,3 +30,19 @@ dtt_sector_eco,setup_slack_ns,0.016156
 dtt_sector_eco,synth_cells,70080
 dtt_sector_eco,timed_endpoints,63622
 dtt_sector_eco,wire_length_um,559637
+dtt_sector_veto,bench_decision_latency,50
+dtt_sector_veto,bench_pair_tests_per_crossing,340
+dtt_sector_veto,cell_area_um2,12690
+dtt_sector_veto,core_area_um2,24532.7
+dtt_sector_veto,die_area_um2,25924.9
+dtt_sector_veto,eco_touched_share,0.00342256
+dtt_sector_veto,excepted_endpoints,2368
+dtt_sector_veto,exceptions,16
+dtt_sector_veto,hold_slack_ns,0.016536
+dtt_sector_veto,max_delays_ns,10.734
+dtt_sector_veto,period_ns,0.734
+dtt_sector_veto,power_mw,210.297
+dtt_sector_veto,setup_slack_ns,0.016134
+dtt_sector_veto,synth_cells,70665
+dtt_sector_veto,timed_endpoints,63638
+dtt_sector_veto,wire_length_um,567965
