@@ -231,5 +231,6 @@ run on the patched RTL.
      - The revisions table gave the veto revision measured figures that had
        not been measured.
      - low
-     - The figures are left to the veto revision's own sign-off.
-     - sign-off of the veto revision (workload figures)
+     - The table gives the figures measured by the veto revision's own
+       sign-off.
+     - sign-off of the veto revision, signoff-08 (340 pair tests, 50 clocks)

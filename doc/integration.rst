@@ -2,14 +2,46 @@ Integration notes
 =================
 
 Nine ``dtt_sector`` instances form the sector ring of the track-trigger chip.
-Every sector of a chip is the same routed block, delivered in one of two
+Every sector of a chip is the same routed block, delivered in one of three
 revisions: the base revision from the base routed database, with ``clk`` at
-756 ps, and the ECO revision from the ECO database, with ``clk`` at 734 ps.
-Both come from the same RTL and have the same ports, pins, outline and clock
-tree (see the specification, Revisions). Figures below come from sign-off run
-signoff-06, ``make signoff`` from a clean checkout of commit 05521bc, which
-signed off both databases. Its base is the layout of congestion-01, and its
-ECO database was made from that base by ECO round 1 (``eco/round1.tcl``).
+756 ps, the ECO revision from the ECO database, with ``clk`` at 734 ps, and
+the veto revision, the ECO revision with the error veto of the trigger bits,
+from the veto database, also at 734 ps. All three have the same ports, pins,
+outline and clock tree (see the specification, Revisions). Figures below come
+from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
+05521bc, which signed off the base and ECO databases. Its base is the layout
+of congestion-01, and its ECO database was made from that base by ECO round 1
+(``eco/round1.tcl``). The veto revision's own figures are given in Veto
+revision below.
+
+Veto revision
+-------------
+
+The veto database is the ECO database with the veto round
+(``eco/veto/round.tcl``, record in ``eco/veto/round.rst``). The round adds
+four registers and 223 cells of logic, removes 63 cells, and changes the
+routing of the nets on their pins alone. No other cell moves, and the clock
+tree's buffers, the grid, the pins and the outline stay. At the chip the veto
+revision is therefore timed and supplied as the ECO revision, and every ECO
+figure of these notes holds for it within the differences below, from its
+sign-off run signoff-08:
+
+=================================== ================ ================
+Figure at 734 ps                    ECO revision     veto revision
+=================================== ================ ================
+setup slack, func at SS             +16.2 ps         +16.1 ps
+hold slack, func at FF              +16.8 ps         +16.5 ps
+``clk`` mean arrival at SS          232.6 ps         232.8 ps
+port register skew, ``clk``         9.2 ps           9.2 ps
+clock insertion at SS               277.4 ps         277.5 ps
+static drop, VDD and VSS            1.77%, 1.32%     1.77%, 1.32%
+power on the workload               210.3 mW         210.3 mW
+scan registers, longest chain       15,156, 911      15,160, 913
+=================================== ================ ================
+
+A chip that mixes revisions must not do so within one ring, because the
+ECO and veto revisions run 34 clocks per crossing and the base 33. Software
+tells the veto revision by its ``ID`` revision, 2.
 
 Sector ring
 -----------
@@ -236,20 +268,29 @@ shift mode ``scan_en`` and ``test_mode`` are high and both clocks run at
 ends on a register with a reset, so its scan output is known in operation
 once the block has been reset.
 
-=================================== ====== ======= ===============
-Chains                              Clock  Flops   Output inverted
-=================================== ====== ======= ===============
-0, 2, 4, 6, 9, 11, 13               clk    910     no
-1, 3, 5, 7, 8, 10, 12, 14, 15       clk    911     yes
-16                                  pclk   587     yes
-=================================== ====== ======= ===============
+=================================== ====== ======= ======= ===============
+Chains                              Clock  Flops,  Flops,  Output inverted
+                                           base,   veto
+                                           ECO
+=================================== ====== ======= ======= ===============
+0, 2, 4, 6, 9, 11, 13               clk    910     910     no
+1, 3, 5, 7, 10, 12, 14, 15          clk    911     911     yes
+8                                   clk    911     913     yes
+16                                  pclk   587     589     yes
+=================================== ====== ======= ======= ===============
 
-The chains hold 15,156 registers in all. The lengths were counted in
-signoff-06 on the routed netlists of both revisions, which give the same
-chains, by tracing each chain through the scan inputs of its registers
-(``scripts/scan_chains.py``). The same check shifted patterns through every
-chain in simulation. An inverted output is the complement of the value
-shifted in. The longest chain needs 911 shift clocks, 9.11 us at 100 MHz.
+The chains hold 15,156 registers in the base and ECO revisions and 15,160 in
+the veto revision. The veto round stitches the clk-side VETO copies into
+chain 8 and the working and committed VETO into chain 16, each ahead of the
+nearest register of its clock, so that no chain changes its last register
+and, with two registers more, none changes its output inversion. The lengths
+were counted on the routed netlists by tracing each chain through the scan
+inputs of its registers (``scripts/scan_chains.py``), in signoff-06 for the
+base and ECO revisions and on the veto round's database for the veto
+revision. The same check shifted patterns through every chain in simulation.
+An inverted output is the complement of the value shifted in. The longest
+chain needs 911 shift clocks (9.11 us at 100 MHz) in the base and ECO
+revisions and 913 in the veto revision.
 
 Power
 -----

@@ -47,16 +47,15 @@ Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest 
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks 1
 ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks 1
-veto     veto database        734 ps   1.363 GHz 34        see below    see below 53 clocks 2
+veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
-testbench's workload runs in sign-off run signoff-06, on the 33-clock workload
-for the base revision and on the 34-clock workload for the ECO revision. The
-veto revision changes no schedule, so its figures are expected to equal the
-ECO revision's. They are measured by its own sign-off and given in the
-integration notes. Latency counts clocks from the crossing's last track word
-to ``dec_valid``.
+testbench's workload runs in sign-off, on the 33-clock workload for the base
+revision and on the 34-clock workload for the ECO and veto revisions, in run
+signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
+revision. Latency counts clocks from the crossing's last track word to
+``dec_valid``.
 
 Data flow
 ---------
