@@ -135,6 +135,14 @@ def wait_apb_in_traffic(run, cfg):
         rotating_frames(run, cfg, 1, settled=False)
 
 
+def commit_set_a(run, cfg_a, cfg_b, frames):
+    wait_apb_in_traffic(run, cfg_b)
+    run.write_set(0)
+    run.commit(named_set=0)
+    settle_frames(run, cfg_a)
+    rotating_frames(run, cfg_a, frames)
+
+
 def new_run(name, seed, cfg_a, cfg_b):
     run = gen.Run(name, seed, cfg_a, cfg_b)
     run.designed = {}
@@ -183,11 +191,7 @@ def run_veto():
     rotating_frames(run, cfg_b, 2)
 
     # VETO 1 committed before the resets
-    wait_apb_in_traffic(run, cfg_b)
-    run.write_set(0)
-    run.commit(named_set=0)
-    settle_frames(run, cfg_a)
-    rotating_frames(run, cfg_a, 2)
+    commit_set_a(run, cfg_a, cfg_b, 2)
 
     # rst_n alone: the reload carries the committed VETO 1
     run.reach_safe_reset(cfg_a)
@@ -220,11 +224,7 @@ def run_veto():
     designed_frame(run, cfg_b, ())
 
     # VETO 1 committed again
-    wait_apb_in_traffic(run, cfg_b)
-    run.write_set(0)
-    run.commit(named_set=0)
-    settle_frames(run, cfg_a)
-    rotating_frames(run, cfg_a, 3)
+    commit_set_a(run, cfg_a, cfg_b, 3)
 
     # an empty last frame, which times out, so that the last designed one does not
     run.frame(FRAME)
