@@ -386,13 +386,27 @@ assumed, 20 x 1.4                                       28.000
 sign-off power                                          210.283
 ==================== ====== ========= ========= ======= ======== =====
 
-A chip's power budget takes the block without its register files, 32.16 mW
-in the base and 33.04 mW in the ECO revision, and adds its own figure for
+==================== ====== ========= ========= ======= ======== =====
+veto, 734 ps         cells  internal  switching leakage total    share
+==================== ====== ========= ========= ======= ======== =====
+register files       20     146.626   0.036     2.578   149.240  81.9%
+registers            15168  18.260    1.154     0.021   19.436   10.7%
+clock tree           502    2.301     5.510     0.002   7.813    4.3%
+other logic          69062  2.343     3.350     0.116   5.809    3.2%
+instance table       84752  169.529   10.050    2.717   182.297
+assumed, 20 x 1.4                                       28.000
+sign-off power                                          210.297
+==================== ====== ========= ========= ======= ======== =====
+
+The veto revision's table is from its sign-off in signoff-08, which
+signoff-09 repeated. A chip's power budget takes the block without its
+register files, 32.16 mW in the base, 33.04 mW in the ECO revision and
+33.06 mW in the veto revision, and adds its own figure for
 each of the 20 register files at the revision's clock, in place of both the
 register files' row and the assumed 28.0 mW. The static drop is linear in
 the currents. With P mW per register file it is at most the drop above times
-the larger of 1 and P / 8.65 (base) or P / 8.86 (ECO), so up to about 15 mW
-per register file keeps VDD within 3% in both revisions. This bound is
+the larger of 1 and P / 8.65 (base) or P / 8.86 (ECO and veto), so up to about 15 mW
+per register file keeps VDD within 3% in all three revisions. This bound is
 inferred and was not measured. The split is printed by
 ``scripts/power_split.py`` (run record power-01).
 
@@ -401,8 +415,12 @@ Hand-off views
 
 ``make views`` writes the views of the base revision from the base routed
 database into ``build/dtt_sector/views``. ``make eco-views`` writes those of
-the ECO revision from the ECO database into ``build/eco/views``, with ``clk``
-at 734 ps. Corners are slow (SS), typical (TT) and fast (FF).
+the ECO revision from the ECO database into ``build/eco/views``, and ``make
+veto-views`` those of the veto revision into ``build/veto/views``, both with
+``clk`` at 734 ps. Corners are slow (SS), typical (TT) and fast (FF). The
+views check of each revision (``views-check``, ``eco-views-check``,
+``veto-views-check``) found every port arc of the models within 2 ps of the
+routed block in signoff-09.
 
 =============== ======================================= ==========================================
 View            Files                                   Content
