@@ -28,10 +28,23 @@ Notes
 -----
 
 Continuous integration runs ``make ci`` from ``.ci/run``: the model tests,
-the case check, sign-off's lock, design, bench, coverage and mutant checks,
-synthesis and layout through detailed routing and GDS, the early and layout
-sign-off gates, the floorplan check and the equivalence of the final netlist
-with the RTL. On this machine it took 1,798 s (30.0 minutes) for the landing
-of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when ``.ci/run`` was
-run from a clean clone of commit cc51186 with no ``HOME`` set, after release
-1.0.
+the case check, the veto revision's model tests, case check and bench on the
+patched RTL (every run of the ECO revision on 34-clock frames and the veto
+run), sign-off's lock, design, bench, coverage and mutant checks of the base,
+synthesis and layout of the base through detailed routing and GDS, the early
+and layout sign-off gates, the floorplan check and the equivalence of the
+final netlist with the RTL. On this machine it took 1,798 s (30.0 minutes)
+for the landing of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when
+``.ci/run`` was run from a clean clone of commit cc51186 with no ``HOME``
+set, after release 1.0. With the veto revision's part added, ``.ci/run``
+from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
+(26.8 minutes, exit 0), of which the veto revision's part took under a
+minute. That run had the machine to itself, and the two earlier ones did not.
+
+CI leaves the layout of the ECO and veto revisions to ``make signoff``: ECO
+round 1, the synthesis of the patched RTL and the veto round, their sign-off
+configurations, the base's and both ECO databases' own checks (clock
+insertion, SLVT share, scan shift, four-state outputs on the netlist), the
+touched-cell counts, the equivalence proofs of both ECOs, the hand-off views
+with their check and the power split. ``make signoff`` took 72.0 minutes in
+signoff-09.
