@@ -39,7 +39,7 @@ for the landing of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when
 set, after release 1.0. With the veto revision's part added, ``.ci/run``
 from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
 (26.8 minutes, exit 0), of which the veto revision's part took under a
-minute. That run had the machine to itself, and the two earlier ones did not.
+minute. No other run was on the machine during it.
 
 CI leaves the layout of the ECO and veto revisions to ``make signoff``: ECO
 round 1, the synthesis of the patched RTL and the veto round, their sign-off
