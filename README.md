@@ -71,7 +71,7 @@ empty.
 | power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | estimate |
 | decision latency | at most 53 clocks | 50 | 50 | 50 | met |
 | pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | met |
-| instances touched by ECO rounds | at most 6% | | 604 cells, 0.72% | round 290 cells, 0.34% (goal 0.5%); with round 1, 894, 1.06% | met |
+| instances touched by ECO rounds | at most 6% | | 604 cells, 0.72% | round 290 cells, 0.34% (goal 0.5%), 306 with the 16 reconnected; with round 1, 894, 1.06% | met |
 | ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | met |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
