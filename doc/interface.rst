@@ -3,10 +3,14 @@ Ignimbrite-DTT interface
 
 This is what is seen at the ports and registers of ``dtt_sector``. The
 functions behind them are in the specification. The ports and timing are the
-same in all three revisions. The veto revision differs from the ECO revision
+same in all five revisions. The veto revision differs from the ECO revision
 in two registers: ``ID`` reads revision 2, and ``VTX_COUNT`` has the VETO bit,
 which clears the trigger bits of flagged crossings (see the specification,
 Veto). Its scan chains that hold the VETO registers are two registers longer.
+The spare revision behaves as the veto revision, with spare flip-flops in
+some ``clk`` scan chains. The metal revision differs from the spare revision
+in ``ID``, which reads revision 3, and in which flags VETO acts on (see the
+specification, Metal fix).
 
 Ports
 -----
@@ -78,8 +82,11 @@ Address Name              Access Fields                             Reset
 ======= ================= ====== ================================== ===========
 0x000   ``ID``            R      31:16 0x4454, 15:8 tester count T, 0x4454_0A01
                                  7:0 revision: 1 in the base and    (T = 10),
-                                 ECO revisions, 2 in the veto       0x4454_0A02
-                                 revision                           (veto)
+                                 ECO revisions, 2 in the veto and   0x4454_0A02
+                                 spare revisions, 3 in the metal    (veto,
+                                 revision                           spare),
+                                                                    0x4454_0A03
+                                                                    (metal)
 0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready
@@ -100,8 +107,8 @@ Address Name              Access Fields                             Reset
 0x030   ``RMAX_SQ``       R/W    21:0                               0x3FFFFF
 0x034   ``S_MIN``         R/W    9:0                                0x010
 0x038   ``Z_WINDOW``      R/W    11:0                               0x040
-0x03C   ``VTX_COUNT``     R/W    7:0 VTX_COUNT, 8 VETO (veto        0x001
-                                 revision only)
+0x03C   ``VTX_COUNT``     R/W    7:0 VTX_COUNT, 8 VETO (veto,       0x001
+                                 spare and metal revisions)
 0x040   ``THR0`` ..       R/W    9:0, one register per field f at   0x020
 ..0x05C ``THR7``                 0x040 + 4f
 ======= ================= ====== ================================== ===========
@@ -187,6 +194,9 @@ run (veto revision)                         the configuration changed flag set a
                                             earlier crossing keeps the old VETO, even
                                             when the capture falls in the clock that
                                             assembles its word
+a commit that changes VETO while frames     as in the veto revision; each crossing's
+run (metal revision)                        word is vetoed on its own flags by the
+                                            VETO of the copy that its frame opened with
 early or missing ``trk_bx_start``           see the specification, Framing
 halo input valid outside its clock          ignored
 =========================================== ==============================================

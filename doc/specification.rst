@@ -19,12 +19,13 @@ Clocks and modes
 Clock        Port    Period                           Relation
 ============ ======= ================================ ==========================
 ``clk``      clk     756 ps (base), 734 ps (ECO,      main clock
-                     veto), 10 ns in scan shift
+                     veto, spare, metal), 10 ns in
+                     scan shift
 ``pclk``     pclk    10 ns                            asynchronous to ``clk``
 ============ ======= ================================ ==========================
 
-A bunch crossing lasts 33 clocks in the base revision and 34 in the ECO and
-veto revisions, at a crossing rate of 40.079 MHz.
+A bunch crossing lasts 33 clocks in the base revision and 34 in the later
+revisions, at a crossing rate of 40.079 MHz.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
@@ -40,6 +41,14 @@ error veto of the trigger bits (see Veto). Its RTL is the frozen RTL with a
 patch, and its database is made from the ECO database by a functional ECO
 round.
 
+The spare revision is the veto revision with spare cells placed in free sites
+of its routed database, in place of fill (see Spare cells). Its function is
+the veto revision's. The metal revision is the spare revision with the veto
+narrowed to the flags of each output's own inputs (see Metal fix). Its RTL is
+the veto revision's with a second patch, and its database is made from the
+spare database by connecting spare cells in the metal and via layers only, so
+that it can be built on the spare revision's base layers.
+
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency   ``ID``
                                                  per       per crossing latency   limit     revision
@@ -48,13 +57,15 @@ Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest 
 base     base routed database 756 ps   1.323 GHz 33        330          50 clocks 53 clocks 1
 ECO      ECO database         734 ps   1.363 GHz 34        340          50 clocks 53 clocks 1
 veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
+spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
+metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
 testbench's workload runs in sign-off, on the 33-clock workload for the base
-revision and on the 34-clock workload for the ECO and veto revisions, in run
+revision and on the 34-clock workload for the later revisions, in run
 signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
-revision. Latency counts clocks from the crossing's last track word to
+revision. The spare and metal revisions are held to the same figures. Latency counts clocks from the crossing's last track word to
 ``dec_valid``.
 
 Data flow
@@ -322,11 +333,13 @@ Bits   Field                    Content
 ====== ======================== ============================================
 7:0    crossing number          accepted starts since ``rst_n``, modulo 256
 15:8   fire                     fire bit of each field, 0 when vetoed
-                                (veto revision, see Veto)
+                                (veto, spare and metal revisions, see
+                                Veto and Metal fix)
 25:16  largest window sum       over all bins and fields
 33:26  pass count               passing pairs, saturating at 255
 34     vertex                   pass count ``>= VTX_COUNT``, 0 when
-                                vetoed (veto revision, see Veto)
+                                vetoed (veto, spare and metal revisions,
+                                see Veto and Metal fix)
 35     frame error              see Framing
 36     halo west missing
 37     halo east missing
@@ -379,6 +392,36 @@ mode the chains that hold the new registers are longer (see Test).
 VETO is the most significant bit of the configuration set in every copy, so
 that every other configuration register keeps its bit position and name.
 
+Metal fix
+~~~~~~~~~
+
+In the veto revision a store overflow silences fire bits whose window sums
+are complete, and a missing halo word silences a vertex bit whose pair tests
+are complete. The metal revision vetoes each output only on the flags of its
+own inputs. With VETO at 1 in the crossing's configuration copy:
+
+========== ======================================= ============================
+Output     Vetoed (forced to 0) when set           Not vetoed by
+========== ======================================= ============================
+15:8 fire  frame error, halo west missing, halo    store overflow, untested
+           east missing (bits 35 to 37)            pairs (bits 38, 39)
+34 vertex  frame error, store overflow (bits 35,   halo west and east missing,
+           38)                                     untested pairs (bits 36, 37,
+                                                   39)
+========== ======================================= ============================
+
+Everything else is the veto revision's: the flags themselves, every other
+field of the word, the halo outputs, the status counters, where and when VETO
+is applied, how a commit changes it and how it resets. ``ID`` reads revision
+3.
+
+In ``func`` mode, while VETO is 0 in the working register, in the committed
+copy and in both ``clk``-side copies, every output of the metal revision
+equals the veto revision's in every clock, except ``apb_prdata`` in a read of
+``ID``. The change is made in the metal and via layers only, from spare cells
+of the spare revision, so no register is added and the scan chains are the
+spare revision's.
+
 Configuration
 -------------
 
@@ -419,9 +462,27 @@ revision the working and committed VETO registers join the ``pclk`` chain and
 the two ``clk``-side copies join a ``clk`` chain, neither at its end, because
 every chain ends on a register with a reset. Each of these chains is two
 registers longer, and its output inversion is unchanged. The chains, their
-lengths and inversions in each revision are given in the integration notes. Clock gates take
+lengths and inversions in each revision are given in the integration notes.
+In the spare and metal revisions each spare flip-flop is stitched into a
+``clk`` chain between two registers of its own clock leaf, never at a chain's
+end, so those chains are longer (see Spare cells). Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
 inactive, so that scan controls every register.
+
+Spare cells
+-----------
+
+The spare revision adds groups of unused cells so that a late fix can be made
+in the metal and via layers alone. Each group contains the gates that the
+timing and functional ECO rounds used most (inverters, buffers, two-input NAND
+and NOR, AND-OR and OR-AND inverts, XOR), one scan flip-flop and a tie cell of
+its own. The groups sit on a grid over the standard-cell area, weighted by
+each unit's cell count, outside the macros' keep-outs and channels, in sites
+that held fill. Spare gate inputs are tied low and their outputs are open, so
+no spare drives anything that the function reads. Each spare flip-flop has D
+tied low, is clocked from an ungated ``clk`` leaf and shifts with scan. The
+set is sized so that the core's utilization stays within the floorplan band
+(62% to 64%). Counts, sites and chains are given in the integration notes.
 
 Size
 ----
