@@ -150,7 +150,9 @@ veto: veto-start $(VETO_RESULTS)/6_final.gds
 
 veto-count: $(VETO_START)/$(DESIGN).def $(VETO_RESULTS)/6_final.def $(ECO_START)/$(DESIGN).def
 	$(PYTHON) eco/count_cells.py --base $(VETO_START)/$(DESIGN).def --eco $(VETO_RESULTS)/6_final.def \
-		--limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $(VETO_DIR)/touched.txt
+		--limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $(VETO_DIR)/touched.txt --nets-rerouted
+	$(PYTHON) eco/touched_units.py --netlist $(VETO_RESULTS)/6_final.v \
+		--start-netlist $(VETO_START)/$(DESIGN).v --touched $(VETO_DIR)/touched.txt
 	$(PYTHON) eco/count_cells.py --base $(ECO_START)/$(DESIGN).def --eco $(VETO_RESULTS)/6_final.def \
 		--limit-pct $(ECO_TOUCH_LIMIT_PCT) --list $(VETO_DIR)/touched_all.txt
 
