@@ -191,5 +191,6 @@ include $(TOOLS_DIR)/equiv.mk
 include scripts/verify.mk
 include eco/eco.mk
 include eco/veto/veto.mk
+include eco/spare/spare.mk
 include $(TOOLS_DIR)/veto_equiv.mk
 include scripts/views.mk
