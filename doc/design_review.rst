@@ -234,3 +234,147 @@ run on the patched RTL.
      - The table gives the figures measured by the veto revision's own
        sign-off.
      - sign-off of the veto revision, signoff-08 (340 pair tests, 50 clocks)
+
+Spare and metal revisions
+-------------------------
+
+The spare and metal revisions (specification, Revisions, Decision word, Veto,
+Metal fix, Test and Spare cells, and the interface's ``ID`` and ``VTX_COUNT``
+registers) were reviewed in the same way, against the requirements, the veto
+revision's RTL and model, and its routed database. DR-28 to DR-32 were found
+in the plan of the change and fixed before the text was written; DR-33 to
+DR-38 were found in the text and the later steps of the plan. Slacks are
+setup slacks in ``func`` mode at SS and 734 ps. The trial figures come from
+read-only sessions of the layout tool on the veto database, with wires
+estimated from placement, which read the vertex end 10.4 ps worse than the
+extracted parasitics do. The bench run ``metal`` is the metal revision's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - A first version vetoed the vertex bit on the untested flag. It cleared
+       only vertex bits that were already certain, and every workload
+       crossing sets that flag.
+     - medium
+     - The vertex bit is vetoed on frame error and store overflow (bits 35
+       and 38) only, and bit 39 vetoes nothing.
+     - bench ``metal`` (flag cases)
+   * - DR-29
+     - A spare flip-flop on an ungated leaf, stitched between registers of a
+       gated leaf, gives scan links that miss hold in shift at FF, and the
+       stage had no step to add delay.
+     - high
+     - Each spare flip-flop joins a chain between two registers of its own
+       leaf. A link that still misses hold gets a delay cell in a fill site,
+       counted with the spares.
+     - sign-off of ``dtt_sector_spare`` (hold in shift at FF); scan shift
+       through all 17 chains
+   * - DR-30
+     - The router moves neighbouring wires and clock trunks around the nets
+       that it routes again.
+     - medium
+     - Only the tie nets and the changed clock and scan nets are routed, every
+       other net keeps its wiring, and the frozen table holds ``layers``.
+     - frozen check in sign-off of ``dtt_sector_spare`` and
+       ``dtt_sector_metal``; clock insertion check
+   * - DR-31
+     - The fill cells that the groups replace are removed start cells, so the
+       frozen placement would have had to be dropped.
+     - low
+     - The replaced fill cells are excepted by name.
+     - frozen check in sign-off of ``dtt_sector_spare``
+   * - DR-32
+     - Spares of 0.4% of the core on the veto revision's 62.7% pass 63%.
+     - low
+     - The set is sized from the free area.
+     - floorplan check on the spare database
+   * - DR-33
+     - No net of the veto database carries VETO alone. The copy select is
+       merged into the term "VETO and any flag" (one ``AO33x2``), so a fix
+       that rebuilds VETO from ``cfg0`` and ``cfg1`` must load the select,
+       the output of one ``AO32x1`` on the worst path of the vertex bit
+       (``first_xnum[0]`` to ``second_word[34]``, +15.8 ps, met in the veto
+       round by three threshold swaps). In the trial a spare ``NOR2x1`` and
+       ``AOI21x1`` on the select, placed beside the decision logic, add
+       2.0 fF and take that end from +5.4 to -11.3 ps (about -1 ps with
+       extracted wires). No cell, resize or swap may repair it.
+     - high
+     - The fix loads no net of the vertex compare path (``first_xnum[0]``,
+       the copy select and its inverse). Both new terms are taken from the
+       existing term and the flag nets: the vertex veto is that term and
+       (frame error or store overflow), and the fire veto is that term and
+       (frame error or either halo flag).
+     - sign-off of ``dtt_sector_metal`` (setup of ``second_word`` bits 8 to
+       15 and 34); equivalence of the metal netlist with the metal RTL
+   * - DR-34
+     - The smallest form of the fix of DR-33 that was found needs two
+       ``OAI21``, and a group holds one of each kind. ``u_decision`` has 867
+       of the 84,752 cells (1.0%), about half a group by weight, and 45 to
+       60 groups over 21,960 um\ :sup:`2` of standard-cell area are 19 to
+       22 um apart. In the trial, groups beside the word assembly and 20 um
+       away take fire bit 11 from +79.0 to -11.6 ps (about -1 ps with
+       extracted wires). Groups 20 and 40 um away give -55.4 ps on the fire
+       bits and -4.4 ps on the vertex bit. Nothing says what is done when the
+       nearest spares miss timing.
+     - high
+     - The spare stage places a group beside the word assembly
+       (``second_word`` and the veto cells of ``u_decision``). The fix
+       chooses spares by timing on a routed copy, not by distance. When no
+       choice meets setup with the sign-off margin, no metal revision is made
+       and the change waits for a revision that may add cells.
+     - sign-off of ``dtt_sector_metal`` (setup of ``second_word`` bits 8 to
+       15 and 34)
+   * - DR-35
+     - Every scan flip-flop of the kit drives its chain from QN, so each spare
+       flip-flop inverts what follows it. Chain 0 holds 910 registers and its
+       output is not inverted. With one spare it holds 911, and a bit shifted
+       in comes out one clock later and complemented. The text says only that
+       the chains are longer, calls the spare revision's function the veto
+       revision's without naming the mode, and both read revision 2.
+     - medium
+     - The text says that an odd number of spares in a chain inverts its
+       output, and claims equality with the veto revision in ``func`` mode
+       only. The integration notes give each chain's spares, length and
+       inversion in the spare and metal revisions.
+     - scan shift through all 17 chains on the spare and metal databases,
+       with the traced lengths and inversions in the integration notes
+   * - DR-36
+     - The revisions table gives the spare and metal revisions 340 pair tests
+       and a largest latency of 50 clocks, which no run has measured (the
+       fault of DR-27 again).
+     - low
+     - The two rows give the limits (at least 340 tests, at most 53 clocks)
+       until each revision's sign-off has measured them, and then that run's
+       figures.
+     - sign-off of ``dtt_sector_spare`` and ``dtt_sector_metal`` (34-clock
+       workload)
+   * - DR-37
+     - The bench plan asks for store overflow (bit 38) alone, which cannot
+       occur. An overflow needs at least 65 candidates, or 2080 candidate
+       pairs, against at most 340 tests, so bit 39 is set with it. A case
+       written as bit 38 alone runs bits 38 and 39.
+     - low
+     - The specification states that the untested flag is always set with
+       the overflow flag. The bench runs bit 38 with bit 39, and bit 39 alone
+       tells the two apart.
+     - bench ``metal`` (65 candidates, and 30 candidates without overflow,
+       under VETO 0 and 1); mutants of the changed lines
+   * - DR-38
+     - Spare cells says that the groups hold the gates that the ECO rounds
+       used most. The veto round's 223 cells hold no XOR, no ``AOI21`` or
+       ``OAI21`` and three ``NOR2``, and mostly inverters (55), ``AND3``
+       (21), ``OA332`` (21), ``OR2`` (19), ``AND2`` (18) and ``OAI22`` (17).
+       ECO round 1 added buffers and changed sizes and thresholds.
+     - low
+     - The text gives the real reason for the set: a few small gates from
+       which the two-level logic of a late fix can be built, with its
+       inversions.
+     - integration notes of the spare revision (spare cells by kind, counted
+       on the spare database)

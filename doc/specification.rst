@@ -65,7 +65,9 @@ Pair tests per crossing and the largest decision latency are measured by the
 testbench's workload runs in sign-off, on the 33-clock workload for the base
 revision and on the 34-clock workload for the later revisions, in run
 signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
-revision. The spare and metal revisions are held to the same figures. Latency counts clocks from the crossing's last track word to
+revision. The spare and metal revisions are held to the same bounds (at
+least 340 pair tests, at most 53 clocks) by their own sign-off, whose
+measured figures the table gives. Latency counts clocks from the crossing's last track word to
 ``dec_valid``.
 
 Data flow
@@ -415,12 +417,18 @@ field of the word, the halo outputs, the status counters, where and when VETO
 is applied, how a commit changes it and how it resets. ``ID`` reads revision
 3.
 
+A store overflow always comes with the untested flag, because more than 64
+candidates give more pairs than a slot can test, so bit 38 is never set
+alone.
+
 In ``func`` mode, while VETO is 0 in the working register, in the committed
 copy and in both ``clk``-side copies, every output of the metal revision
 equals the veto revision's in every clock, except ``apb_prdata`` in a read of
 ``ID``. The change is made in the metal and via layers only, from spare cells
-of the spare revision, so no register is added and the scan chains are the
-spare revision's.
+of the spare revision and the nets that already carry the veto term and the
+flags, so no register is added and the scan chains are the spare revision's.
+The metal revision exists only if the change meets timing with spare cells
+and wiring alone.
 
 Configuration
 -------------
@@ -473,16 +481,26 @@ Spare cells
 -----------
 
 The spare revision adds groups of unused cells so that a late fix can be made
-in the metal and via layers alone. Each group contains the gates that the
-timing and functional ECO rounds used most (inverters, buffers, two-input NAND
-and NOR, AND-OR and OR-AND inverts, XOR), one scan flip-flop and a tie cell of
-its own. The groups sit on a grid over the standard-cell area, weighted by
-each unit's cell count, outside the macros' keep-outs and channels, in sites
-that held fill. Spare gate inputs are tied low and their outputs are open, so
-no spare drives anything that the function reads. Each spare flip-flop has D
-tied low, is clocked from an ungated ``clk`` leaf and shifts with scan. The
-set is sized so that the core's utilization stays within the floorplan band
-(62% to 64%). Counts, sites and chains are given in the integration notes.
+in the metal and via layers alone. Each group contains one each of the gate
+kinds that the timing and veto rounds placed (inverter, buffer, two-input
+NAND, NOR, AND and OR, OAI22 and OA21), an XOR for a late change of polarity
+or a compare, one scan flip-flop and a tie cell of its own. The groups sit on
+a grid over the standard-cell area, weighted by each unit's cell count, and
+every control unit too small for a share of its own (``u_apb``, ``u_cfg``,
+``u_decision``, ``u_frame``) has a group at the centre of its cells. Groups
+stay outside the macros' keep-outs and channels, in sites that held fill.
+Spare gate inputs are tied low and their outputs are open, so no spare drives
+anything that the function reads. The set is sized so that the core's
+utilization stays at 63%, within the floorplan band (62% to 64%).
+
+Each spare flip-flop has D tied low, is clocked from an ungated ``clk`` leaf
+and is stitched into a chain ahead of a register of the same leaf. The scan
+flip-flops have an inverting output only, so each spare flip-flop adds one
+clock to its chain's shift and inverts the chain's output once more. In
+``func`` mode the spare revision equals the veto revision, ``ID`` included.
+In ``shift`` mode the chains that hold spare flip-flops are longer, and those
+with an odd number of them have their output inverted. Counts, sites and
+each chain's length and inversion are given in the integration notes.
 
 Size
 ----
