@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 # unit, legend text, instance name pattern, colour
 UNITS = [
+    ("spare", "spare cells, enlarged", r"spare_", "#e0007a"),
     ("lanes", "selection lanes", r"u_lane\d\.(?!u_hist\.)", "#3b78c4"),
     ("hist", "histograms", r"u_lane\d\.u_hist\.", "#2ca7a0"),
     ("scan", "window scan, halo links", r"u_scan\.", "#e3a21a"),
@@ -85,6 +86,8 @@ units = [(unit, re.compile(pattern)) for unit, _, pattern, _ in UNITS]
 filler = re.compile(r"(FILLER|DECAP|TAPCELL)")
 cells = set()
 macros = set()
+spares = []
+spare_mark = round(0.8 * um)
 shapes("rows")
 for instance in top.each_inst():
     name = instance.property("name")
@@ -99,10 +102,17 @@ for instance in top.each_inst():
         macros.add(unit)
     elif filler.match(master):
         shapes("rows").insert(box)
+    elif unit == "spare":
+        spares.append(box.enlarged(spare_mark, spare_mark))
     else:
         shapes(unit).insert(box)
         cells.add(unit)
 shapes("die").insert(die)
+
+# spares on top of the logic
+for box in spares:
+    shapes("spare").insert(box)
+    cells.add("spare")
 
 # ports as ticks outside their edge
 tick = 2 * um

@@ -16,7 +16,7 @@ $(SPARE_START)/$(DESIGN).sdc: $(VETO_RESULTS)/6_1_fill.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: spare-start spare spare-report spare-floorplan spare-checks signoff-spare
+.PHONY: spare-start spare spare-report spare-floorplan spare-checks signoff-spare spare-picture
 
 spare-start: $(SPARE_START_FILES)
 
@@ -88,8 +88,7 @@ spare: spare-start $(SPARE_RESULTS)/6_final.gds
 # net that the stage did not change
 spare-report: $(SPARE_RESULTS)/6_final.def
 	$(PYTHON) eco/spare/report.py --start $(SPARE_START)/$(DESIGN).def --final $(SPARE_RESULTS)/6_final.def \
-		--lef $(CELL_LEFS) --changed $(SPARE_RESULTS)/spare_nets.txt \
-		--except-out signoff/dtt_sector_spare_except.toml
+		--lef $(CELL_LEFS) --changed $(SPARE_RESULTS)/spare_nets.txt
 	$(PYTHON) eco/wires_held.py --start $(SPARE_START)/$(DESIGN).def --final $(SPARE_RESULTS)/6_final.def \
 		--changed $(SPARE_RESULTS)/spare_nets.txt
 
@@ -105,3 +104,9 @@ spare-checks: $(VETO_SRC_DONE) $(SPARE_RESULTS)/6_final.def
 
 signoff-spare: spare $(VETO_SRC_DONE) $(ECO_CASES)
 	signoff run signoff/dtt_sector_spare.toml $(SIGNOFF_FLAGS)
+
+# picture of the spare revision, groups marked
+spare-picture: $(SPARE_RESULTS)/6_final.def scripts/layout_picture.py
+	$(PYTHON) scripts/layout_picture.py --def $< --macros $(MACROS) \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
+		--out doc/layout_spare.png > $(SPARE_DIR)/picture.log 2>&1 || (tail -5 $(SPARE_DIR)/picture.log; exit 1)
