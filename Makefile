@@ -192,5 +192,8 @@ include scripts/verify.mk
 include eco/eco.mk
 include eco/veto/veto.mk
 include eco/spare/spare.mk
+include eco/metal/metal.mk
 include $(TOOLS_DIR)/veto_equiv.mk
+include eco/metal/round.mk
+include $(TOOLS_DIR)/metal_equiv.mk
 include scripts/views.mk

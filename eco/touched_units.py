@@ -52,6 +52,8 @@ def read_netlist(path):
 def name_unit(name):
     if name.startswith("u_"):
         return name.split(".")[0]
+    if name.startswith("spare_"):
+        return "spare"
     return None
 
 

@@ -20,7 +20,7 @@ def main():
     master, pin = TIE["1" if args.value == "0" else "0"]
     for index, register in enumerate(args.registers):
         escaped = re.escape("\\" + register + " ")
-        pattern = re.compile(r"^(\s*)DFFHQNx\d_ASAP7_75t_\w+\s+" + escaped + r"\s*\((.*?)\);", re.M | re.S)
+        pattern = re.compile(r"^(\s*)(?:DFFHQNx\d|SDFHx\d)_ASAP7_75t_\w+\s+" + escaped + r"\s*\((.*?)\);", re.M | re.S)
         found = pattern.findall(text)
         if len(found) != 1:
             sys.exit(f"hold: {register} found {len(found)} times")
