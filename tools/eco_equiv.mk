@@ -7,6 +7,7 @@ ECO_EQUIV_DIR ?= build/eco/equiv
 ECO_EQUIV_NAME ?= eco
 ECO_EQUIV_CONSTANTS ?= $(EQUIV_FINAL_CONSTANTS)
 ECO_EQUIV_THREADS ?= $(ECO_THREADS)
+ECO_EQUIV_MATCH ?= registers: paired
 
 # $(call eco_equiv,FROZEN_NETLIST,ECO_NETLIST)
 define eco_equiv
@@ -18,7 +19,7 @@ define eco_equiv
 	echo "verilog_design2_top: '$(DESIGN)'"; \
 	echo "liberty_files:"; \
 	$(foreach lib,$(realpath $(EQUIV_LIBS)),echo "  - '$(lib)'";) \
-	echo "registers: paired"; \
+	echo "$(ECO_EQUIV_MATCH)"; \
 	echo "clock: ['clk', 'pclk']"; \
 	echo "control_rule: off"; \
 	echo "constants: $(ECO_EQUIV_CONSTANTS)"; \

@@ -1,7 +1,7 @@
 # equivalence proofs of the spare and metal revisions
 # As for the veto revision, each proof gets its files one by one and takes
 # the netlists as made (-o), so that no prerequisite leads back to the base.
-.PHONY: spare-equiv metal-equiv metal-equiv-off
+.PHONY: spare-equiv spare-equiv-netlist metal-equiv metal-equiv-off
 
 # the spare revision's netlist against the veto revision's RTL
 SPARE_EQUIV_VARS = RTL_DIR=$(VETO_SRC)/rtl RTL_KEY=$(SPARE_DIR)/rtl.key EQUIV_DIR=$(SPARE_DIR)/equiv \
@@ -36,3 +36,13 @@ metal-equiv-off: $(VETO_SRC_DONE) metal-synth $(METAL_RESULTS)/6_final.v
 	$(MAKE) --no-print-directory equiv RTL_DIR=$(METAL_OFF_RTL) RTL_KEY=$(METAL_OFF_DIR)/rtl.key \
 		EQUIV_DIR=$(METAL_OFF_DIR) EQUIV_STAGES=$(METAL_LAYOUT_ROOT)/synth/stages \
 		EQUIV_FINAL_NETLIST=$(METAL_OFF_DIR)/held.v -o $(METAL_OFF_DIR)/held.v
+
+# the spare revision's netlist against the veto revision's
+# The spare flip-flops have no partner and reach only scan inputs, which the
+# strict pairing leaves undecided, so registers are matched as settled.
+spare-equiv-netlist: ECO_EQUIV_DIR = $(SPARE_DIR)/equiv_netlist
+spare-equiv-netlist: ECO_EQUIV_NAME = spare
+spare-equiv-netlist: ECO_EQUIV_THREADS = 4
+spare-equiv-netlist: ECO_EQUIV_MATCH = mode: settled
+spare-equiv-netlist: $(VETO_RESULTS)/6_final.v $(SPARE_RESULTS)/6_final.v
+	$(call eco_equiv,$(VETO_RESULTS)/6_final.v,$(SPARE_RESULTS)/6_final.v)
