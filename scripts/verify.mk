@@ -55,20 +55,24 @@ signoff-eco: eco
 	signoff run signoff/dtt_sector_eco.toml $(SIGNOFF_FLAGS)
 
 # power of each revision by group and kind, from its sign-off's power check
-POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto,build/signoff/$(name)/power)
+POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto dtt_sector_spare dtt_sector_metal,\
+	build/signoff/$(name)/power)
 
 power-split:
 	$(PYTHON) scripts/power_split.py --macros $(subst $(eval) ,$(comma),$(MACROS)) $(POWER_FOLDERS)
 
 # continuous integration
-ci: model-test cases-check veto-ci signoff-function signoff-early check-floorplan signoff-layout equiv
+ci: model-test cases-check veto-ci metal-ci signoff-function signoff-early check-floorplan signoff-layout equiv
 
-# full sign-off from a clean checkout, the ECO and veto revisions and the
-# hand-off views included. Every part runs, and the target fails at the end if
+# full sign-off from a clean checkout, the ECO, veto, spare and metal
+# revisions and the hand-off views included. Every part runs, and the target fails at the end if
 # any part failed.
 SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
 	views views-check eco-views eco-views-check \
-	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check power-split
+	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check \
+	signoff-spare spare-report spare-floorplan spare-equiv spare-equiv-netlist spare-checks spare-views spare-views-check \
+	signoff-metal metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
+	metal-views metal-views-check power-split
 
 signoff:
 	@failed=""; \

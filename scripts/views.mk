@@ -1,9 +1,12 @@
-.PHONY: views eco-views veto-views views-check eco-views-check veto-views-check
+.PHONY: views eco-views veto-views spare-views metal-views views-check eco-views-check veto-views-check \
+	spare-views-check metal-views-check
 
 # hand-off views
 VIEWS_DIR = $(abspath $(BUILD_DIR))/views
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 VETO_VIEWS_DIR = $(abspath $(VETO_DIR))/views
+SPARE_VIEWS_DIR = $(abspath $(SPARE_DIR))/views
+METAL_VIEWS_DIR = $(abspath $(METAL_LAYOUT_ROOT))/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4
@@ -58,12 +61,18 @@ endef
 $(eval $(call revision_views,$(VIEWS_DIR),$(RESULTS),$(CLK_PERIOD_PS)))
 $(eval $(call revision_views,$(ECO_VIEWS_DIR),$(ECO_RESULTS),$(ECO_PERIOD_PS)))
 $(eval $(call revision_views,$(VETO_VIEWS_DIR),$(VETO_RESULTS),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(SPARE_VIEWS_DIR),$(SPARE_RESULTS),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(METAL_VIEWS_DIR),$(METAL_RESULTS),$(ECO_PERIOD_PS)))
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 eco-views: $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES))
 
 veto-views: $(addprefix $(VETO_VIEWS_DIR)/,$(VIEW_FILES))
+
+spare-views: $(addprefix $(SPARE_VIEWS_DIR)/,$(VIEW_FILES))
+
+metal-views: $(addprefix $(METAL_VIEWS_DIR)/,$(VIEW_FILES))
 
 # port arcs of the views against the routed block
 # The model and the block are timed at each corner in sessions of their own,
@@ -100,3 +109,9 @@ eco-views-check:
 
 veto-views-check:
 	$(call check_port_arcs,$(VETO_VIEWS_DIR),$(VETO_RESULTS),$(ECO_PERIOD_PS))
+
+spare-views-check:
+	$(call check_port_arcs,$(SPARE_VIEWS_DIR),$(SPARE_RESULTS),$(ECO_PERIOD_PS))
+
+metal-views-check:
+	$(call check_port_arcs,$(METAL_VIEWS_DIR),$(METAL_RESULTS),$(ECO_PERIOD_PS))
