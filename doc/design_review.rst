@@ -288,8 +288,11 @@ extracted parasitics do. The bench run ``metal`` is the metal revision's own.
      - The fill cells that the groups replace are removed start cells, so the
        frozen placement would have had to be dropped.
      - low
-     - The replaced fill cells are excepted by name.
-     - frozen check in sign-off of ``dtt_sector_spare``
+     - None is needed: the frozen placement leaves fill cells out. A first
+       configuration that excepted the 1,122 replaced fill cells by name
+       failed, with every name matching no change.
+     - frozen check in sign-off of ``dtt_sector_spare`` (run record
+       spare-01)
    * - DR-32
      - Spares of 0.4% of the core on the veto revision's 62.7% pass 63%.
      - low
@@ -324,11 +327,13 @@ extracted parasitics do. The bench run ``metal`` is the metal revision's own.
        bits and -4.4 ps on the vertex bit. Nothing says what is done when the
        nearest spares miss timing.
      - high
-     - The spare stage places a group beside the word assembly
-       (``second_word`` and the veto cells of ``u_decision``). The fix
-       chooses spares by timing on a routed copy, not by distance. When no
-       choice meets setup with the sign-off margin, no metal revision is made
-       and the change waits for a revision that may add cells.
+     - The spare stage gives each control unit too small for a share of
+       its own (``u_apb``, ``u_cfg``, ``u_decision``, ``u_frame``) a group at
+       the centre of its cells. The fix needs two ``OA21x2`` and one
+       ``OR2x2`` (DR-33), which the groups hold. The round takes the nearest
+       free spares, and sign-off judges the routed result. When no choice
+       meets setup, no metal revision is made and the change waits for a
+       revision that may add cells.
      - sign-off of ``dtt_sector_metal`` (setup of ``second_word`` bits 8 to
        15 and 34)
    * - DR-35

@@ -1,0 +1,149 @@
+Spare stage
+===========
+
+The spare stage makes the spare revision's database from the veto revision's.
+It puts groups of unused cells into fill sites of the routed database, so
+that a late fix can be made in the metal and via layers alone (specification,
+Spare cells). It runs on a copy of the veto revision's final database
+(``build/spare/start``, made before the stage and never written by it) and
+changes no function: the spare revision's RTL, bench and model are the veto
+revision's.
+
+Steps
+-----
+
+``eco/spare/place.tcl`` finds every object by query and works in this order:
+
+#. The number of groups is derived from the free area (below).
+#. The core is cut into a grid of 8 x 6 tiles. Each tile gets groups in
+   proportion to its standard cells, and each group aims at the centre of the
+   cells of its share of the tile. ``u_apb``, ``u_cfg``, ``u_decision`` and
+   ``u_frame`` are too small for a share of their own, so each gets one
+   group at the centre of its cells in the tile where it has most.
+#. Fill is taken out. A row's free sites are what lies between the remaining
+   cells, less a keep-out of 2 um round each macro, the channels under 12 um
+   between facing macros and the floorplan's blockages, and less every
+   stretch under M1, V1 or M2 wiring of another net (widened by 0.1 um for
+   the M2 end-of-line rules), because that wiring is held and would shut in a
+   spare's pins.
+#. Each cell of a group, widest first, takes the nearest free site that fits
+   it. Its inputs are tied to the group's own tie cell, and its output is
+   left open.
+#. Each spare flip-flop takes a scan link that carries only the scan path,
+   from a repair buffer behind the launching register to the next register's
+   SI, where both registers hang on the same ungated ``clk`` leaf (353 links
+   qualify). The nearest such link is chosen, and the flip-flop is stitched
+   in ahead of the capturing register on that leaf, with the capturing
+   register's scan enable net. It never ends a chain, and no register's
+   functional load changes.
+#. Fill goes back into the free sites. A gap that took no spare gets the same
+   fill cells under the same names.
+
+The changed nets are then routed in a session of their own
+(``eco/route_held.tcl``), in which every other net's wiring is turned into
+fixed special wiring that the router cannot move. Only the changed nets'
+wiring is taken back into the patched database (``eco/splice_routes.py``),
+and ``eco/finish_held.tcl`` writes it as the stage's database. Without this
+step the router moved 104 unchanged nets, among them the clock trunk
+``clknet_0_clk`` (run record spare-01).
+
+Size
+----
+
+Utilization counts cells, taps and macros over the core, fill and decap
+aside, as the floorplan check does:
+
+============================================= ==============
+Quantity                                      Value
+============================================= ==============
+core                                          24,532.7 um2
+veto database, placed                         62.745 %
+area below 63.0 %                             62.6 um2
+group (11 cells)                              1.298 um2
+groups, the whole number that fits            48
+spare cells                                   528, 62.29 um2
+spare database, placed                        62.999 %
+============================================= ==============
+
+A group holds one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``OAI22x1``, ``OA21x2`` and ``XOR2x1`` in LVT, one
+``SDFHx1`` and one ``TIELOx1`` (RVT), so 48 of each. The spares took the
+place of 1,122 fill cells, and 872 new fill cells fill what they left. No
+other start cell moved or changed (``make spare-report``).
+
+Distance from each unit's cells to the nearest group centre, from
+``make spare-report``:
+
+=============== ======= ========= ============
+Unit            Cells   Mean (um) Largest (um)
+=============== ======= ========= ============
+``u_pair``       44,051       8.9         23.4
+unnamed (repair  15,079       9.9         30.8
+and tree)
+``u_scan``        5,542       9.6         23.7
+``u_lane0``       3,978       8.3         23.8
+``u_lane1``       3,954       8.9         20.5
+``u_lane2``       3,966       7.8         22.7
+``u_lane3``       3,966       9.0         30.9
+``u_apb``         1,753       8.6         31.0
+``u_cfg``         1,379       7.9         19.7
+``u_decision``      867       7.9         18.4
+``u_frame``         178       8.7         18.4
+=============== ======= ========= ============
+
+The largest distance from any standard cell to its nearest group is 31.0 um.
+
+Scan chains
+-----------
+
+Traced by ``scripts/scan_chains.py`` on the veto and spare databases. The
+scan flip-flops have an inverting output only, so each spare flip-flop
+inverts its chain's output once more:
+
+===== ======== ======== ========= =========
+Chain Flops,   Flops,   Inverted, Inverted,
+      before   after    before    after
+===== ======== ======== ========= =========
+1     911      913      yes       yes
+2     910      916      no        no
+4     910      912      no        no
+5     911      912      yes       no
+7     911      913      yes       yes
+8     913      918      yes       no
+9     910      918      no        no
+10    911      916      yes       no
+11    910      914      no        no
+14    911      916      yes       no
+15    911      919      yes       yes
+===== ======== ======== ========= =========
+
+Chains 0, 3, 6, 12, 13 and 16 are unchanged. The 48 new scan links run from
+1.6 to 56.1 um (median 13.4 um), on 32 leaf nets. Sign-off times shift mode
+at the fast corner with them, and no link needed a delay cell.
+
+Timing and checks
+-----------------
+
+The stage's own sessions, at SS in ``func`` mode with extracted parasitics:
+
+============== ========== ===========
+Worst slack    Veto (ps)  Spare (ps)
+============== ========== ===========
+setup          +15.8      +14.1
+hold           +17.5      +12.7
+============== ========== ===========
+
+The 216 changed nets are the 48 tie nets, 48 new scan links, the 48 links
+that now end at a spare flip-flop, 32 clock leaf nets and 40 scan enable
+nets. ``eco/wires_held.py`` finds every other net, 91,317 of them, with its
+start wiring. It failed as it must on a copy of the final DEF with one held
+net's point moved by one site, and ``eco/spare/report.py`` failed on a copy
+with one cell moved (run record spare-01).
+
+The spare netlist is proved equal to the veto revision's RTL
+(``make spare-equiv``) and to the veto revision's final netlist, with
+registers matched as settled because the spare flip-flops have no partner
+(``make spare-equiv-netlist``). The project's own checks, the floorplan
+check and the views check pass on the spare database (run record spare-01).
+The sign-off lines are in the run record spare-01, and those of the release
+in signoff-10.
