@@ -30,7 +30,8 @@ Notes
 Continuous integration runs ``make ci`` from ``.ci/run``: the model tests,
 the case check, the veto revision's model tests, case check and bench on the
 patched RTL (every run of the ECO revision on 34-clock frames and the veto
-run), sign-off's lock, design, bench, coverage and mutant checks of the base,
+run), the same for the metal revision (with the metal run in place of the
+veto run), sign-off's lock, design, bench, coverage and mutant checks of the base,
 synthesis and layout of the base through detailed routing and GDS, the early
 and layout sign-off gates, the floorplan check and the equivalence of the
 final netlist with the RTL. On this machine it took 1,798 s (30.0 minutes)
@@ -39,12 +40,16 @@ for the landing of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when
 set, after release 1.0. With the veto revision's part added, ``.ci/run``
 from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
 (26.8 minutes, exit 0), of which the veto revision's part took under a
-minute. No other run was on the machine during it.
+minute. No other run was on the machine during it. The metal revision's
+part (``make metal-ci``) took 23 s on its own.
 
-CI leaves the layout of the ECO and veto revisions to ``make signoff``: ECO
-round 1, the synthesis of the patched RTL and the veto round, their sign-off
-configurations, the base's and both ECO databases' own checks (clock
-insertion, SLVT share, scan shift, four-state outputs on the netlist), the
-touched-cell counts, the equivalence proofs of both ECOs, the hand-off views
-with their check and the power split. ``make signoff`` took 72.0 minutes in
-signoff-09.
+CI leaves the layout of the ECO, veto, spare and metal revisions to
+``make signoff``: ECO round 1, the synthesis of the patched RTL of the veto
+and metal revisions, the veto round, the spare stage and the metal round,
+their sign-off configurations, every database's own checks (clock insertion,
+SLVT share, scan shift, four-state outputs on the netlist), the spare
+revision's floorplan check and placement and wiring checks, the metal
+round's wiring check and used-spare table, the touched-cell counts, the
+equivalence proofs, the mutants of the metal revision's changed lines, the
+hand-off views with their check and the power split. ``make signoff`` took
+72.0 minutes for three revisions in signoff-09.

@@ -404,11 +404,13 @@ foreach target $targets {
 utl::info FLW 64 "[llength $spares] spare groups placed"
 
 # scan links
-# A link qualifies when its net carries only the scan path, from a repair
-# buffer behind the launching register to the next register's SI, and both
-# registers hang on the same ungated clk leaf. The spare flip-flop takes that
-# leaf and is stitched in ahead of the capturing register, so it never ends a
-# chain, and the launching register's functional load is unchanged.
+# A spare flip-flop is stitched in ahead of a register of an ungated clk
+# leaf whose scan input comes from a register of the same leaf, directly or
+# through repair buffers, so that it never ends a chain and adds no skew
+# between leaves. The nearest such register to the group is taken. Where the
+# scan input hangs on the launching register's own output, that output gets
+# one more load, so the launching register must have SPARE_LAUNCH_SLACK_PS of
+# setup slack.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -448,7 +450,7 @@ proc register_behind {net} {
     if {[string match SDF* $master]} {
       return $inst
     }
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    if {![regexp {^(BUF|HB)} $master] || [llength [$net getITerms]] != 2} {
       return ""
     }
     set net [[$inst findITerm A] getNet]
@@ -467,36 +469,43 @@ foreach inst [$block getInsts] {
     dict set ungated [$leaf getName] [expr {[clock_root $leaf] eq "clk"}]
   }
   if {![dict get $ungated [$leaf getName]]} continue
-  set driver [driver_of $link]
-  if {$driver eq "" || [llength [$link getITerms]] != 2} continue
-  if {![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
   set launch [register_behind $link]
   if {$launch eq "" || [[$launch findITerm CLK] getNet] ne $leaf} continue
+  set direct [expr {[[driver_of $link] getInst] eq $launch}]
   lassign [$inst getLocation] x y
-  lappend links [list $inst $launch $x $y]
+  lappend links [list $inst $launch $direct $x $y]
 }
-utl::info FLW 65 "[llength $links] scan links on ungated clk leaves qualify"
+utl::info FLW 65 "[llength $links] scan links within ungated clk leaves qualify"
 
 set used [dict create]
 set stitched {}
 foreach item $spares {
   lassign $item group flop members
   lassign [$flop getLocation] x y
-  set best ""
+  set ranked {}
   foreach link $links {
-    lassign $link capture launch lx ly
-    if {[dict exists $used [$capture getName]]} continue
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $link
-      set best_distance $distance
+    lassign $link capture launch direct lx ly
+    lappend ranked [list [expr {abs($lx - $x) + abs($ly - $y)}] $link]
+  }
+  set best ""
+  foreach entry [lsort -integer -index 0 $ranked] {
+    lassign $entry distance link
+    lassign $link capture launch direct
+    if {[dict exists $used [$capture getName]] || [dict exists $used [$launch getName]]} continue
+    if {$direct} {
+      set pin [get_pins -quiet "[$launch getName]/QN"]
+      if {$pin eq "" || [get_property $pin slack_max] < $::env(SPARE_LAUNCH_SLACK_PS)} continue
     }
+    set best $link
+    set best_distance $distance
+    break
   }
   if {$best eq ""} {
     utl::error FLW 66 "no scan link left for group $group"
   }
-  lassign $best capture launch
+  lassign $best capture launch direct
   dict set used [$capture getName] 1
+  dict set used [$launch getName] 1
   set leaf [[$capture findITerm CLK] getNet]
   set link [[$capture findITerm SI] getNet]
   set enable [[$capture findITerm SE] getNet]
@@ -511,7 +520,7 @@ foreach item $spares {
     dict set touched [$net getName] 1
   }
   lappend stitched [list [$flop getName] [$leaf getName] [$launch getName] [$capture getName] \
-    [format %.1f [expr {double($best_distance) / $dbu}]]]
+    [expr {$direct ? "direct" : "buffered"}] [format %.1f [expr {double($best_distance) / $dbu}]]]
   utl::info FLW 67 "[$flop getName] on [$leaf getName], after [$launch getName], ahead of [$capture getName]"
 }
 
@@ -528,7 +537,7 @@ foreach item $spares {
 }
 close $table
 set table [open $::env(RESULTS_DIR)/spare_links.txt w]
-puts $table "flop leaf launch capture distance_um"
+puts $table "flop leaf launch capture link distance_um"
 foreach item $stitched {
   puts $table $item
 }

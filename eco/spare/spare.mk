@@ -30,6 +30,7 @@ SPARE_GATES = INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASA
 SPARE_FLOP = SDFHx1_ASAP7_75t_R
 SPARE_TIE = TIELOx1_ASAP7_75t_R
 SPARE_UNIT_CELLS = 100
+SPARE_LAUNCH_SLACK_PS = 30
 SPARE_UTILIZATION = 0.630
 SPARE_CLEARANCE = 2.0
 SPARE_CHANNEL = 12.0
@@ -45,7 +46,7 @@ SPARE_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(VT_LIST)" FLOW_SDC=$(LAYOUT_COPY)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR) \
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS)
 SPARE_SETTINGS = "$(ECO_PERIOD_PS) $(SPARE_THREADS)" "$(SPARE_GATES) $(SPARE_FLOP) $(SPARE_TIE)" \
-	"$(SPARE_UTILIZATION) $(SPARE_CLEARANCE) $(SPARE_CHANNEL) $(SPARE_UNIT_CELLS)" "$(VT_LIST)" "$(DONT_USE)"
+	"$(SPARE_UTILIZATION) $(SPARE_CLEARANCE) $(SPARE_CHANNEL) $(SPARE_UNIT_CELLS) $(SPARE_LAUNCH_SLACK_PS)" "$(VT_LIST)" "$(DONT_USE)"
 
 $(SPARE_KEYS)/stage.key: layout-copy $(SPARE_START_FILES) FORCE
 	@$(STAGE_KEY) key $@ --clear '$(SPARE_RESULTS)/spare.*' '$(SPARE_RESULTS)/spare_*' '$(SPARE_RESULTS)/6_*' \
@@ -62,7 +63,7 @@ $(SPARE_RESULTS)/spare.odb: $(SPARE_KEYS)/stage.key
 	$(SPARE_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/spare/place.tcl RUN_LOG_NAME_STEM=spare ECO_STEM=spare \
 		SPARE_INPUT=$(abspath $(SPARE_START))/$(DESIGN).odb SPARE_OUTPUT=$(SPARE_RESULTS)/spare_patched.def \
 		SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(SPARE_TIE) \
-		SPARE_UTILIZATION=$(SPARE_UTILIZATION) SPARE_UNIT_CELLS=$(SPARE_UNIT_CELLS) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_CHANNEL=$(SPARE_CHANNEL)
+		SPARE_UTILIZATION=$(SPARE_UTILIZATION) SPARE_UNIT_CELLS=$(SPARE_UNIT_CELLS) SPARE_LAUNCH_SLACK_PS=$(SPARE_LAUNCH_SLACK_PS) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_CHANNEL=$(SPARE_CHANNEL)
 	$(SPARE_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/route_held.tcl RUN_LOG_NAME_STEM=spare_route $(SPARE_HELD) \
 		HELD_DEF_IN=$(SPARE_RESULTS)/spare_patched.def HELD_DEF_OUT=$(SPARE_RESULTS)/spare_routed.def
 	$(PYTHON) eco/splice_routes.py --patched $(SPARE_RESULTS)/spare_patched.def \
