@@ -30,6 +30,21 @@ dtt_sector_eco,setup_slack_ns,0.016156
 dtt_sector_eco,synth_cells,70080
 dtt_sector_eco,timed_endpoints,63622
 dtt_sector_eco,wire_length_um,559637
+dtt_sector_spare,bench_decision_latency,50
+dtt_sector_spare,bench_pair_tests_per_crossing,340
+dtt_sector_spare,cell_area_um2,12752.3
+dtt_sector_spare,core_area_um2,24532.7
+dtt_sector_spare,die_area_um2,25924.9
+dtt_sector_spare,excepted_endpoints,2368
+dtt_sector_spare,exceptions,16
+dtt_sector_spare,hold_slack_ns,0.014566
+dtt_sector_spare,max_delays_ns,10.734
+dtt_sector_spare,period_ns,0.734
+dtt_sector_spare,power_mw,210.43
+dtt_sector_spare,setup_slack_ns,0.016978
+dtt_sector_spare,synth_cells,70665
+dtt_sector_spare,timed_endpoints,63734
+dtt_sector_spare,wire_length_um,569770
 dtt_sector_veto,bench_decision_latency,50
 dtt_sector_veto,bench_pair_tests_per_crossing,340
 dtt_sector_veto,cell_area_um2,12690

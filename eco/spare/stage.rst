@@ -29,13 +29,14 @@ Steps
 #. Each cell of a group, widest first, takes the nearest free site that fits
    it. Its inputs are tied to the group's own tie cell, and its output is
    left open.
-#. Each spare flip-flop takes a scan link that carries only the scan path,
-   from a repair buffer behind the launching register to the next register's
-   SI, where both registers hang on the same ungated ``clk`` leaf (353 links
-   qualify). The nearest such link is chosen, and the flip-flop is stitched
-   in ahead of the capturing register on that leaf, with the capturing
-   register's scan enable net. It never ends a chain, and no register's
-   functional load changes.
+#. Each spare flip-flop is stitched in ahead of the nearest register whose
+   scan input comes from a register of the same ungated ``clk`` leaf, either
+   directly or through repair buffers that carry only the scan path (5,329
+   such links). It takes that leaf and the capturing register's scan enable
+   net, so it never ends a chain and adds no skew between leaves. Where the
+   scan input hangs on the launching register's own output, that output gets
+   one more load, so the launching register must have 30 ps of setup slack.
+   46 spare flip-flops took direct links and 2 buffered ones.
 #. Fill goes back into the free sites. A gap that took no spare gets the same
    fill cells under the same names.
 
@@ -104,22 +105,27 @@ inverts its chain's output once more:
 Chain Flops,   Flops,   Inverted, Inverted,
       before   after    before    after
 ===== ======== ======== ========= =========
-1     911      913      yes       yes
-2     910      916      no        no
-4     910      912      no        no
+0     910      911      no        yes
+1     911      917      yes       yes
+2     910      912      no        no
+4     910      914      no        no
 5     911      912      yes       no
-7     911      913      yes       yes
-8     913      918      yes       no
-9     910      918      no        no
+6     910      911      no        yes
+7     911      920      yes       no
+8     913      914      yes       no
+9     910      914      no        no
 10    911      916      yes       no
-11    910      914      no        no
-14    911      916      yes       no
-15    911      919      yes       yes
+11    910      911      no        yes
+13    910      913      no        yes
+14    911      914      yes       no
+15    911      918      yes       no
 ===== ======== ======== ========= =========
 
-Chains 0, 3, 6, 12, 13 and 16 are unchanged. The 48 new scan links run from
-1.6 to 56.1 um (median 13.4 um), on 32 leaf nets. Sign-off times shift mode
-at the fast corner with them, and no link needed a delay cell.
+Chains 3, 12 and 16 are unchanged. The 48 spare flip-flops hang on 37 leaf
+nets, 0.5 to 24.1 um (median 2.8 um) from the register they are stitched
+ahead of, and at most 18.4 um (median 1.5 um) from the nearest other sink of
+their leaf. Sign-off times shift mode at the fast corner with the new links,
+and no link needed a delay cell.
 
 Timing and checks
 -----------------
@@ -129,14 +135,15 @@ The stage's own sessions, at SS in ``func`` mode with extracted parasitics:
 ============== ========== ===========
 Worst slack    Veto (ps)  Spare (ps)
 ============== ========== ===========
-setup          +15.8      +14.1
-hold           +17.5      +12.7
+setup          +15.8      +15.8
+hold           +17.5      +14.9
 ============== ========== ===========
 
-The 216 changed nets are the 48 tie nets, 48 new scan links, the 48 links
-that now end at a spare flip-flop, 32 clock leaf nets and 40 scan enable
-nets. ``eco/wires_held.py`` finds every other net, 91,317 of them, with its
-start wiring. It failed as it must on a copy of the final DEF with one held
+The 222 changed nets are the 48 tie nets, 48 new scan links, the 48 nets
+that now feed a spare flip-flop's scan input (46 of them launching
+registers' outputs), 37 clock leaf nets and 41 scan enable nets.
+``eco/wires_held.py`` finds every other net, 91,311 of them, with its start
+wiring. It failed as it must on a copy of the final DEF with one held
 net's point moved by one site, and ``eco/spare/report.py`` failed on a copy
 with one cell moved (run record spare-01).
 
