@@ -30,6 +30,22 @@ dtt_sector_eco,setup_slack_ns,0.016156
 dtt_sector_eco,synth_cells,70080
 dtt_sector_eco,timed_endpoints,63622
 dtt_sector_eco,wire_length_um,559637
+dtt_sector_metal,bench_decision_latency,50
+dtt_sector_metal,bench_pair_tests_per_crossing,340
+dtt_sector_metal,cell_area_um2,12752.3
+dtt_sector_metal,core_area_um2,24532.7
+dtt_sector_metal,die_area_um2,25924.9
+dtt_sector_metal,excepted_endpoints,2368
+dtt_sector_metal,exceptions,16
+dtt_sector_metal,hold_slack_ns,0.014566
+dtt_sector_metal,max_delays_ns,10.734
+dtt_sector_metal,metal_cells_changed,0
+dtt_sector_metal,period_ns,0.734
+dtt_sector_metal,power_mw,210.43
+dtt_sector_metal,setup_slack_ns,0.01723
+dtt_sector_metal,synth_cells,70576
+dtt_sector_metal,timed_endpoints,63734
+dtt_sector_metal,wire_length_um,569922
 dtt_sector_spare,bench_decision_latency,50
 dtt_sector_spare,bench_pair_tests_per_crossing,340
 dtt_sector_spare,cell_area_um2,12752.3
