@@ -4,10 +4,12 @@ Integration notes
 Nine ``dtt_sector`` instances form the sector ring of the track-trigger chip.
 Every sector of a chip is the same routed block, delivered in one of three
 revisions: the base revision from the base routed database, with ``clk`` at
-756 ps, the ECO revision from the ECO database, with ``clk`` at 734 ps, and
-the veto revision, the ECO revision with the error veto of the trigger bits,
-from the veto database, also at 734 ps. All three have the same ports, pins,
-outline and clock tree (see the specification, Revisions). Figures below come
+756 ps, the ECO revision from the ECO database, with ``clk`` at 734 ps, the
+veto revision, the ECO revision with the error veto of the trigger bits, from
+the veto database, the spare revision, the veto revision with spare cells,
+and the metal revision, the spare revision with a metal-only fix of the veto,
+all three also at 734 ps. All five have the same ports, pins, outline and
+clock tree buffers (see the specification, Revisions). Figures below come
 from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
 05521bc, which signed off the base and ECO databases. Its base is the layout
 of congestion-01, and its ECO database was made from that base by ECO round 1
@@ -40,8 +42,44 @@ scan registers, longest chain       15,156, 911      15,160, 913
 =================================== ================ ================
 
 A chip that mixes revisions must not do so within one ring, because the
-ECO and veto revisions run 34 clocks per crossing and the base 33. Software
-tells the veto revision by its ``ID`` revision, 2.
+later revisions run 34 clocks per crossing and the base 33. Software tells
+the veto and spare revisions by their ``ID`` revision, 2, and the metal
+revision by 3.
+
+Spare and metal revisions
+-------------------------
+
+The spare database is the veto database with 48 groups of spare cells in
+fill sites (``eco/spare/place.tcl``, record in ``eco/spare/stage.rst``). No
+other cell moves, the clock tree's buffers stay, and only the nets of the
+spares were routed, with every other net's wiring held. The metal database is
+the spare database with the metal fix (``eco/metal/round.tcl``, record in
+``eco/metal/round.rst``), made from five spare cells in the metal and via
+layers alone: every cell and every fill cell keeps its master and place, and
+M8, M9, V7 and V8 are unchanged. Figures from their sign-off runs (spare-01
+and metal-01), against the veto revision's signoff-09:
+
+=================================== ============= ============= =============
+Figure at 734 ps                    veto          spare         metal
+=================================== ============= ============= =============
+setup slack, func at SS             +16.1 ps      +17.0 ps      +17.2 ps
+hold slack, func at FF              +16.5 ps      +14.6 ps      +14.6 ps
+``clk`` mean arrival at SS          232.8 ps      233.1 ps      233.1 ps
+clock skew at the registers         19.7 ps       20.8 ps       20.8 ps
+port register skew, ``clk``         9.2 ps        10.0 ps       10.0 ps
+static drop, VDD                    1.77%         1.77%         1.77%
+power on the workload               210.3 mW      210.4 mW      210.4 mW
+utilization                         62.74%        63.00%        63.00%
+scan registers                      15,160        15,208        15,208
+=================================== ============= ============= =============
+
+Each group holds one ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``OAI22x1``, ``OA21x2`` and ``XOR2x1`` (LVT), one
+``SDFHx1`` and one ``TIELOx1``, 528 cells and 62.3 um\ :sup:`2` in all. Spare
+gate inputs are tied low and their outputs open. Each spare flip-flop has D
+tied low and shifts in a ``clk`` chain, so the chains are longer in these
+revisions (see Scan). ``eco/spare/used.txt`` lists the spares that fixes have
+used: the metal fix took two ``OA21x2``, two ``OR2x2`` and one ``AND2x2``.
 
 Sector ring
 -----------
@@ -279,6 +317,33 @@ Chains                              Clock  Flops,  Flops,  Output inverted
 16                                  pclk   587     589     yes
 =================================== ====== ======= ======= ===============
 
+In the spare and metal revisions the spare flip-flops lengthen 14 of the
+``clk`` chains, and each inverts its chain's output once more:
+
+===== ====== ===== =========== =====
+Chain Flops, Spare Flops,      Output
+      veto   flops spare and   inverted
+                   metal
+===== ====== ===== =========== =====
+0     910    1     911         yes
+1     911    6     917         yes
+2     910    2     912         no
+3     911    0     911         yes
+4     910    4     914         no
+5     911    1     912         no
+6     910    1     911         yes
+7     911    9     920         no
+8     913    1     914         no
+9     910    4     914         no
+10    911    5     916         no
+11    910    1     911         yes
+12    911    0     911         yes
+13    910    3     913         yes
+14    911    3     914         no
+15    911    7     918         no
+16    589    0     589         yes
+===== ====== ===== =========== =====
+
 The chains hold 15,156 registers in the base and ECO revisions and 15,160 in
 the veto revision. The veto round stitches the clk-side VETO copies into
 chain 8 and the working and committed VETO into chain 16, each ahead of the
@@ -290,7 +355,8 @@ base and ECO revisions and on the veto round's database for the veto
 revision. The same check shifted patterns through every chain in simulation.
 An inverted output is the complement of the value shifted in. The longest
 chain needs 911 shift clocks (9.11 us at 100 MHz) in the base and ECO
-revisions and 913 in the veto revision.
+revisions, 913 in the veto revision and 920 in the spare and metal
+revisions.
 
 Power
 -----

@@ -66,8 +66,8 @@ testbench's workload runs in sign-off, on the 33-clock workload for the base
 revision and on the 34-clock workload for the later revisions, in run
 signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
 revision. The spare and metal revisions are held to the same bounds (at
-least 340 pair tests, at most 53 clocks) by their own sign-off, whose
-measured figures the table gives. Latency counts clocks from the crossing's last track word to
+least 340 pair tests, at most 53 clocks) by their own sign-off, and the
+table gives their figures from runs spare-01 and metal-01. Latency counts clocks from the crossing's last track word to
 ``dec_valid``.
 
 Data flow

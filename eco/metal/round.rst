@@ -98,7 +98,7 @@ nets with new wiring                        17 of 91,533
 =========================================== =============================
 
 Over all rounds against the base database (timing round, veto round, spare
-stage and this round), 1,859 of the base's 84,189 cells are touched (2.21%),
+stage and this round), 1,861 of the base's 84,189 cells are touched (2.21%),
 within the 6% of the specification. That count takes the 528 spares as added
 cells and the used spares and reconnected cells as touched.
 
@@ -121,14 +121,14 @@ the start and final databases in a one-off session:
 =========================== ============= =============
 End                         Spare (ps)    Metal (ps)
 =========================== ============= =============
-``second_word[34]`` vertex  +15.8         +15.2
-``second_word`` bits 8-15   +89.5 to      +38.9 to
-                            +120.5        +70.1
-``apb_prdata[0]``           +615.7        +613.9
+``second_word[34]`` vertex  +15.8         +15.3
+``second_word`` bits 8-15   +93.4 to      +42.9 to
+                            +120.4        +70.1
+``apb_prdata[0]``           +615.9        +619.0
 =========================== ============= =============
 
 The fire bits lose about 50 ps to the two spares and their wiring, and keep
-at least +38.9 ps. The vertex bit loses 0.6 ps.
+at least +42.9 ps. The vertex bit loses 0.5 ps.
 
 Equivalence
 -----------
