@@ -70,7 +70,8 @@ metal revisions passed `signoff run` with `--record` at commit `8838ec1`
 view check passing on their databases. Release 1.1 (commit `43174c7`, run
 signoff-09, [runs/signoff-09.rst](runs/signoff-09.rst)) holds the base, ECO
 and veto revisions. Release 1.2, all five from a clean checkout with the
-release bars, RELEASE_STATE The table gives the base, ECO and veto figures
+release bars (run signoff-10 of commit `fe727dc`), is not yet recorded: it
+is open until that run's result stands in Releases. The table gives the base, ECO and veto figures
 of signoff-09 and the spare and metal figures of spare-01 and metal-01.
 `signoff/pending` is empty.
 
