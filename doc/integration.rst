@@ -464,15 +464,32 @@ assumed, 20 x 1.4                                       28.000
 sign-off power                                          210.297
 ==================== ====== ========= ========= ======= ======== =====
 
+==================== ====== ========= ========= ======= ======== =====
+spare and metal,     cells  internal  switching leakage total    share
+734 ps
+==================== ====== ========= ========= ======= ======== =====
+register files       20     146.626   0.036     2.578   149.240  81.8%
+registers            15216  18.339    1.155     0.021   19.516   10.7%
+clock tree           502    2.301     5.560     0.002   7.863    4.3%
+other logic          69542  2.343     3.351     0.116   5.810    3.2%
+instance table       85280  169.609   10.103    2.718   182.430
+assumed, 20 x 1.4                                       28.000
+sign-off power                                          210.430
+==================== ====== ========= ========= ======= ======== =====
+
 The veto revision's table is from its sign-off in signoff-08, which
-signoff-09 repeated. A chip's power budget takes the block without its
-register files, 32.16 mW in the base, 33.04 mW in the ECO revision and
-33.06 mW in the veto revision, and adds its own figure for
+signoff-09 repeated, and the spare and metal revisions' tables, equal to
+0.001 mW, from spare-01 and metal-01. The spare flip-flops and their clock
+pins add 0.08 mW to the registers and 0.05 mW to the tree, and the spare
+gates, with tied inputs, draw leakage alone. A chip's power budget takes the
+block without its register files, 32.16 mW in the base, 33.04 mW in the ECO
+revision, 33.06 mW in the veto revision and 33.19 mW in the spare and metal
+revisions, and adds its own figure for
 each of the 20 register files at the revision's clock, in place of both the
 register files' row and the assumed 28.0 mW. The static drop is linear in
 the currents. With P mW per register file it is at most the drop above times
-the larger of 1 and P / 8.65 (base) or P / 8.86 (ECO and veto), so up to about 15 mW
-per register file keeps VDD within 3% in all three revisions. This bound is
+the larger of 1 and P / 8.65 (base) or P / 8.86 (later revisions), so up to about 15 mW
+per register file keeps VDD within 3% in every revision. This bound is
 inferred and was not measured. The split is printed by
 ``scripts/power_split.py`` (run record power-01).
 
@@ -482,11 +499,13 @@ Hand-off views
 ``make views`` writes the views of the base revision from the base routed
 database into ``build/dtt_sector/views``. ``make eco-views`` writes those of
 the ECO revision from the ECO database into ``build/eco/views``, and ``make
-veto-views`` those of the veto revision into ``build/veto/views``, both with
-``clk`` at 734 ps. Corners are slow (SS), typical (TT) and fast (FF). The
-views check of each revision (``views-check``, ``eco-views-check``,
-``veto-views-check``) found every port arc of the models within 2 ps of the
-routed block in signoff-09.
+veto-views``, ``make spare-views`` and ``make metal-views`` those of the
+later revisions into ``build/veto/views``, ``build/spare/views`` and
+``build/metal/views``, all with ``clk`` at 734 ps. Corners are slow (SS),
+typical (TT) and fast (FF). The views check of each revision
+(``views-check``, ``eco-views-check`` and so on) found every port arc of the
+models within 2 ps of the routed block, in signoff-09 for the first three
+revisions and on the spare and metal databases of spare-01 and metal-01.
 
 =============== ======================================= ==========================================
 View            Files                                   Content
