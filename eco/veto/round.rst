@@ -112,13 +112,16 @@ all             227   63      290
 
 The 38 removed cells of ``u_apb`` carry no unit in their names. They are the
 replaced read-data cones of ``apb_prdata`` bits 0 (15 cells), 1 (13) and 8
-(10), traced to those ports in the start netlist. No start cell was moved or
+(10), traced to those ports in the start netlist, which
+``eco/touched_units.py`` now reads for removed and reconnected cells
+(``--start-netlist``). No start cell was moved or
 resized. Sixteen start cells were reconnected to the patch: the nine
 ``second_word`` registers at D, the three output buffers of ``apb_prdata``
 bits 0, 1 and 8 at A, and the four registers stitched behind the new ones at
-SI. These were found by comparing each start cell's pin connections in the
-start and final netlists, a one-off count that ``make veto-count`` does not
-repeat; with them the round touches 306 cells, 0.36%. The three cells given a faster threshold voltage are new, and count
+SI. These were first found by comparing each start cell's pin connections in
+the start and final netlists by hand. ``make veto-count`` now counts them
+(``eco/count_cells.py``, kind ``reconnected``), and with them the round
+touches 306 cells, 0.36%. The three cells given a faster threshold voltage are new, and count
 as added. The round touches 290 of the 84,588 cells of the ECO revision,
 0.34%, against the 0.5% that its sign-off configuration allows. Over both
 rounds, against the base, 894 of 84,189 cells are touched (1.06%), within the
