@@ -26,3 +26,4 @@ signoff-08,2026-12-26,c3eed27,sign-off,16.1,0,16.5,,0,15393,84732
 signoff-09,2026-12-26,43174c7,sign-off,41.4,0,7.6,354,0,15344,84169
 spare-01,2026-12-26,8838ec1,sign-off,17.0,0,14.6,,0,15455,85260
 metal-01,2026-12-26,8838ec1,sign-off,17.2,0,14.6,,0,15455,85260
+signoff-10,2026-12-26,fe727dc,sign-off,17.2,0,14.6,354,0,15455,85260

@@ -63,16 +63,15 @@ spare-01, with each spare cell enlarged to be seen.
 
 ## Status
 
-All five revisions are **signed off** in their own runs. The spare and
-metal revisions passed `signoff run` with `--record` at commit `8838ec1`
-(runs spare-01 and metal-01, [runs/spare-01.rst](runs/spare-01.rst) and
-[runs/metal-01.rst](runs/metal-01.rst)), with every own check, proof and
-view check passing on their databases. Release 1.1 (commit `43174c7`, run
-signoff-09, [runs/signoff-09.rst](runs/signoff-09.rst)) holds the base, ECO
-and veto revisions. Release 1.2, all five from a clean checkout with the
-release bars (run signoff-10 of commit `fe727dc`), is not yet recorded: it
-is open until that run's result stands in Releases. The table gives the base, ECO and veto figures
-of signoff-09 and the spare and metal figures of spare-01 and metal-01.
+All five revisions are **signed off**, and release 1.2 is made (see
+Releases). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit `fe727dc` (run signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst))
+gave SIGNOFF PASS with the release bars for `dtt_sector`, `dtt_sector_eco`,
+`dtt_sector_veto`, `dtt_sector_spare` and `dtt_sector_metal`, and every own
+check, count, proof and view check passed. Its figures equal those of
+signoff-06 (base and ECO), signoff-08 (veto), spare-01 and metal-01
+([runs/spare-01.rst](runs/spare-01.rst), [runs/metal-01.rst](runs/metal-01.rst)),
+as the record check confirmed, and the table below is from signoff-10.
 `signoff/pending` is empty.
 
 | target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | state |
@@ -90,7 +89,7 @@ of signoff-09 and the spare and metal figures of spare-01 and metal-01.
 | power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | estimate |
 | decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | met |
 | pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | met |
-| instances touched by ECO rounds | at most 6% | | 604 cells, 0.72% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | met |
+| instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | met |
 | ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | met |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
@@ -133,12 +132,14 @@ equivalence proofs hold scan off and do not look at glitches or crossings.
 |---|---|---|---|
 | 1.0 | `4d79018` | signoff-07, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 55.8 minutes | SIGNOFF PASS for `dtt_sector` (base, 756 ps) and `dtt_sector_eco` (ECO, 734 ps), own checks, ECO count and equivalence, views |
 | 1.1 | `43174c7` | signoff-09, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 72.0 minutes | SIGNOFF PASS for `dtt_sector` (base), `dtt_sector_eco` (ECO) and `dtt_sector_veto` (veto, 734 ps), own checks on all three, ECO counts and equivalence proofs, views, power split |
+| 1.2 | `fe727dc` | signoff-10, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 131.5 minutes | SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`, `dtt_sector_spare` (spare cells) and `dtt_sector_metal` (metal-only fix), own checks on all five, counts, spare and metal checks, equivalence proofs, mutants of the metal fix, views, power split |
 
-Release 1.0 is commit `4d79018` and release 1.1 is commit `43174c7`. Release
-1.1 rebuilds the base and ECO databases of release 1.0 with the same figures,
-and adds the veto revision. The commits after it change documents, run
-records and the generator of the veto cases, which writes the same cases, and
-`make signoff` reads none of them.
+Release 1.0 is commit `4d79018`, release 1.1 is commit `43174c7` and
+release 1.2 is commit `fe727dc`. Release 1.1 rebuilds the base and ECO
+databases of release 1.0 with the same figures, and adds the veto revision.
+Release 1.2 rebuilds the three databases of release 1.1 with the same
+figures, and adds the spare and metal revisions. The commits after it change
+documents and run records, which `make signoff` does not read.
 
 ## Documents
 
