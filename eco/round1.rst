@@ -77,6 +77,10 @@ touched                       604
 share of the base's cells     0.72 %
 ============================= =========
 
+``eco/count_cells.py`` also counts reconnected cells, start cells whose pins
+moved to other nets (here the loads behind each new hold buffer). With them
+the round touches 985 cells (381 reconnected), 1.17 % (signoff-10).
+
 By the unit whose register the touched cell feeds, found by following each cell's output through the netlist
 (``eco/touched_units.py``; three
 cells are listed twice, under two kinds, so the rows add up to 607):
