@@ -40,8 +40,10 @@ for the landing of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when
 set, after release 1.0. With the veto revision's part added, ``.ci/run``
 from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
 (26.8 minutes, exit 0), of which the veto revision's part took under a
-minute. No other run was on the machine during it. The metal revision's
-part (``make metal-ci``) took 23 s on its own.
+minute. No other run was on the machine during it. With the metal
+revision's part added (``make metal-ci``, 23 s on its own), ``.ci/run`` from
+a clean clone of commit 8fd582a with no ``HOME`` set took 1,742 s
+(29.0 minutes, exit 0), after release 1.2 had ended.
 
 CI leaves the layout of the ECO, veto, spare and metal revisions to
 ``make signoff``: ECO round 1, the synthesis of the patched RTL of the veto
@@ -52,4 +54,5 @@ revision's floorplan check and placement and wiring checks, the metal
 round's wiring check and used-spare table, the touched-cell counts, the
 equivalence proofs, the mutants of the metal revision's changed lines, the
 hand-off views with their check and the power split. ``make signoff`` took
-72.0 minutes for three revisions in signoff-09.
+72.0 minutes for three revisions in signoff-09 and 131.5 minutes for five in
+signoff-10.
