@@ -3,14 +3,17 @@ Ignimbrite-DTT interface
 
 This is what is seen at the ports and registers of ``dtt_sector``. The
 functions behind them are in the specification. The ports and timing are the
-same in all five revisions. The veto revision differs from the ECO revision
+same in all six revisions. The veto revision differs from the ECO revision
 in two registers: ``ID`` reads revision 2, and ``VTX_COUNT`` has the VETO bit,
 which clears the trigger bits of flagged crossings (see the specification,
 Veto). Its scan chains that hold the VETO registers are two registers longer.
 The spare revision behaves as the veto revision, with spare flip-flops in
 some ``clk`` scan chains. The metal revision differs from the spare revision
 in ``ID``, which reads revision 3, and in which flags VETO acts on (see the
-specification, Metal fix).
+specification, Metal fix). The lp revision is a later stepping of the metal
+revision with clock gates added (see the specification, Clock gating). Its
+ports, registers, ``ID`` and timing are the metal revision's, and only its
+scan chains differ.
 
 Ports
 -----
@@ -84,9 +87,9 @@ Address Name              Access Fields                             Reset
                                  7:0 revision: 1 in the base and    (T = 10),
                                  ECO revisions, 2 in the veto and   0x4454_0A02
                                  spare revisions, 3 in the metal    (veto,
-                                 revision                           spare),
+                                 and lp revisions                   spare),
                                                                     0x4454_0A03
-                                                                    (metal)
+                                                                    (metal, lp)
 0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready

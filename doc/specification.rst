@@ -19,8 +19,8 @@ Clocks and modes
 Clock        Port    Period                           Relation
 ============ ======= ================================ ==========================
 ``clk``      clk     756 ps (base), 734 ps (ECO,      main clock
-                     veto, spare, metal), 10 ns in
-                     scan shift
+                     veto, spare, metal, lp), 10 ns
+                     in scan shift
 ``pclk``     pclk    10 ns                            asynchronous to ``clk``
 ============ ======= ================================ ==========================
 
@@ -49,6 +49,15 @@ the veto revision's with a second patch, and its database is made from the
 spare database by connecting spare cells in the metal and via layers only, so
 that it can be built on the spare revision's base layers.
 
+The lp revision is a later full-mask stepping with the metal revision's
+function. Its RTL is the metal revision's with a third patch that adds clock
+gates (see Clock gating), and its database is built again from that RTL
+through synthesis and layout on the released floorplan. Spare cells are
+placed in it as in the spare revision, so that a later fix can again be made
+in the metal and via layers. Its ports, registers, register map and ``ID``
+are the metal revision's, so the sector's registers cannot tell it from the
+metal revision.
+
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency   ``ID``
                                                  per       per crossing latency   limit     revision
@@ -59,6 +68,7 @@ ECO      ECO database         734 ps   1.363 GHz 34        340          50 clock
 veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
+lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
@@ -450,6 +460,20 @@ After ``rst_n`` the ``pclk`` side sends the committed copy again, and the
 ``clk`` domain accepts no frame until it has it. Status counters travel the
 other way and are updated at every acknowledge.
 
+Register files
+--------------
+
+The histograms and track stores are ``fakeregfile_32x46`` and
+``fakeregfile_64x64`` macros with one read port (``rclk``, ``ren_in``) and
+one write port (``wclk``, ``wen_in``). A write takes effect at the ``wclk``
+edge with ``wen_in`` high. Read data are driven after an ``rclk`` edge with
+``ren_in`` high and are undefined after an ``rclk`` edge with ``ren_in`` low.
+The kit's model makes them unknown there, and the macro's clock-to-output arc
+has no condition on ``ren_in``. A read of the word written at the same edge
+is undefined too. Every unit therefore uses read data only in the clock that
+follows the edge that read them, and never reads an address that is written
+at the same edge.
+
 Resets
 ------
 
@@ -476,6 +500,54 @@ In the spare and metal revisions each spare flip-flop is stitched into a
 end, so those chains are longer (see Spare cells). Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
 inactive, so that scan controls every register.
+
+Clock gating
+------------
+
+In the base to metal revisions the clock is gated only in front of the four
+lanes' pipelines, the histogram scan and each pair tester. These gates stay
+open on a busy workload, and every other register and both ports of every
+register file see every clock edge. The lp revision adds gates that close
+while their registers or ports are idle.
+
+Each register file gets one gate on ``rclk``, enabled by the read enable,
+and one on ``wclk``, enabled by the write enable, so a port sees an edge only
+in a clock in which it reads or writes. A register file has no reset, and its
+gates follow the port enables during a reset as well.
+
+A register group that loads from one enable gets a gate whose enable is the
+group's load condition. For registers with a synchronous reset the enable
+includes that reset, so such a gate is open while the reset is asserted and
+every register with a reset is reset within the minimum ``rst_n`` length of
+64 clocks. A register without a reset keeps its value while its load
+condition is false, in a reset too, exactly as in the metal revision. Groups
+are gated where they load in a small share of the clocks of the 34-clock
+workload and hold enough bits to pay for the gate. The gated groups, their
+bits, their load shares and the power saved are listed in the integration
+notes.
+
+Not gated are the port registers of the track links, the halo links and the
+decision word, whose clock arrival sets the port budgets and the
+single-clock halo transfer between sectors, the reset synchronizers, and the
+``pclk`` domain, whose clock runs at 100 MHz.
+
+Every gate is a latch-based clock gate of the kit with ``scan_en`` as its
+test enable. In ``shift`` every gate is open and every chain shifts. In
+capture (``scan_en`` low) a gate follows its functional enable, so a gated
+register captures only where its load condition holds, as in operation. The
+register files see clock edges while the chains shift, and their contents
+are not part of the scan state.
+
+A gate samples its enable before the rising edge at its clock input. The
+tree balances the registers and the register files' clock pins, not the
+gates' inputs, so the gate's clock input is early by the gate's own delay
+and an enable path has that much less time than a path between registers.
+The histogram update passes from ``rclk`` to ``wclk`` of one macro through
+two gates, whose delays are not common to launch and capture.
+
+In ``func`` mode every output of the lp revision equals the metal
+revision's in every clock. Its scan chains are its own, since the block is
+placed again, and are given in the integration notes.
 
 Spare cells
 -----------
