@@ -1,11 +1,3 @@
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["rtl/models/fakeregfile_32x46.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["rtl/models/fakeregfile_64x64.v"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,4 +1,4 @@
-include = ["signoff/dtt_sector.limits.toml", "signoff/dtt_sector_shared.toml"]
+include = ["signoff/dtt_sector.limits.toml", "signoff/dtt_sector_shared.toml", "signoff/dtt_sector_macros.toml"]
 design = "designs/dtt_sector_veto.json"
 patience = 3
 
