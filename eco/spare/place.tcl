@@ -40,6 +40,11 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set free_area [expr {$::env(SPARE_UTILIZATION) * $core_area - $placed_area}]
 set groups [expr {int(floor($free_area / $group_area))}]
+
+# A later stepping takes the released set as it is, whatever area it frees.
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+  set groups $::env(SPARE_GROUPS)
+}
 utl::info FLW 61 [format "utilization %.3f%%, %.1f um2 below %.1f%%, groups of %d cells and %.3f um2: %d groups" \
   [expr {100 * $placed_area / $core_area}] $free_area [expr {100 * $::env(SPARE_UTILIZATION)}] \
   [llength $group_masters] $group_area $groups]

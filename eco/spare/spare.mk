@@ -2,17 +2,18 @@
 # The veto revision's routed database with spare groups in fill sites. Its
 # function, RTL and benches are the veto revision's.
 SPARE_DIR = build/spare
+SPARE_FROM = $(VETO_RESULTS)
 SPARE_START = $(SPARE_DIR)/start
 SPARE_START_FILES = $(foreach ext,odb def v sdc spef,$(SPARE_START)/$(DESIGN).$(ext))
 
 # start, as frozen
 # The stage starts from this copy of the veto revision's final database, made
 # before the stage and never written by it.
-$(SPARE_START)/$(DESIGN).%: $(VETO_RESULTS)/6_final.%
+$(SPARE_START)/$(DESIGN).%: $(SPARE_FROM)/6_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(SPARE_START)/$(DESIGN).sdc: $(VETO_RESULTS)/6_1_fill.sdc
+$(SPARE_START)/$(DESIGN).sdc: $(SPARE_FROM)/6_1_fill.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -34,6 +35,8 @@ SPARE_LAUNCH_SLACK_PS = 30
 SPARE_UTILIZATION = 0.630
 SPARE_CLEARANCE = 2.0
 SPARE_CHANNEL = 12.0
+# empty: sized from SPARE_UTILIZATION
+SPARE_GROUPS =
 
 # stage
 SPARE_THREADS ?= 4
@@ -46,7 +49,8 @@ SPARE_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	ASAP7_USE_VT="$(VT_LIST)" FLOW_SDC=$(LAYOUT_COPY)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR) \
 	CLK_PERIOD_PS=$(ECO_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS)
 SPARE_SETTINGS = "$(ECO_PERIOD_PS) $(SPARE_THREADS)" "$(SPARE_GATES) $(SPARE_FLOP) $(SPARE_TIE)" \
-	"$(SPARE_UTILIZATION) $(SPARE_CLEARANCE) $(SPARE_CHANNEL) $(SPARE_UNIT_CELLS) $(SPARE_LAUNCH_SLACK_PS)" "$(VT_LIST)" "$(DONT_USE)"
+	"$(SPARE_UTILIZATION) $(SPARE_CLEARANCE) $(SPARE_CHANNEL) $(SPARE_UNIT_CELLS) $(SPARE_LAUNCH_SLACK_PS)" "$(VT_LIST)" "$(DONT_USE)" \
+	"$(SPARE_GROUPS)"
 
 $(SPARE_KEYS)/stage.key: layout-copy $(SPARE_START_FILES) FORCE
 	@$(STAGE_KEY) key $@ --clear '$(SPARE_RESULTS)/spare.*' '$(SPARE_RESULTS)/spare_*' '$(SPARE_RESULTS)/6_*' \
@@ -63,7 +67,8 @@ $(SPARE_RESULTS)/spare.odb: $(SPARE_KEYS)/stage.key
 	$(SPARE_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/spare/place.tcl RUN_LOG_NAME_STEM=spare ECO_STEM=spare \
 		SPARE_INPUT=$(abspath $(SPARE_START))/$(DESIGN).odb SPARE_OUTPUT=$(SPARE_RESULTS)/spare_patched.def \
 		SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_TIE=$(SPARE_TIE) \
-		SPARE_UTILIZATION=$(SPARE_UTILIZATION) SPARE_UNIT_CELLS=$(SPARE_UNIT_CELLS) SPARE_LAUNCH_SLACK_PS=$(SPARE_LAUNCH_SLACK_PS) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_CHANNEL=$(SPARE_CHANNEL)
+		SPARE_UTILIZATION=$(SPARE_UTILIZATION) SPARE_UNIT_CELLS=$(SPARE_UNIT_CELLS) SPARE_LAUNCH_SLACK_PS=$(SPARE_LAUNCH_SLACK_PS) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_CHANNEL=$(SPARE_CHANNEL) \
+		SPARE_GROUPS="$(SPARE_GROUPS)"
 	$(SPARE_LAYOUT) run RUN_SCRIPT=$(CURDIR)/eco/route_held.tcl RUN_LOG_NAME_STEM=spare_route $(SPARE_HELD) \
 		HELD_DEF_IN=$(SPARE_RESULTS)/spare_patched.def HELD_DEF_OUT=$(SPARE_RESULTS)/spare_routed.def
 	$(PYTHON) eco/splice_routes.py --patched $(SPARE_RESULTS)/spare_patched.def \
