@@ -78,8 +78,9 @@ RESULTS = $(LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 LAYOUT_COPY = $(LAYOUT_DIR)/inputs
 LAYOUT_KEYS = $(LAYOUT_DIR)/keys
 LAYOUT_SETTINGS = "$(CLK_PERIOD_PS) $(THREADS)" "$(VT_LIST)" "$(DONT_USE)"
+FLOW_CONFIG ?= flow/config.mk
 LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(LAYOUT_COPY)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+	DESIGN_CONFIG=$(LAYOUT_COPY)/$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	ASAP7_USE_VT="$(VT_LIST)" SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
 	FLOW_SDC=$(LAYOUT_COPY)/$(FUNC_SDC) PROJECT_DIR=$(CURDIR)
@@ -197,3 +198,5 @@ include $(TOOLS_DIR)/veto_equiv.mk
 include eco/metal/round.mk
 include $(TOOLS_DIR)/metal_equiv.mk
 include scripts/views.mk
+-include eco/lp/lp.mk
+include eco/lp/kitmodel/kitmodel.mk
