@@ -200,3 +200,4 @@ include $(TOOLS_DIR)/metal_equiv.mk
 include scripts/views.mk
 -include eco/lp/lp.mk
 include eco/lp/kitmodel/kitmodel.mk
+include eco/lp/measure/measure.mk
