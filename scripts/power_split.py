@@ -117,14 +117,31 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", type=Path, metavar="POWER_FOLDER")
     parser.add_argument("--macros", required=True, help="register-file masters, comma-separated")
+    parser.add_argument("--max-cells-mw", type=float,
+                        help="bound on the standard cells without the register files, in mW")
     args = parser.parse_args()
 
     try:
-        texts = [show(folder, split(folder, set(args.macros.split(",")))) for folder in args.folders]
+        tables = [(folder, split(folder, set(args.macros.split(",")))) for folder in args.folders]
     except (Fault, OSError, UnicodeDecodeError) as error:
         print(f"power_split: FAIL {error}", file=sys.stderr)
         return 2
-    print("\n\n".join(texts))
+    print("\n\n".join(show(folder, table) for folder, table in tables))
+    if args.max_cells_mw is None:
+        return 0
+
+    over = []
+    print()
+    for folder, table in tables:
+        cells = sum(table[group][4] for group in GROUPS if group != "register files")
+        verdict = "over" if cells > args.max_cells_mw else "within"
+        print(f"{folder.parent.name}: standard cells without register files {cells:.3f} mW, "
+              f"{verdict} {args.max_cells_mw:.3f} mW")
+        if cells > args.max_cells_mw:
+            over.append(folder.parent.name)
+    if over:
+        print(f"power_split: FAIL {', '.join(over)} above {args.max_cells_mw:.3f} mW", file=sys.stderr)
+        return 1
     return 0
 
 
