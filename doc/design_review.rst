@@ -383,3 +383,109 @@ extracted parasitics do. The bench run ``metal`` is the metal revision's own.
        inversions.
      - integration notes of the spare revision (spare cells by kind, counted
        on the spare database)
+   * - DR-39
+     - The lp revision changes every base layer, so it is a new mask set
+       that needs spare cells to take a metal-only fix, and it keeps the
+       metal revision's ``ID``.
+     - high
+     - The spare stage runs on the lp database with the spare revision's
+       set and rules. ``ID`` stays the function's revision, and the
+       integration notes say that the registers cannot tell lp from the
+       metal revision.
+     - sign-off of ``dtt_sector_lp`` on the database with spares; the spare
+       report on lp
+   * - DR-40
+     - An ``ICGx1`` at a 25 fF register-file clock pin gives about 146 ps
+       and 300 ps of slew at SS, over the macro's 227 ps limit. The two
+       gates of the histogram loop cost about 15 ps of derate that is not
+       common path, and a tree balanced at the gates' inputs makes every
+       macro pin 146 ps late.
+     - medium
+     - Each register-file port gets a gate strong enough for the pin's
+       slew. The tree balances the macro pins, and the loop's budget takes
+       the derate of both gates.
+     - sign-off electrical checks and slack at SS and FF; insertion check
+   * - DR-41
+     - A power goal of 160 mW was met with the write ports alone gated (156
+       to 159 mW).
+     - low
+     - The lp goal is 135 mW.
+     - goals of ``dtt_sector_lp``
+   * - DR-42
+     - The plan relaxed the utilization band for lp.
+     - low
+     - The band is kept. A miss stands in the pending list with its cause,
+       and nothing is added to fill the area.
+     - floorplan check on lp
+   * - DR-43
+     - Read data hold after a gated edge but are unknown after an ungated
+       idle edge in the kit's model, so a proof of the gated wrapper fails,
+       or passes only on a model unlike the macro.
+     - low
+     - Read data are undefined after an edge without a read, and are used
+       only in the clock after a read. The wrapper proof compares read data
+       only after a read.
+     - four-state run; wrapper proof; the locked bench on lp; kitmodel-01
+   * - DR-44
+     - The text put the histogram loop inside one macro. The write data
+       are shared by the four macros of a lane, so the loop runs from each
+       read clock of a lane to each write clock. In the metal revision's
+       sign-off the worst loop path runs from ``u_ram_b1_even`` read data to
+       ``u_ram_b0_even`` write data of lane 3 (48.5 ps at SS, 7.5 ps of
+       common-path credit). The two gates add about 10 ps of derate on
+       every such pair.
+     - medium
+     - The text states the loop across the four macros of a lane and its
+       budget with both gates' derate.
+     - sign-off slack at SS on lp, every read-clock to write-clock pair of
+       a lane
+   * - DR-45
+     - The text said that no unit reads an address written at the same
+       edge. In a same-bin burst on one lane (two tracks of one bin in
+       consecutive clocks) the update reads the bin at the edge that writes
+       it, and the model's unknown read word is dropped by the forwarding
+       select.
+     - low
+     - The text says that such read data are never used, and that the
+       forwarded word is taken instead.
+     - bench ``hist`` (same-bin bursts) with the lp models, which make the
+       read word unknown
+   * - DR-46
+     - The reset rule named ``rst_n`` and 64 clocks alone. The handshake
+       registers of the configuration copy in ``clk`` reset on
+       ``presetn``, synchronized into ``clk``, whose minimum is four
+       ``pclk`` cycles (about 54 clocks). A gate whose enable held only the
+       ``rst_n`` term would keep the acknowledge pending through
+       ``presetn`` and change a ``COMMIT`` read.
+     - low
+     - The enable includes every reset that the register takes, each
+       within its own minimum length.
+     - equivalence of the lp RTL with the metal revision's, gates as
+       enables; bench ``reset_apb``
+   * - DR-47
+     - The text said that an enable path loses only the gate's delay. A
+       gate that drives more than about 45 fF needs buffers behind it to
+       keep the clock pins' slew, and the enable then loses the gate, those
+       buffers and the gate's enable setup (about 76 ps at SS). The staging
+       buffer's select arrives at about 697 ps in the metal revision.
+     - low
+     - The text gives the enable budget with the tree behind the gate and
+       the enable setup, and a group whose enable cannot meet it stays
+       ungated.
+     - sign-off timing at SS on lp (clock-gating checks)
+   * - DR-48
+     - The lp row of the revisions table gave 340 pair tests and 50 clocks,
+       which no run had measured.
+     - low
+     - The row gives the bounds until the lp sign-off measures them.
+     - sign-off of ``dtt_sector_lp`` (34-clock workload)
+   * - DR-49
+     - The text said that the kit's model makes read data unknown after an
+       idle edge. That holds for the 32x46 file only; the kit's 64x64 model
+       has single-port pins unlike its Liberty, and both kit models merge
+       the write data into the word and ignore the mask.
+     - low
+     - The text says that the project's models follow the Liberty pins
+       with a masked write, and that the lp models take the kit's read
+       behaviour.
+     - ``make kitmodel-sim``; the locked bench on lp with its models

@@ -68,7 +68,7 @@ ECO      ECO database         734 ps   1.363 GHz 34        340          50 clock
 veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
-lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
+lp       lp database          734 ps   1.363 GHz 34        >= 340       <= 53     53 clocks 3
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
@@ -77,7 +77,8 @@ revision and on the 34-clock workload for the later revisions, in run
 signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
 revision. The spare and metal revisions are held to the same bounds (at
 least 340 pair tests, at most 53 clocks) by their own sign-off, and the
-table gives their figures from runs spare-01 and metal-01. Latency counts clocks from the crossing's last track word to
+table gives their figures from runs spare-01 and metal-01. The lp row gives
+the bounds that its sign-off holds it to. Latency counts clocks from the crossing's last track word to
 ``dec_valid``.
 
 Data flow
@@ -467,12 +468,17 @@ The histograms and track stores are ``fakeregfile_32x46`` and
 ``fakeregfile_64x64`` macros with one read port (``rclk``, ``ren_in``) and
 one write port (``wclk``, ``wen_in``). A write takes effect at the ``wclk``
 edge with ``wen_in`` high. Read data are driven after an ``rclk`` edge with
-``ren_in`` high and are undefined after an ``rclk`` edge with ``ren_in`` low.
-The kit's model makes them unknown there, and the macro's clock-to-output arc
-has no condition on ``ren_in``. A read of the word written at the same edge
-is undefined too. Every unit therefore uses read data only in the clock that
-follows the edge that read them, and never reads an address that is written
-at the same edge.
+``ren_in`` high and are undefined after an ``rclk`` edge with ``ren_in`` low,
+because the macro's clock-to-output arc has no condition on ``ren_in`` and
+the kit's model of the 32x46 file makes them unknown there. A read of the
+word written at the same edge is undefined too. The project's models follow
+the macros' Liberty pins with a masked write. The lp revision's models also
+make read data unknown after an edge without a read, as the kit does, while
+those of the other revisions keep the last word read. Every unit uses read
+data only in the clock that follows the edge that read them, and never uses
+data read from a word that was written at the same edge. The histogram
+update can read the bin that it writes in the same clock, in a same-bin
+burst, but then takes the forwarded word (see Histograms).
 
 Resets
 ------
@@ -517,14 +523,17 @@ gates follow the port enables during a reset as well.
 
 A register group that loads from one enable gets a gate whose enable is the
 group's load condition. For registers with a synchronous reset the enable
-includes that reset, so such a gate is open while the reset is asserted and
-every register with a reset is reset within the minimum ``rst_n`` length of
-64 clocks. A register without a reset keeps its value while its load
-condition is false, in a reset too, exactly as in the metal revision. Groups
-are gated where they load in a small share of the clocks of the 34-clock
-workload and hold enough bits to pay for the gate. The gated groups, their
-bits, their load shares and the power saved are listed in the integration
-notes.
+includes every reset that the register takes, so such a gate is open while
+any of them is asserted. Most ``clk`` registers reset on the synchronized
+``rst_n``, and the handshake registers of the configuration copy (such as
+its acknowledge) on ``presetn`` synchronized into ``clk``. Each is therefore
+reset within its reset's minimum length, 64 clocks of ``rst_n`` or the four
+``pclk`` cycles (about 54 clocks) of ``presetn``. A register without a reset
+keeps its value while its load condition is false, in a reset too, exactly
+as in the metal revision. Groups are gated where they load in a small share
+of the clocks of the 34-clock workload, hold enough bits to pay for the gate
+and have an enable that meets timing. The gated groups, their bits, their
+load shares and the power saved are listed in the integration notes.
 
 Not gated are the port registers of the track links, the halo links and the
 decision word, whose clock arrival sets the port budgets and the
@@ -541,9 +550,19 @@ are not part of the scan state.
 A gate samples its enable before the rising edge at its clock input. The
 tree balances the registers and the register files' clock pins, not the
 gates' inputs, so the gate's clock input is early by the gate's own delay
-and an enable path has that much less time than a path between registers.
-The histogram update passes from ``rclk`` to ``wclk`` of one macro through
-two gates, whose delays are not common to launch and capture.
+and by the tree behind it. An enable path therefore has the period, less the
+setup uncertainty, that delay and the gate's enable setup (about 76 ps for
+the single-height gates at SS), and a group whose enable cannot meet it is
+left ungated.
+
+The histogram update's write data are shared by the four macros of a lane,
+so its timing runs from each of the four read clocks of a lane to each of
+its four write clocks, through a read gate and a write gate whose delays are
+not common to launch and capture. The budget of that loop at SS is the
+period less the setup uncertainty, the register file's clock-to-output
+(218 ps, derated by 10%), the increment and forwarding logic, the write
+data's setup (50 ps), and 5% of the delays of both gates (about 10 ps with
+gates that keep the pins' slew within the macro's limit).
 
 In ``func`` mode every output of the lp revision equals the metal
 revision's in every clock. Its scan chains are its own, since the block is
