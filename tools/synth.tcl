@@ -53,6 +53,25 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# inferred clock gates
+# Only a build that names a list of register groups (SYNTH_GATED_GROUPS) gets
+# them, so every other build gives the netlist it gave before. The list has
+# the flat names of the netlist, and synthesis names the kept modules with a
+# slash, so each dot between two instances becomes one. A dot after an index
+# joins a generate block to its instance and stays.
+if {[info exists ::env(SYNTH_GATED_GROUPS)] && $::env(SYNTH_GATED_GROUPS) ne ""} {
+  set groups {}
+  set list_file [open $::env(SYNTH_GATED_GROUPS)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim [regsub {#.*} $line ""]]
+    if {$line ne ""} {
+      lappend groups [regsub -all {([^\]])\.} $line {\1/}]
+    }
+  }
+  close $list_file
+  set_clock_gating {*}$groups
+}
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 report_results > $out/reports/results.txt
