@@ -18,6 +18,7 @@
     "build/lp/src/rtl/pair_seq.sv",
     "build/lp/src/rtl/pair_tester.sv",
     "build/lp/src/rtl/pair_trig_rom.sv",
+    "build/lp/src/rtl/port_clock_gate.sv",
     "build/lp/src/rtl/reset_sync.sv",
     "build/lp/src/rtl/sync_2ff.sv",
     "build/lp/src/rtl/track_ram.sv",

@@ -1,0 +1,12 @@
+histogram read gate enable stuck at 0
+--- rtl/hist_ram.sv
++++ rtl/hist_ram.sv
+@@ -16,7 +16,7 @@
+   // port clocks
+   port_clock_gate u_read_gate (
+     .clk         (clk),
+-    .enable      (rd_en),
++    .enable      (1'b0),
+     .test_enable (scan_en),
+     .gated_clk   (read_clk)
+   );

@@ -1,0 +1,12 @@
+histogram write gate enable stuck at 1
+--- rtl/hist_ram.sv
++++ rtl/hist_ram.sv
+@@ -23,7 +23,7 @@
+ 
+   port_clock_gate u_write_gate (
+     .clk         (clk),
+-    .enable      (wr_en),
++    .enable      (1'b1),
+     .test_enable (scan_en),
+     .gated_clk   (write_clk)
+   );

@@ -1,0 +1,12 @@
+track store write gate enable stuck at 0
+--- rtl/track_ram.sv
++++ rtl/track_ram.sv
+@@ -24,7 +24,7 @@
+ 
+   port_clock_gate u_write_gate (
+     .clk         (clk),
+-    .enable      (wr_en),
++    .enable      (1'b0),
+     .test_enable (scan_en),
+     .gated_clk   (write_clk)
+   );

@@ -1,0 +1,12 @@
+track store write gate enabled by the read enable
+--- rtl/track_ram.sv
++++ rtl/track_ram.sv
+@@ -24,7 +24,7 @@
+ 
+   port_clock_gate u_write_gate (
+     .clk         (clk),
+-    .enable      (wr_en),
++    .enable      (rd_en),
+     .test_enable (scan_en),
+     .gated_clk   (write_clk)
+   );
