@@ -201,3 +201,6 @@ include scripts/views.mk
 -include eco/lp/lp.mk
 include eco/lp/kitmodel/kitmodel.mk
 include eco/lp/measure/measure.mk
+include eco/lp/release.mk
+include eco/lp/verify.mk
+include $(TOOLS_DIR)/lp_equiv.mk

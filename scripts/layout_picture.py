@@ -8,6 +8,7 @@ import klayout.lay as lay
 
 # unit, legend text, instance name pattern, colour
 UNITS = [
+    ("gate", "clock gates, enlarged", r"(?!)", "#00a000"),
     ("spare", "spare cells, enlarged", r"spare_", "#e0007a"),
     ("lanes", "selection lanes", r"u_lane\d\.(?!u_hist\.)", "#3b78c4"),
     ("hist", "histograms", r"u_lane\d\.u_hist\.", "#2ca7a0"),
@@ -37,6 +38,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--macros", nargs="+", required=True)
 parser.add_argument("--width", type=int, default=1200)
+parser.add_argument("--mark-gates", action="store_true", help="draw the clock gates enlarged, on top")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -87,6 +89,7 @@ filler = re.compile(r"(FILLER|DECAP|TAPCELL)")
 cells = set()
 macros = set()
 spares = []
+gates = []
 spare_mark = round(0.8 * um)
 shapes("rows")
 for instance in top.each_inst():
@@ -102,6 +105,8 @@ for instance in top.each_inst():
         macros.add(unit)
     elif filler.match(master):
         shapes("rows").insert(box)
+    elif args.mark_gates and master.startswith("ICG"):
+        gates.append(box.enlarged(spare_mark, spare_mark))
     elif unit == "spare":
         spares.append(box.enlarged(spare_mark, spare_mark))
     else:
@@ -113,6 +118,9 @@ shapes("die").insert(die)
 for box in spares:
     shapes("spare").insert(box)
     cells.add("spare")
+for box in gates:
+    shapes("gate").insert(box)
+    cells.add("gate")
 
 # ports as ticks outside their edge
 tick = 2 * um

@@ -174,3 +174,7 @@ lp-mutants: lp-models-check $(LP_METAL_DONE) $(ECO_CASES) | $(METAL_CASES)
 	done; \
 	if [ -n "$$missed" ]; then echo "FAIL lp-mutants:$$missed"; exit 1; fi; \
 	echo "PASS lp-mutants: $(words $(LP_MUTANTS)) mutants caught"
+
+# the lp revision's part of continuous integration, RTL level only
+.PHONY: lp-ci
+lp-ci: lp-sim lp-gate-check lp-lockstep
