@@ -30,6 +30,21 @@ dtt_sector_eco,setup_slack_ns,0.016156
 dtt_sector_eco,synth_cells,70080
 dtt_sector_eco,timed_endpoints,63622
 dtt_sector_eco,wire_length_um,559637
+dtt_sector_lp,bench_decision_latency,50
+dtt_sector_lp,bench_pair_tests_per_crossing,340
+dtt_sector_lp,cell_area_um2,12482.4
+dtt_sector_lp,core_area_um2,24532.7
+dtt_sector_lp,die_area_um2,25924.9
+dtt_sector_lp,excepted_endpoints,2368
+dtt_sector_lp,exceptions,16
+dtt_sector_lp,hold_slack_ns,0.004679
+dtt_sector_lp,max_delays_ns,10.734
+dtt_sector_lp,period_ns,0.734
+dtt_sector_lp,power_mw,70.8837
+dtt_sector_lp,setup_slack_ns,0.016736
+dtt_sector_lp,synth_cells,65947
+dtt_sector_lp,timed_endpoints,64504
+dtt_sector_lp,wire_length_um,567527
 dtt_sector_metal,bench_decision_latency,50
 dtt_sector_metal,bench_pair_tests_per_crossing,340
 dtt_sector_metal,cell_area_um2,12752.3
