@@ -9,7 +9,9 @@ veto revision, the ECO revision with the error veto of the trigger bits, from
 the veto database, the spare revision, the veto revision with spare cells,
 and the metal revision, the spare revision with a metal-only fix of the veto,
 all three also at 734 ps. All five have the same ports, pins, outline and
-clock tree buffers (see the specification, Revisions). Figures below come
+clock tree buffers (see the specification, Revisions). The lp revision is a
+later full-mask stepping with the metal revision's function and clock gates,
+placed and routed again on the same floorplan (see lp revision below). Figures below come
 from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
 05521bc, which signed off the base and ECO databases. Its base is the layout
 of congestion-01, and its ECO database was made from that base by ECO round 1
@@ -80,6 +82,48 @@ gate inputs are tied low and their outputs open. Each spare flip-flop has D
 tied low and shifts in a ``clk`` chain, so the chains are longer in these
 revisions (see Scan). ``eco/spare/used.txt`` lists the spares that fixes have
 used: the metal fix took two ``OA21x2``, two ``OR2x2`` and one ``AND2x2``.
+
+lp revision
+-----------
+
+The lp revision is a later full-mask stepping, not a change of the metal
+revision's database. It has the metal revision's RTL with clock gates added
+(``eco/lp/rtl.patch``), and its database is built again from synthesis on
+the released floorplan: the outline, pins and pin order, macro places,
+power grid, channels and blockages are those of the other revisions, while
+every cell, the clock tree and the wiring are new. Its registers, register
+map and ``ID`` (0x4454_0A03) are the metal revision's, so software cannot tell
+the two apart, and in ``func`` mode every output equals the metal
+revision's in every clock. Its scan chains are its own. Figures from its
+sign-off run lp-01, against the metal revision's in signoff-10:
+
+=================================== ============= =============
+Figure at 734 ps                    metal         lp
+=================================== ============= =============
+setup slack, func at SS             +17.2 ps      +16.7 ps
+hold slack, func at FF              +14.6 ps      +4.7 ps
+``clk`` mean arrival at SS          233.1 ps      243.4 ps
+clock insertion at SS               277.6 ps      277.4 ps
+clock skew at the registers         20.8 ps       35.1 ps
+port register skew, ``clk``         10.0 ps       14.4 ps
+static drop, VDD and VSS            1.77%, 1.32%  0.45%, 0.48%
+power on the workload               210.4 mW      70.9 mW
+utilization                         63.00%        61.94%
+clock gates                         15            400
+scan registers, chains              15,208, 17    15,208, 17
+=================================== ============= =============
+
+The mean ``clk`` arrival is 10.3 ps later than in the metal revision, which
+moves the port budgets and the halo transfer by that much. A ring must not
+mix lp sectors with sectors of another revision: the halo link's hold margin
+between two sectors assumes neighbours with equal insertion (see Halo link
+timing), and lp's later arrival and its hold slack of +4.7 ps at FF are not
+covered by that analysis. The lp database carries the spare revision's 48
+spare groups, placed by the same stage, so that a later fix can again be
+made in the metal and via layers. Its utilization lies below the floorplan
+band, because the clock gates took the place of the load-enable
+multiplexers, and global routing ends with 14 tracks of overflow at the
+track stores (both in the pending list).
 
 Sector ring
 -----------
@@ -492,6 +536,30 @@ the larger of 1 and P / 8.65 (base) or P / 8.86 (later revisions), so up to abou
 per register file keeps VDD within 3% in every revision. This bound is
 inferred and was not measured. The split is printed by
 ``scripts/power_split.py`` (run record power-01).
+
+==================== ====== ========= ========= ======= ======== =====
+lp, 734 ps           cells  internal  switching leakage total    share
+==================== ====== ========= ========= ======= ======== =====
+register files       20     14.944    0.013     2.578   17.535   40.9%
+registers            15216  11.477    1.165     0.031   12.673   29.6%
+clock tree           977    2.633     4.203     0.021   6.856    16.0%
+other logic          65425  2.339     3.353     0.127   5.819    13.6%
+instance table       81638  31.393    8.733     2.757   42.884
+assumed, 20 x 1.4                                       28.000
+sign-off power                                          70.884
+==================== ====== ========= ========= ======= ======== =====
+
+The lp revision's table is from its sign-off in lp-01. Its register files
+see a clock edge on a port only in a clock in which that port reads or
+writes, so their placeholder power falls to 17.5 mW, and the registers and
+tree behind the 385 new gates draw 7.8 mW less. Its clock tree counts the
+CTS buffers and all 400 clock gates. Without the register files it draws
+25.35 mW, which ``make lp-power-cells`` holds to at most 28.0 mW. A chip's
+budget for an lp register file at P mW must take the share of clocks in
+which each port is used (read 0.08 to 0.18, write 0.03 to 0.10 on the
+workload, run power-02), since the placeholder charges only the edges that
+pass the gates. Its static drop (0.45% VDD, 0.48% VSS) rests on the same
+placeholder and the assumed 1.4 mW per file.
 
 Hand-off views
 --------------

@@ -68,7 +68,7 @@ ECO      ECO database         734 ps   1.363 GHz 34        340          50 clock
 veto     veto database        734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
-lp       lp database          734 ps   1.363 GHz 34        >= 340       <= 53     53 clocks 3
+lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
@@ -77,8 +77,9 @@ revision and on the 34-clock workload for the later revisions, in run
 signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
 revision. The spare and metal revisions are held to the same bounds (at
 least 340 pair tests, at most 53 clocks) by their own sign-off, and the
-table gives their figures from runs spare-01 and metal-01. The lp row gives
-the bounds that its sign-off holds it to. Latency counts clocks from the crossing's last track word to
+table gives their figures from runs spare-01 and metal-01. The lp revision
+is held to the same bounds, and its row gives the figures of its sign-off
+run lp-01. Latency counts clocks from the crossing's last track word to
 ``dec_valid``.
 
 Data flow
