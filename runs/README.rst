@@ -43,10 +43,16 @@ from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
 minute. No other run was on the machine during it. With the metal
 revision's part added (``make metal-ci``, 23 s on its own), ``.ci/run`` from
 a clean clone of commit 8fd582a with no ``HOME`` set took 1,742 s
-(29.0 minutes, exit 0), after release 1.2 had ended.
+(29.0 minutes, exit 0), after release 1.2 had ended. The lp revision's
+part (``make lp-ci``: its bench on the lp RTL, the gate checkers and the
+lockstep run against the metal revision) took 55 s from a clean clone of
+commit b5508c9 with no ``HOME`` set. A whole ``.ci/run`` with it was not
+timed, because the release run of the six revisions had the machine.
 
-CI leaves the layout of the ECO, veto, spare and metal revisions to
-``make signoff``: ECO round 1, the synthesis of the patched RTL of the veto
+CI leaves the layout of the ECO, veto, spare, metal and lp revisions to
+``make signoff``: the lp revision's synthesis, layout, spare stage,
+sign-off, own checks, proofs, mutants of its changed lines and standard-cell
+power bound, the released benches with the kit's read behaviour, ECO round 1, the synthesis of the patched RTL of the veto
 and metal revisions, the veto round, the spare stage and the metal round,
 their sign-off configurations, every database's own checks (clock insertion,
 SLVT share, scan shift, four-state outputs on the netlist), the spare
