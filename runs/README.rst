@@ -46,7 +46,7 @@ a clean clone of commit 8fd582a with no ``HOME`` set took 1,742 s
 (29.0 minutes, exit 0), after release 1.2 had ended. The lp revision's
 part (``make lp-ci``: its bench on the lp RTL, the gate checkers and the
 lockstep run against the metal revision) took 55 s from a clean clone of
-commit b5508c9 with no ``HOME`` set. A whole ``.ci/run`` with it was not
+commit c53c7d2 with no ``HOME`` set. A whole ``.ci/run`` with it was not
 timed, because the release run of the six revisions had the machine.
 
 CI leaves the layout of the ECO, veto, spare, metal and lp revisions to
