@@ -28,3 +28,4 @@ spare-01,2026-12-26,8838ec1,sign-off,17.0,0,14.6,,0,15455,85260
 metal-01,2026-12-26,8838ec1,sign-off,17.2,0,14.6,,0,15455,85260
 signoff-10,2026-12-26,fe727dc,sign-off,17.2,0,14.6,354,0,15455,85260
 lp-01,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
+signoff-11,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618

@@ -80,26 +80,23 @@ its 400 clock gates and its spare cells enlarged.
 
 ## Status
 
-The five released revisions are **signed off** in release 1.2 (see
-Releases). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-commit `fe727dc` (run signoff-10, [runs/signoff-10.rst](runs/signoff-10.rst))
-gave SIGNOFF PASS with the release bars for `dtt_sector`, `dtt_sector_eco`,
-`dtt_sector_veto`, `dtt_sector_spare` and `dtt_sector_metal`, and every own
-check, count, proof and view check passed. Its figures equal those of
-signoff-06 (base and ECO), signoff-08 (veto), spare-01 and metal-01
-([runs/spare-01.rst](runs/spare-01.rst), [runs/metal-01.rst](runs/metal-01.rst)),
-as the record check confirmed, and the first five columns below are from
-signoff-10.
+All six revisions give **SIGNOFF PASS** with the release bars, and release
+1.3 is made (see Releases) with two listed misses of the lp revision.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`b932432` (run signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)) gave
+SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`,
+`dtt_sector_spare`, `dtt_sector_metal` and `dtt_sector_lp`, and 50 of its 51
+parts passed, every own check, count, proof, mutant set and views check
+among them. Its figures equal those of signoff-06 (base and ECO), signoff-08
+(veto), spare-01, metal-01 and lp-01 ([runs/lp-01.rst](runs/lp-01.rst)), as
+the record check confirmed, and the table below is from signoff-11.
 
-The lp revision gave SIGNOFF PASS for `dtt_sector_lp` in run lp-01
-([runs/lp-01.rst](runs/lp-01.rst)) at commit `b932432`, without the release
-bars, and its own checks, spare report, proofs, views check and the
-standard-cell power bound passed there. Two of its targets are missed and
-stand in `signoff/pending`: the utilization with spares is 61.9%, below the
-floorplan band, because the clock gates took the place of the load-enable
-multiplexers and the outline is kept, and global routing ends with 14 tracks
-of overflow at the track stores (354 in the released revisions). Release 1.3,
-the six revisions from one clean checkout, is not recorded yet.
+Two targets of the lp revision are missed and stand in `signoff/pending`.
+Its utilization with spares is 61.9%, below the floorplan band, because the
+clock gates took the place of the load-enable multiplexers and the outline
+is kept for the ring, so `make signoff` ends with its floorplan check failed.
+Its global routing ends with 14 tracks of overflow at the track stores (354
+in the released revisions), while the router ends clean.
 
 | target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | state |
 |---|---|---|---|---|---|---|---|---|
@@ -120,7 +117,7 @@ the six revisions from one clean checkout, is not recorded yet.
 | ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | met |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (lp-01, without release bars) | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 | hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop are estimates. The register files have only the kit's
@@ -168,13 +165,16 @@ used only in the clock after a read, which simulation checks.
 | 1.0 | `4d79018` | signoff-07, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 55.8 minutes | SIGNOFF PASS for `dtt_sector` (base, 756 ps) and `dtt_sector_eco` (ECO, 734 ps), own checks, ECO count and equivalence, views |
 | 1.1 | `43174c7` | signoff-09, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 72.0 minutes | SIGNOFF PASS for `dtt_sector` (base), `dtt_sector_eco` (ECO) and `dtt_sector_veto` (veto, 734 ps), own checks on all three, ECO counts and equivalence proofs, views, power split |
 | 1.2 | `fe727dc` | signoff-10, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 131.5 minutes | SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`, `dtt_sector_spare` (spare cells) and `dtt_sector_metal` (metal-only fix), own checks on all five, counts, spare and metal checks, equivalence proofs, mutants of the metal fix, views, power split |
+| 1.3 | `b932432` | signoff-11, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 184.3 minutes | SIGNOFF PASS for the five revisions of 1.2 and `dtt_sector_lp` (clock gates, a later stepping), own checks on all six, counts, spare, metal and lp checks, equivalence proofs, mutants of the metal and lp changes, views, power bound and split; the lp floorplan check fails on its utilization, a listed miss |
 
-Release 1.0 is commit `4d79018`, release 1.1 is commit `43174c7` and
-release 1.2 is commit `fe727dc`. Release 1.1 rebuilds the base and ECO
+Release 1.0 is commit `4d79018`, release 1.1 is commit `43174c7`,
+release 1.2 is commit `fe727dc` and release 1.3 is commit `b932432`. Release 1.1 rebuilds the base and ECO
 databases of release 1.0 with the same figures, and adds the veto revision.
 Release 1.2 rebuilds the three databases of release 1.1 with the same
-figures, and adds the spare and metal revisions. The commits after it change
-documents and run records, which `make signoff` does not read.
+figures, and adds the spare and metal revisions. Release 1.3 rebuilds the
+five databases of release 1.2 with the same figures, and adds the lp
+revision. The commits after it change documents and run records, which
+`make signoff` does not read.
 
 ## Documents
 
