@@ -100,6 +100,12 @@ revision. The flow repairs hold 20 ps over the limit at both corners, and
 the gated trees' extra skew (35.1 ps against 20.8 ps) is not fully seen by
 its estimate.
 
+Two of the lp checks were seen to fail on a bad input after this run. The
+gate check of ``make lp-synth`` (``eco/lp/gates.py``) printed a FAIL line for
+each ring register when the pattern of registers that no gate may clock was
+widened to ``u_pair.u_ring.*``, and ``make lp-models-check`` failed when it
+was given the released register-file model in place of the lp one.
+
 Not run here
 ------------
 
