@@ -2,18 +2,21 @@ Ignimbrite-DTT interface
 ========================
 
 This is what is seen at the ports and registers of ``dtt_sector``. The
-functions behind them are in the specification. The ports and timing are the
-same in all six revisions. The veto revision differs from the ECO revision
-in two registers: ``ID`` reads revision 2, and ``VTX_COUNT`` has the VETO bit,
-which clears the trigger bits of flagged crossings (see the specification,
-Veto). Its scan chains that hold the VETO registers are two registers longer.
+functions behind them are in the specification. The ports, and the timing
+counted in clocks from the end of a frame, are the same in all seven
+revisions. The veto revision differs from the ECO revision in two
+registers: ``ID`` reads revision 2, and ``VTX_COUNT`` has the VETO bit, which
+clears the trigger bits of flagged crossings (see the specification, Veto). Its scan chains that hold the VETO registers are two registers longer.
 The spare revision behaves as the veto revision, with spare flip-flops in
 some ``clk`` scan chains. The metal revision differs from the spare revision
 in ``ID``, which reads revision 3, and in which flags VETO acts on (see the
 specification, Metal fix). The lp revision is a later stepping of the metal
 revision with clock gates added (see the specification, Clock gating). Its
 ports, registers, ``ID`` and timing are the metal revision's, and only its
-scan chains differ.
+scan chains differ. The fast revision is the lp revision for 35 clocks per
+crossing (see the specification, Revisions and Framing). It accepts frames
+of 33 to 35 clocks, its pair slot lasts up to 35 clocks, and ``ID`` reads
+revision 4. Its scan chains are its own.
 
 Ports
 -----
@@ -61,8 +64,10 @@ Timing of a crossing
 --------------------
 
 E is the clock in which the last word of a crossing's frame is on the links,
-and S the length of its pair slot (the next frame's length, or 34 when no
-frame follows). Counted from E:
+and S the length of its pair slot, which is the number of clocks to the next
+crossing's E but at most the largest frame length, 34 (35 in the fast
+revision). With back-to-back frames S is the next frame's length. Counted
+from E:
 
 ======================= ================================================
 Clock                   Event
@@ -72,7 +77,8 @@ E+10                    ``halo_w_out_valid`` high; ``halo_e_in_valid`` expected
 E+16+S                  ``dec_valid`` high
 ======================= ================================================
 
-The decision latency is 16 + S, at most 50 clocks.
+The decision latency is 16 + S, at most 50 clocks (51 in the fast
+revision).
 
 APB registers
 -------------
@@ -87,9 +93,11 @@ Address Name              Access Fields                             Reset
                                  7:0 revision: 1 in the base and    (T = 10),
                                  ECO revisions, 2 in the veto and   0x4454_0A02
                                  spare revisions, 3 in the metal    (veto,
-                                 and lp revisions                   spare),
-                                                                    0x4454_0A03
-                                                                    (metal, lp)
+                                 and lp revisions, 4 in the fast    spare),
+                                 revision                           0x4454_0A03
+                                                                    (metal, lp),
+                                                                    0x4454_0A04
+                                                                    (fast)
 0x004   ``COMMIT``        R/W    write: bit 0 = 1 starts a commit;  0
                                  read: bit 0 commit or reload in
                                  progress, bit 1 ready

@@ -19,13 +19,15 @@ Clocks and modes
 Clock        Port    Period                           Relation
 ============ ======= ================================ ==========================
 ``clk``      clk     756 ps (base), 734 ps (ECO,      main clock
-                     veto, spare, metal, lp), 10 ns
-                     in scan shift
+                     veto, spare, metal, lp), 712 ps
+                     (fast), 10 ns in scan shift
 ``pclk``     pclk    10 ns                            asynchronous to ``clk``
 ============ ======= ================================ ==========================
 
-A bunch crossing lasts 33 clocks in the base revision and 34 in the later
-revisions, at a crossing rate of 40.079 MHz.
+A bunch crossing lasts 33 clocks in the base revision, 34 in the ECO to lp
+revisions and 35 in the fast revision, at a crossing rate of 40.079 MHz.
+Thirty-five clocks fit in a crossing at periods up to 712.88 ps, and the fast
+revision's period is rounded down to 712 ps.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
@@ -58,6 +60,25 @@ in the metal and via layers. Its ports, registers, register map and ``ID``
 are the metal revision's, so the sector's registers cannot tell it from the
 metal revision.
 
+The fast revision is a speed grade of the lp revision for 35 clocks per
+crossing, and a later full-mask stepping, built again from its RTL through
+synthesis and layout on the released floorplan. The largest frame length (see
+Framing) is a parameter of the RTL, 34 in the lp revision and 35 in the fast
+revision, and it also bounds the pair slot. Built with the parameter at 34,
+the fast RTL is exactly the lp revision, ``ID`` included, and the lp
+revision's checks run on it that way. No pipeline stage is added and every
+step keeps its clock after the end of the frame (see Data flow), because the
+latency limit and the single-clock halo transfer between sectors are set by
+the system. ``ID`` reads revision 4, because a 35-clock frame, which the
+earlier revisions close with the frame error, is a normal frame in the fast
+revision. Everything else is the lp revision's: cuts, histograms, window
+scan, halo words, pair test, decision word, register map, resets, clock gates
+and scan. Its scan chains are its own, since the block is placed again.
+
+In ``func`` mode every output of the fast revision equals the lp revision's
+in every clock, except ``apb_prdata`` in a read of ``ID``, up to the first
+clock that is the 35th clock of an open frame and has no start.
+
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency   ``ID``
                                                  per       per crossing latency   limit     revision
@@ -69,18 +90,22 @@ veto     veto database        734 ps   1.363 GHz 34        340          50 clock
 spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
+fast     fast database        712 ps   1.404 GHz 35        350          51 clocks 53 clocks 4
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
 testbench's workload runs in sign-off, on the 33-clock workload for the base
-revision and on the 34-clock workload for the later revisions, in run
-signoff-06 for the base and ECO revisions and in run signoff-08 for the veto
-revision. The spare and metal revisions are held to the same bounds (at
-least 340 pair tests, at most 53 clocks) by their own sign-off, and the
-table gives their figures from runs spare-01 and metal-01. The lp revision
-is held to the same bounds, and its row gives the figures of its sign-off
-run lp-01. Latency counts clocks from the crossing's last track word to
-``dec_valid``.
+revision, on the 34-clock workload for the ECO to lp revisions and on the
+35-clock workload for the fast revision, in run signoff-06 for the base and
+ECO revisions and in run signoff-08 for the veto revision. The spare and
+metal revisions are held to the same bounds (at least 340 pair tests, at most
+53 clocks) by their own sign-off, and the table gives their figures from runs
+spare-01 and metal-01. The lp revision is held to the same bounds, and its
+row gives the figures of its sign-off run lp-01. The fast revision is held to
+at least 350 pair tests and at most 53 clocks, and until its sign-off run has
+measured them its row gives the figures that its schedule sets, ``T x S`` and
+16 + S at S = 35. Latency counts clocks from the crossing's last track word
+to ``dec_valid``.
 
 Data flow
 ---------
@@ -96,7 +121,8 @@ during the crossing's pair slot. The decision unit assembles the word.
 
 Offsets below count clocks after E, the last clock of the crossing's frame
 (the clock in which its last track word is on the link). C is the frame
-length, 33 or 34, and S is the length of the crossing's pair slot.
+length, 33 or 34 (33 to 35 in the fast revision), and S is the length of
+the crossing's pair slot. The offsets are the same in every revision.
 
 ================================================ =================== ==========
 Step                                             Unit                Clock
@@ -119,31 +145,49 @@ testers drained, counts reduced                  ``pair_tester``     E+12+S
 ================================================ =================== ==========
 
 With back-to-back frames S equals the length of the next frame, so
-``dec_valid`` comes 49 clocks after E at 33 clocks per crossing and 50 at 34.
-The limit is 53.
+``dec_valid`` comes 49 clocks after E at 33 clocks per crossing, 50 at 34
+and 51 at 35 (fast revision). The limit is 53.
 
 Framing
 -------
 
-The frame state is either idle or open. A ``trk_bx_start`` is accepted
+The frame state is either idle or open. Clocks of an open frame are counted
+from its first clock, the clock of its start, as the 1st. A
+``trk_bx_start`` is accepted
 
 * in any clock while the frame state is idle and the configuration is loaded
   (see Configuration), or
-* in the 34th or 35th clock counted from the first clock of the open frame,
-  which closes that frame with 33 or 34 clocks.
+* in an accepting clock of an open frame (table below), which closes that
+  frame with one clock fewer than the number of the accepting clock.
+
+=============== ==================== ============== ===================
+Revision        Accepting clocks     Frame lengths  Largest frame length
+=============== ==================== ============== ===================
+base to lp      34th, 35th           33, 34         34
+fast            34th, 35th, 36th     33, 34, 35     35
+=============== ==================== ============== ===================
 
 A ``trk_bx_start`` in the 2nd to 33rd clock of an open frame is ignored and
-sets the frame error flag of the open crossing. When the 35th clock of an open
-frame has no start, the frame is closed at 34 clocks with its frame error
-flag set, and the state becomes idle. Track words in idle clocks are
-discarded. An accepted start opens a frame whose first clock is the clock of
-the start, and the crossing number counts accepted starts modulo 256 from 0
-after ``rst_n``.
+sets the frame error flag of the open crossing. When the last accepting clock
+of an open frame has no start, the frame is closed at the largest frame
+length with its frame error flag set, and the state becomes idle in that
+clock. Track words in idle clocks are discarded. An accepted start opens a
+frame whose first clock is the clock of the start, and the crossing number
+counts accepted starts modulo 256 from 0 after ``rst_n``.
 
-Every unit therefore sees frames of 33 or 34 clocks. One early or missing
-start costs at most two crossings: an early start is accepted as a 33-clock
-frame, the true start one clock later is ignored, that frame times out at 34
-clocks and the next start is accepted from the idle state.
+A frame closed by an accepted start has the frame error flag only when a
+start in it was ignored. In the fast revision a 35-clock frame closed by a
+start in its 36th clock is therefore a normal frame, while one closed by the
+timeout is flagged.
+
+Every unit therefore sees frames of 33 clocks up to the largest frame length.
+One early or missing start costs at most two crossings. In the base to lp
+revisions an early start is accepted as a 33-clock frame, the true start one
+clock later is ignored, that frame times out at 34 clocks and the next start
+is accepted from the idle state. In the fast revision at 35 clocks per
+crossing, a start one or two clocks early is accepted as a 34- or 33-clock
+frame, the true start is ignored, that frame times out at 35 clocks and the
+next start is accepted from the idle state.
 
 Track word and cuts
 -------------------
@@ -244,6 +288,11 @@ at E+9 and ``halo_e_in_valid`` at E+10. A missing word (valid low in that
 clock) sets the crossing's halo-missing flag for that side, and its bins
 count as zero. Input valid in any other clock is ignored.
 
+This holds only while the neighbours close every frame in the same clock as
+this sector, so every sector of a ring must run the same schedule. A fast
+sector in a 35-clock ring takes its halo words from neighbours that also run
+35 clocks.
+
 The window sum of bin ``b`` (0 to 63) and field ``f`` is
 
 ``W[b][f] = M[b-2][f] + M[b-1][f] + M[b][f] + M[b+1][f] + M[b+2][f]``
@@ -291,12 +340,12 @@ task is loaded from the staging buffer, which captures the crossing's first
 shadow ring from the stores while the task before runs.
 
 The pair slot starts at E+8 and lasts S clocks: it ends when the next
-crossing's slot starts, or after 34 clocks if no frame follows. Tests in the
-slot's clocks are counted, and tasks that do not fit are cut. The test count is
-therefore the number of pairs tested in the first S clocks of the task
+crossing's slot starts or after the largest frame length (see Framing),
+whichever comes first. Tests in the slot's clocks are counted, and tasks
+that do not fit are cut. The test count is therefore the number of pairs tested in the first S clocks of the task
 sequence above. For ``n >= 4T`` and ``T >= 5`` every clock is full, so a
 crossing gets exactly ``T x S`` tests: 330 at T = 10 and S = 33, 340 at
-S = 34.
+S = 34 and 350 at S = 35.
 The tester count is a parameter of the package, 3 to 10, and trial synthesis
 set it to 10 (see Size).
 
@@ -377,7 +426,7 @@ word, the halo outputs and the status counters are the same as without the
 veto. The untested flag (bit 39) alone does not veto.
 
 The veto acts on the flags as the word carries them (see Framing). After an
-early start, the crossing closed at 33 clocks carries no flag and is not
+early start, the crossing closed by it carries no flag and is not
 vetoed, while the next crossing times out with the frame error and is. When a
 start is missing, the crossing before it times out with the frame error and is
 vetoed, and the missing crossing has no decision word.
@@ -473,9 +522,9 @@ edge with ``wen_in`` high. Read data are driven after an ``rclk`` edge with
 because the macro's clock-to-output arc has no condition on ``ren_in`` and
 the kit's model of the 32x46 file makes them unknown there. A read of the
 word written at the same edge is undefined too. The project's models follow
-the macros' Liberty pins with a masked write. The lp revision's models also
-make read data unknown after an edge without a read, as the kit does, while
-those of the other revisions keep the last word read. Every unit uses read
+the macros' Liberty pins with a masked write. The models of the lp and fast
+revisions also make read data unknown after an edge without a read, as the
+kit does, while those of the other revisions keep the last word read. Every unit uses read
 data only in the clock that follows the edge that read them, and never uses
 data read from a word that was written at the same edge. The histogram
 update can read the bin that it writes in the same clock, in a same-bin
