@@ -489,3 +489,132 @@ extracted parasitics do. The bench run ``metal`` is the metal revision's own.
        with a masked write, and that the lp models take the kit's read
        behaviour.
      - ``make kitmodel-sim``; the locked bench on lp with its models
+
+Fast revision
+-------------
+
+The fast revision's text (specification, Clocks and modes, Revisions, Data
+flow, Framing, Halo exchange and window sums and Veto, and the interface's
+Timing of a crossing and register map) was reviewed in the same way, against
+the lp revision's text and RTL. DR-50 to DR-52 were found in the plan of the
+change, and DR-53 to DR-59 in the text. Slacks are setup slacks in ``func``
+mode at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-50
+     - The lp revision's checks read ``ID`` revision 3 and take a crossing
+       of 35 clocks as a frame error, so they cannot pass on the fast RTL
+       unless they are weakened.
+     - medium
+     - The lp checks run on the fast RTL built with a largest frame length
+       of 34, which reads the lp ``ID`` and must show no difference from
+       the lp revision.
+     - the lp bench, lockstep, gate check and mutants on the 34-clock
+       build; the fast bench's framing, workload and reset runs
+   * - DR-51
+     - Every routability setting that cut global-route overflow on lp cost
+       setup. A routability target of 0.6 left 14 tracks and cost about
+       20 ps, while lp is 5.3 ps short at 712 ps.
+     - medium
+     - Each setting is priced in the measure run, the last tracks are
+       cleared by a local change, and what remains is listed.
+     - the measure run's record; overflow of the fast layout; sign-off
+       slack at SS
+   * - DR-52
+     - The 709 ps feasibility figure was the flow's estimate. Sign-off reads
+       the base at 714.6 ps and lp at 717.3 ps, so no database has met
+       712 ps and lp starts 5.3 ps short.
+     - low
+     - Closure starts from -5.3 ps at SS.
+     - the measure run at 712 ps; sign-off slack of ``dtt_sector_fast``
+   * - DR-53
+     - The fast revision is a new mask set, but the list of what it keeps
+       from lp (cuts to scan) has no spare cells, so its database can be
+       built without them and a later fix would again need every mask (the
+       case of DR-39). The spare flip-flops also set the chain lengths that
+       the scan check traces.
+     - medium
+     - The text says that spare cells are placed in the fast database as in
+       the lp revision.
+     - the spare report on the fast database; sign-off of
+       ``dtt_sector_fast`` on the database with spares
+   * - DR-54
+     - The ``VTX_COUNT`` row gives VETO (bit 8) for the veto, spare and
+       metal revisions only, and the fire and vertex rows of the decision
+       word say the same, while the ``ID`` row now names the fast revision.
+       Read by the table, a write of 0x101 to ``VTX_COUNT`` on fast reads
+       back 0x001 and no crossing is vetoed. With the lp register map it
+       reads back 0x101 and flagged crossings are vetoed. The lp revision
+       was already left out.
+     - low
+     - The three rows name the veto to fast revisions.
+     - the fast bench's register and flag runs (``VTX_COUNT`` read-back,
+       flagged crossings under VETO 0 and 1)
+   * - DR-55
+     - The halo text asks for neighbours that also run 35 clocks. An lp
+       sector given starts 35 clocks apart runs 35 clocks per crossing, but
+       it times out every frame at 34 clocks. Its E, and so its halo words,
+       come one clock before those of a fast neighbour, and both sides set
+       the halo-missing flags on every crossing.
+     - low
+     - The text asks for the same largest frame length in every sector of a
+       ring, so a 35-clock ring holds fast sectors only.
+     - the fast bench's framing run (halo inputs at E+9 and E+10 of 33- to
+       35-clock frames)
+   * - DR-56
+     - The frequency column gives clocks per crossing times 40.079 MHz in the
+       other rows (1.363 GHz at 34 clocks, where 1/734 ps is 1.362 GHz), but
+       1/712 ps in the fast row (1.404 GHz). At 35 clocks per crossing
+       ``clk`` runs at 1.403 GHz. A clock run at 712 ps gives 35.04 clocks per crossing, so
+       about one crossing in 23 lasts 36 clocks, times out and carries the
+       frame error. The text does not say that the period column is the
+       period that timing is closed at, which is also why the ECO to lp
+       revisions show 734 ps against the 733.84 ps of 34 clocks per
+       crossing.
+     - low
+     - The fast row gives 1.403 GHz, and the text says that ``clk`` runs at
+       the clocks per crossing times the crossing rate and that each
+       revision is timed at the period in the table.
+     - the revisions table checked against clocks per crossing x
+       40.079 MHz; sign-off of
+       ``dtt_sector_fast`` at 712 ps
+   * - DR-57
+     - The reason given for revision 4 says that the earlier revisions close
+       a 35-clock frame with the frame error. They never have one. With
+       starts 35 clocks apart every frame times out at 34 clocks with the
+       flag, the words of its 35th clock are discarded, and the next start
+       opens a frame from idle.
+     - low
+     - The reason is given in terms of starts 35 clocks apart.
+     - the lp bench's framing run on the 34-clock build; the fast bench's
+       framing run
+   * - DR-58
+     - The Veto text says that after an early start the next crossing times
+       out with the frame error. In the fast revision at 34 clocks per
+       crossing, a start in the 34th clock of frame A opens frame B, the
+       true start is ignored in B's 2nd clock, and the next true start falls
+       in B's 36th clock. B is closed by that start at 35 clocks, flagged
+       for the ignored start, and does not time out.
+     - low
+     - The sentence says that the next crossing closes with the frame
+       error.
+     - the fast bench's framing run (early start at 34 and 35 clocks per
+       crossing)
+   * - DR-59
+     - The text says that the fast revision's scan chains are its own but
+       not where they are given. The Test section places the chains of
+       each revision in the integration notes, which have no fast entry,
+       and the scan check needs each chain's length and inversion.
+     - low
+     - The text says that the fast chains are given in the integration
+       notes.
+     - scan shift through all 17 chains on the fast database, with the
+       traced lengths and inversions in the integration notes
