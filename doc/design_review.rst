@@ -573,8 +573,8 @@ mode at SS.
      - The frequency column gives clocks per crossing times 40.079 MHz in the
        other rows (1.363 GHz at 34 clocks, where 1/734 ps is 1.362 GHz), but
        1/712 ps in the fast row (1.404 GHz). At 35 clocks per crossing
-       ``clk`` runs at 1.403 GHz. A clock run at 712 ps gives 35.04 clocks per crossing, so
-       about one crossing in 23 lasts 36 clocks, times out and carries the
+       ``clk`` runs at 1.403 GHz. A clock run at 712 ps gives 35.04 clocks
+       per crossing, so about one crossing in 23 lasts 36 clocks, times out and carries the
        frame error. The text does not say that the period column is the
        period that timing is closed at, which is also why the ECO to lp
        revisions show 734 ps against the 733.84 ps of 34 clocks per
