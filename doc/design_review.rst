@@ -574,18 +574,17 @@ mode at SS.
        other rows (1.363 GHz at 34 clocks, where 1/734 ps is 1.362 GHz), but
        1/712 ps in the fast row (1.404 GHz). At 35 clocks per crossing
        ``clk`` runs at 1.403 GHz. A clock run at 712 ps gives 35.04 clocks
-       per crossing, so about one crossing in 23 lasts 36 clocks, times out and carries the
-       frame error. The text does not say that the period column is the
-       period that timing is closed at, which is also why the ECO to lp
-       revisions show 734 ps against the 733.84 ps of 34 clocks per
-       crossing.
+       per crossing, so about one crossing in 23 lasts 36 clocks, times out
+       and carries the frame error. The text does not say that the period
+       column is the period that timing is closed at, which is also why the
+       ECO to lp revisions show 734 ps against the 733.84 ps of 34 clocks
+       per crossing.
      - low
      - The fast row gives 1.403 GHz, and the text says that ``clk`` runs at
        the clocks per crossing times the crossing rate and that each
        revision is timed at the period in the table.
      - the revisions table checked against clocks per crossing x
-       40.079 MHz; sign-off of
-       ``dtt_sector_fast`` at 712 ps
+       40.079 MHz; sign-off of ``dtt_sector_fast`` at 712 ps
    * - DR-57
      - The reason given for revision 4 says that the earlier revisions close
        a 35-clock frame with the frame error. They never have one. With
