@@ -26,8 +26,9 @@ Clock        Port    Period                           Relation
 
 A bunch crossing lasts 33 clocks in the base revision, 34 in the ECO to lp
 revisions and 35 in the fast revision, at a crossing rate of 40.079 MHz.
-Thirty-five clocks fit in a crossing at periods up to 712.88 ps, and the fast
-revision's period is rounded down to 712 ps.
+``clk`` runs at the clocks per crossing times the crossing rate, 1.403 GHz
+(712.88 ps) in the fast revision, and each revision is timed at the period
+given in the Revisions table.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
@@ -69,11 +70,13 @@ the fast RTL is exactly the lp revision, ``ID`` included, and the lp
 revision's checks run on it that way. No pipeline stage is added and every
 step keeps its clock after the end of the frame (see Data flow), because the
 latency limit and the single-clock halo transfer between sectors are set by
-the system. ``ID`` reads revision 4, because a 35-clock frame, which the
-earlier revisions close with the frame error, is a normal frame in the fast
-revision. Everything else is the lp revision's: cuts, histograms, window
-scan, halo words, pair test, decision word, register map, resets, clock gates
-and scan. Its scan chains are its own, since the block is placed again.
+the system. ``ID`` reads revision 4, because starts 35 clocks apart, which
+the earlier revisions take as frames of 34 clocks that time out with the frame
+error, give normal 35-clock frames in the fast revision. Everything else is
+the lp revision's: cuts, histograms, window scan, halo words, pair test,
+decision word, register map, resets, clock gates and scan. Spare cells are
+placed in it as in the lp revision. Its scan chains are its own, since the
+block is placed again, and are given in the integration notes.
 
 In ``func`` mode every output of the fast revision equals the lp revision's
 in every clock, except ``apb_prdata`` in a read of ``ID``, up to the first
@@ -90,7 +93,7 @@ veto     veto database        734 ps   1.363 GHz 34        340          50 clock
 spare    spare database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 2
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
-fast     fast database        712 ps   1.404 GHz 35        350          51 clocks 53 clocks 4
+fast     fast database        712 ps   1.403 GHz 35        350          51 clocks 53 clocks 4
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
@@ -289,9 +292,10 @@ clock) sets the crossing's halo-missing flag for that side, and its bins
 count as zero. Input valid in any other clock is ignored.
 
 This holds only while the neighbours close every frame in the same clock as
-this sector, so every sector of a ring must run the same schedule. A fast
-sector in a 35-clock ring takes its halo words from neighbours that also run
-35 clocks.
+this sector, so every sector of a ring must have the same largest frame
+length. At 35 clocks per crossing an earlier revision times out every frame
+at 34 clocks, one clock before a fast sector, and a 35-clock ring therefore
+holds fast sectors only.
 
 The window sum of bin ``b`` (0 to 63) and field ``f`` is
 
@@ -396,13 +400,13 @@ Bits   Field                    Content
 ====== ======================== ============================================
 7:0    crossing number          accepted starts since ``rst_n``, modulo 256
 15:8   fire                     fire bit of each field, 0 when vetoed
-                                (veto, spare and metal revisions, see
-                                Veto and Metal fix)
+                                (veto to fast revisions, see Veto and
+                                Metal fix)
 25:16  largest window sum       over all bins and fields
 33:26  pass count               passing pairs, saturating at 255
 34     vertex                   pass count ``>= VTX_COUNT``, 0 when
-                                vetoed (veto, spare and metal revisions,
-                                see Veto and Metal fix)
+                                vetoed (veto to fast revisions, see
+                                Veto and Metal fix)
 35     frame error              see Framing
 36     halo west missing
 37     halo east missing
@@ -427,7 +431,7 @@ veto. The untested flag (bit 39) alone does not veto.
 
 The veto acts on the flags as the word carries them (see Framing). After an
 early start, the crossing closed by it carries no flag and is not
-vetoed, while the next crossing times out with the frame error and is. When a
+vetoed, while the next crossing closes with the frame error and is. When a
 start is missing, the crossing before it times out with the frame error and is
 vetoed, and the missing crossing has no decision word.
 
