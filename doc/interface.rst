@@ -118,7 +118,7 @@ Address Name              Access Fields                             Reset
 0x030   ``RMAX_SQ``       R/W    21:0                               0x3FFFFF
 0x034   ``S_MIN``         R/W    9:0                                0x010
 0x038   ``Z_WINDOW``      R/W    11:0                               0x040
-0x03C   ``VTX_COUNT``     R/W    7:0 VTX_COUNT, 8 VETO (veto    0x001
+0x03C   ``VTX_COUNT``     R/W    7:0 VTX_COUNT, 8 VETO (veto        0x001
                                  to fast revisions)
 0x040   ``THR0`` ..       R/W    9:0, one register per field f at   0x020
 ..0x05C ``THR7``                 0x040 + 4f
