@@ -139,13 +139,13 @@ def run_fast_framing():
     schedule.frames(1, 36 + 20)
     schedule.frames(2, 35)
 
-    # An early start one clock ahead of a 35-clock schedule closes its frame at 34 clocks. The true start is
-    # ignored, and the next one falls in the 37th clock, after the timeout.
-    true_first = schedule.cycle
-    schedule.frames(1, 34)
-    schedule.extra(2)
-    schedule.cycle = true_first + 2 * 35
-    schedule.frames(3, 35)
+    # A start one or two clocks ahead of a 35-clock schedule closes its frame at 34 or 33 clocks. The true
+    # start is ignored, and the next one falls in the 37th or 38th clock, after the timeout.
+    for early in (1, 2):
+        schedule.frames(1, 35 - early)
+        schedule.extra(1 + early)
+        schedule.frames(1, 35 + early)
+        schedule.frames(3, 35)
 
     # a missing start: the frame before times out, and the clocks of the missing one are discarded
     schedule.frames(1, 2 * 35)
@@ -337,10 +337,16 @@ def check_fast_framing(run, crossings):
     timeouts = [c for c in crossings if c.frame_error and not run.stimulus[c.last + 1][0]]
     assert all(c.length == FRAME for c in timeouts), [c.first for c in timeouts]
     assert timeouts, "no timeout"
+    ignored = {k - c.first + 1 for c in crossings for k in range(c.first + 1, c.last + 1) if run.stimulus[k][0]}
+    assert ignored == set(range(2, 34)), sorted(ignored)
+    early = [(c.length, following.length) for c, following in zip(crossings, crossings[1:])
+             if c.length < FRAME and not c.frame_error and following in timeouts]
+    assert {34, 33} <= {length for length, _ in early}, early
     loaded = [c for c in crossings if c.results[0].candidates >= 4 * gen.testers and c.slot == FRAME]
     assert any(c.results[0].tests == gen.testers * FRAME for c in loaded), "no full slot of 35 clocks"
-    return "clean lengths %s, flagged lengths %s, slots %s, %d timeouts" % (
-        dict(sorted(clean.items())), dict(sorted(flagged.items())), dict(sorted(slots.items())), len(timeouts))
+    return "clean lengths %s, flagged lengths %s, slots %s, %d timeouts, starts ignored in clocks %d to %d" % (
+        dict(sorted(clean.items())), dict(sorted(flagged.items())), dict(sorted(slots.items())), len(timeouts),
+        min(ignored), max(ignored))
 
 
 def check_fast_reset(run, crossings):
