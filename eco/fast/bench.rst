@@ -1,0 +1,147 @@
+fast testbench and cases
+========================
+
+The fast revision is checked by the lp revision's testbench and model with
+``eco/fast/tb.patch`` and ``eco/fast/model.patch``, applied after the patches
+of ``eco/veto`` and ``eco/metal`` to the copies in ``build/fast/src``. The
+locked bench, model and cases stay as they are. The model frames the
+stimulus by the fast revision's rule (specification, Framing): a start is
+accepted in the 34th, 35th or 36th clock of an open frame, and a frame
+without one closes at 35 clocks with its frame error set. A slot without a
+next frame lasts 35 clocks, and ``ID`` reads revision 4.
+
+Bench and model changes
+-----------------------
+
+=============================== ================================================================
+Item                            Fast revision
+=============================== ================================================================
+``clk`` period without argument 0.712 ns
+``ID`` revision                 4, in the read after reset and in every ``ID`` read of a case
+accepting clocks                34th to 36th (model ``FRAME_MIN`` 33, ``FRAME_MAX`` 35)
+slot without a next frame       35 clocks
+decision latency                the bench fails a ``dec_valid`` more than 53 clocks after E
+slots of a case                 the bench fails a case with a slot outside 33 to 35 clocks
+generator ``PCLK``              15 ``clk`` cycles per ``pclk`` cycle, because 10 ns is 14.04
+                                clocks at 712 ps
+reset points                    no reset from one clock before to two clocks after E+49, E+50
+                                or E+51
+=============================== ================================================================
+
+The generator's reset and handshake margins are counted in ``PCLK``, which
+must not be less than one ``pclk`` cycle in clocks. The model tests hold the
+framing rules as worked examples: a start in each clock from the 2nd to the
+36th, frames of 33, 34 and 35 clocks in every order, a start one clock early
+in a 35-clock schedule, a missing start, the timeout that discards the words
+of the 36th clock, and 350 tests at S = 35.
+
+Runs
+----
+
+``eco/fast/cases.py`` writes the cases with the patched model. The two
+committed runs and the workload form the fast list. The workload is written
+into ``build/fast/cases`` by make, as the 34-clock workload is.
+
+============ ====== ========= ====== ==================================================================
+Run          Clocks Crossings Events Content
+============ ====== ========= ====== ==================================================================
+fast_framing   4068        86     13 a candidate in lane 0 in every clock to mark it; frames of 35
+                                     clocks and of 33, 34 and 35 clocks with each length after each
+                                     length; a start ignored in each clock from the 2nd to the 33rd,
+                                     the frame closed in its 34th, 35th or 36th clock; two ignored
+                                     starts in one frame; the timeout in the 36th clock followed by a
+                                     start in the 37th, by a start 20 clocks later and by a regular
+                                     frame; starts one and two clocks early in a 35-clock schedule; a
+                                     missing start; starts two clocks apart; frames that open from
+                                     idle in the clock of the decision word before them on both sets,
+                                     each followed by a commit; the ``ID`` read and the status
+                                     registers
+fast_reset     8686        95     83 35-clock traffic with words in every clock of a frame;
+                                     ``rst_n`` alone three times at 64 clocks, ``presetn`` alone three
+                                     times at 4 ``pclk`` cycles and both three times, each in a
+                                     randomly drawn clock of a frame; after each ``rst_n`` a start
+                                     with a word on every link in its first clock and two more before
+                                     the reload (all ignored) and a commit that gets ``apb_pslverr``
+                                     in its first clock; reads in the first ``pclk`` cycle after each
+                                     ``presetn`` and each pair of resets; ``rst_n`` late in a commit;
+                                     both resets 0, 60 and 120 clocks into a commit; ``rst_n``
+                                     asserted again as the ``pclk`` domain leaves both resets, with a
+                                     ``COMMIT`` read in that cycle; the status registers after a
+                                     reload and after a commit
+workload35      770        20      0 20 crossings of 35 clocks, each with 40 or more candidates
+                                     drawn from displaced vertices, printing the figures; the
+                                     activity for power at 712 ps
+============ ====== ========= ====== ==================================================================
+
+The reset clocks drawn in ``fast_reset`` are 27, 28 and 35 for ``rst_n``,
+16, 19 and 33 for ``presetn`` and 15, 28 and 34 for both resets. Eight of
+its decision words are lost to ``rst_n``. The generator stops if a run does
+not hold what it is built for: every clean and flagged frame length 33 to
+35, starts ignored in exactly the clocks 2 to 33, every timeout at 35 clocks,
+a 34- and a 33-clock frame ahead of a timeout, and at least three resets of
+each kind.
+
+Every case of the earlier revisions expects the frame before an idle gap to
+time out at 34 clocks, which is one clock earlier than the fast RTL closes
+it, and a slot of 34 clocks after it. Their halo words then come one clock
+late and their decision words two clocks late, with a different test count
+where the crossing is loaded, so none of them passes on the fast RTL. The
+generator therefore also writes those runs (workload aside) retimed for the
+fast framing into ``build/fast/cases/retimed``, from the same builders and
+seeds, and they run beside the fast list.
+
+Results
+-------
+
+Each run takes about a second in the simulator. The figures are those of
+the fast RTL in ``build/fast/src``.
+
+================= =========== ======================= ==========================
+Run               Verdict     Decision words checked  Figures
+================= =========== ======================= ==========================
+fast_framing      pass        86                      latency 51
+fast_reset        pass        87                      latency 51
+workload35        pass        20                      latency 51, 350 pair tests
+retimed runs (12) pass        1,234                   latency 51
+================= =========== ======================= ==========================
+
+On the lp RTL every run fails, at the ``ID`` read after reset and at the
+first timeout. With the lp revision's gate monitors bound in, all 15 runs
+and the shift bench pass with 36 monitors and no error. None of the
+monitors counts the clocks of a frame, so their rules hold for 35-clock
+frames unchanged, and an lp mutant that holds a histogram read gate open
+fails 16 monitors in every run.
+
+Mutants
+-------
+
+``eco/fast/mutants`` holds 19 mutants of the lines that ``eco/fast/rtl.patch``
+changes: the largest frame length at 34 and 36, the ``ID`` revision and its
+condition, each bound of the accepting window, the timeout clock, each end
+of the ignored range, the reset value, step and width of the frame length
+counter, and the width, step and end of the slot counter and the clock at
+which the ring stops. Every mutant fails ``fast_framing``, and all but four
+fail ``fast_reset`` as well. The four (a start in the 2nd or 33rd clock not
+flagged, a start accepted in the 33rd clock, none in the 34th) are
+caught by ``fast_framing`` alone, with 2 to 100 errors. The elaboration check
+of ``pair_count`` is not mutated, because a mutant of it stops the build and
+gives no verdict.
+
+Make targets
+------------
+
+==================== ==================================================================
+Target               Action
+==================== ==================================================================
+``fast-model-test``  model tests of the patched model (290 tests)
+``fast-cases``       writes ``tests/cases/fast_framing`` and ``fast_reset``
+``fast-cases-check`` writes both runs again into ``build/fast/cases_fresh`` and fails on
+                     any difference from the committed files
+``fast-sim``         every run at 0.712 ns; fails on a missing verdict, a latency above
+                     53 or a figure run below 350 pair tests (``FAST_SIM_RTL`` names
+                     another RTL copy)
+``fast-gate-check``  the runs and the shift bench with the gate monitors
+``fast-mutants``     each mutant through the runs, then through the monitors
+``fast-ci``          ``fast-model-test``, ``fast-cases-check`` and ``fast-sim``, about
+                     20 seconds from a built copy
+==================== ==================================================================
