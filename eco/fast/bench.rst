@@ -56,13 +56,14 @@ fast_framing   4068        86     13 a candidate in lane 0 in every clock to mar
                                      idle in the clock of the decision word before them on both sets,
                                      each followed by a commit; the ``ID`` read and the status
                                      registers
-fast_reset     8686        95     83 35-clock traffic with words in every clock of a frame;
+fast_reset     8686        95     83 35-clock traffic with words up to the last clock of a frame;
                                      ``rst_n`` alone three times at 64 clocks, ``presetn`` alone three
                                      times at 4 ``pclk`` cycles and both three times, each in a
-                                     randomly drawn clock of a frame; after each ``rst_n`` a start
-                                     with a word on every link in its first clock and two more before
-                                     the reload (all ignored) and a commit that gets ``apb_pslverr``
-                                     in its first clock; reads in the first ``pclk`` cycle after each
+                                     randomly drawn clock of a frame; after each of these ``rst_n``
+                                     pulses and the one below, a start with a word on every link in
+                                     its first clock and two more before the reload (all ignored); a
+                                     commit that gets ``apb_pslverr`` in the first clock after
+                                     ``rst_n`` alone; reads in the first ``pclk`` cycle after each
                                      ``presetn`` and each pair of resets; ``rst_n`` late in a commit;
                                      both resets 0, 60 and 120 clocks into a commit; ``rst_n``
                                      asserted again as the ``pclk`` domain leaves both resets, with a
