@@ -100,6 +100,21 @@ range 33 to 35 of a 6-bit register in place of two 6-bit equalities, and
 ``trk_bx_start`` still only selects between next states formed from
 registers. ``cap_end`` and ``ring_busy_next`` compare with 34 in place of 33.
 
+Each changed unit with its own logic was synthesized alone at 676 ps, the
+period less the synthesis allowance of 36 ps, with a fifth of the period at
+each port. The estimates below are of the unit alone and say nothing of the
+block's paths.
+
+============== ======================= =======================
+Unit           lp, slack and cells     fast, slack and cells
+============== ======================= =======================
+``frame_ctrl`` 55 ps, 236               84 ps, 235
+``pair_seq``   3 ps, 722                4 ps, 703
+============== ======================= =======================
+
+The latest path of ``pair_seq`` runs from ``next_task`` to ``load_mask``
+in both, which the patch does not touch.
+
 Builds
 ------
 
@@ -170,7 +185,8 @@ slot differ, also gave NOT EQUIVALENT, first at a histogram read enable.
 Not run
 -------
 
-* Synthesis and timing of the fast RTL at 712 ps.
+* Synthesis of the whole fast RTL with the block's constraints, and its
+  timing at 712 ps.
 * The fast revision's own bench at 35 clocks, whose bench and model patches
   are written apart from this patch.
 * A comparison of the build at 35 with the lp RTL up to the first 35th clock
