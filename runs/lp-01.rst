@@ -106,6 +106,36 @@ each ring register when the pattern of registers that no gate may clock was
 widened to ``u_pair.u_ring.*``, and ``make lp-models-check`` failed when it
 was given the released register-file model in place of the lp one.
 
+Worst paths
+-----------
+
+Setup at SS in ``func`` (``build/signoff/dtt_sector_lp/timing/func/SS/setup.rpt``
+of this run, the clk group, trimmed) runs through a tester's compare chain::
+
+    Startpoint u_pair.g_tester[3].u_tester.c_base_i[0]$_DFF_P_, endpoint u_pair.g_tester[3].u_tester.d_lower_low_ok$_DFF_P_
+        10   14.9429    0.0251    0.0363    0.2153 ^ u_pair.g_tester[3].u_tester.u_clock_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_SL)
+                        0.0396    0.0006    0.2612 ^ u_pair.g_tester[3].u_tester.c_base_i[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         3    3.1896    0.1377    0.0988    0.6897 ^ u_pair.g_tester[3].u_tester._4609_/SN (FAx1_ASAP7_75t_L)
+                        0.0118    0.0000    0.9199 ^ u_pair.g_tester[3].u_tester.d_lower_low_ok$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                        0.0323    0.0022    0.9576 ^ u_pair.g_tester[3].u_tester.d_lower_low_ok$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0227    0.9349   clock uncertainty
+                                  0.0298    0.9646   clock reconvergence pessimism
+                                 -0.0280    0.9366   library setup time
+                                            0.0167   slack (MET)
+
+Hold at FF (``FF/hold.rpt``, clk group) is a halo input. Its budget refers to
+a tester's clock pin at 129.0 ps, and the port register is clocked at
+155.6 ps::
+
+                                  0.0000    0.1290 v input external delay
+         1    4.2756    0.0123    0.0051    0.1341 v halo_e_in_data[14] (in)
+         1   15.8309    0.0410    0.0178    0.1519 v input1531/Y (BUFx2_ASAP7_75t_SL)
+                        0.0616    0.0153    0.1672 v u_scan.halo_e_data[14]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                        0.0188    0.0006    0.1556 ^ u_scan.halo_e_data[14]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0080    0.1636   clock uncertainty
+                                 -0.0011    0.1625   library hold time
+                                            0.0047   slack (MET)
+
 Not run here
 ------------
 
