@@ -37,3 +37,16 @@ fast-equiv-lp: $(FAST_EQUIV_SRC)/patched $(LP_SRC_DONE)
 		['fast/netlist.v'$(comma) 'fast/reference.v.boxes'],$(DESIGN),'clk'$(comma) 'pclk',{}, \
 		$(FAST_EQUIV_DIR)/fast/stages,$(EQUIV_LIBS))
 	$(call lp_equiv_run,$(FAST_EQUIV_DIR),proof,equivalence of the fast RTL with the lp RTL)
+
+# the fast revision's final netlist against the fast RTL
+# The netlist with spare cells is proved by default, as for the lp revision.
+.PHONY: fast-equiv
+
+FAST_EQUIV_NETLIST ?= $(FAST_SPARE_RESULTS)/6_final.v
+FAST_EQUIV_VARS = RTL_DIR=$(FAST_SRC)/rtl RTL_KEY=$(FAST_DIR)/rtl.key EQUIV_DIR=$(FAST_DIR)/equiv_final \
+	EQUIV_STAGES=$(FAST_PNR_DIR)/synth/stages EQUIV_FINAL_NETLIST=$(FAST_EQUIV_NETLIST) \
+	EQUIV_THREADS=$(FAST_EQUIV_THREADS)
+
+fast-equiv: $(FAST_SRC_DONE) $(FAST_EQUIV_NETLIST)
+	rm -f $(FAST_DIR)/equiv_final/final/netlist.v
+	$(MAKE) --no-print-directory equiv $(FAST_EQUIV_VARS) -o $(FAST_EQUIV_NETLIST)

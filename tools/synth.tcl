@@ -38,6 +38,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# reset inputs
+# A gated build names the reset ports (SYNTH_RESET_INPUTS), because synthesis
+# finds none by itself in the whole block and puts no clock gate on a register
+# whose synchronous reset it does not know as a reset.
+if {[info exists ::env(SYNTH_RESET_INPUTS)] && $::env(SYNTH_RESET_INPUTS) ne ""} {
+  set_reset_inputs {*}$::env(SYNTH_RESET_INPUTS)
+}
+
 # design
 # The hierarchy is kept only to name the cells by unit. Logic is still
 # optimised across the borders, and the netlist is written flat.
