@@ -204,8 +204,8 @@ include eco/lp/measure/measure.mk
 include eco/lp/release.mk
 include eco/lp/verify.mk
 include $(TOOLS_DIR)/lp_equiv.mk
--include eco/fast/src.mk
--include eco/fast/verify.mk
--include eco/fast/fast.mk
--include eco/fast/release.mk
--include $(TOOLS_DIR)/fast_equiv.mk
+include eco/fast/src.mk
+include eco/fast/verify.mk
+include eco/fast/fast.mk
+include eco/fast/release.mk
+include $(TOOLS_DIR)/fast_equiv.mk

@@ -55,17 +55,18 @@ signoff-eco: eco
 	signoff run signoff/dtt_sector_eco.toml $(SIGNOFF_FLAGS)
 
 # power of each revision by group and kind, from its sign-off's power check
-POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto dtt_sector_spare dtt_sector_metal dtt_sector_lp,\
+POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto dtt_sector_spare dtt_sector_metal dtt_sector_lp \
+	dtt_sector_fast,\
 	build/signoff/$(name)/power)
 
 power-split:
 	$(PYTHON) scripts/power_split.py --macros $(subst $(eval) ,$(comma),$(MACROS)) $(POWER_FOLDERS)
 
 # continuous integration
-ci: model-test cases-check veto-ci metal-ci lp-ci signoff-function signoff-early check-floorplan signoff-layout equiv
+ci: model-test cases-check veto-ci metal-ci lp-ci fast-ci signoff-function signoff-early check-floorplan signoff-layout equiv
 
-# full sign-off from a clean checkout, the ECO, veto, spare, metal and lp
-# revisions and the hand-off views included. Every part runs, and the target fails at the end if
+# full sign-off from a clean checkout, the ECO, veto, spare, metal, lp and
+# fast revisions and the hand-off views included. Every part runs, and the target fails at the end if
 # any part failed.
 SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
 	views views-check eco-views eco-views-check \
@@ -74,7 +75,9 @@ SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-eq
 	signoff-metal metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
 	metal-views metal-views-check kitmodel-sim \
 	signoff-lp lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
-	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells power-split
+	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells \
+	signoff-fast fast-spare-report fast-floorplan-check fast-equiv fast-equiv-lp fast-final-checks \
+	fast-gate-check fast-mutants fast34-lp-checks fast-views fast-views-check fast-power-cells power-split
 
 signoff:
 	@failed=""; \

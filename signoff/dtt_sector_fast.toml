@@ -30,7 +30,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [power]
-workload = "test=../../build/fast/cases/workload35"
+workload = "test=workload35"
 
 # clk at 712 ps, with the base's uncertainty
 [[timing.clock]]

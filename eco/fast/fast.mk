@@ -7,10 +7,13 @@ FAST_THREADS ?= 8
 FAST_RTL_SRC ?= $(FAST_SRC)
 FAST_PNR_DIR ?= $(FAST_DIR)/layout
 FAST_GROUPS = eco/lp/gated_groups.txt
+# Synthesis finds no reset input in the whole block by itself, and without one
+# it leaves every register with a synchronous reset ungated.
+FAST_RESET_INPUTS = rst_n presetn
 FAST_NETLIST = $(FAST_PNR_DIR)/synth/$(DESIGN).v
 FAST_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_PNR_DIR) RTL_DIR=$(FAST_RTL_SRC)/rtl \
 	THREADS=$(FAST_THREADS) CLK_PERIOD_PS=$(FAST_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS) \
-	SYNTH_GATED_GROUPS=$(abspath $(FAST_GROUPS))
+	SYNTH_GATED_GROUPS=$(abspath $(FAST_GROUPS)) SYNTH_RESET_INPUTS="$(FAST_RESET_INPUTS)"
 
 .PHONY: fast-synth fast-gates fast-copy fast-floorplan fast-place fast-cts fast-route fast-final \
 	fast-clocks fast-clock-gates fast-timing
@@ -18,7 +21,8 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_PNR_DIR) RTL_DIR=$(FAS
 # synthesis
 $(FAST_PNR_DIR)/groups.key: FORCE
 	@mkdir -p $(FAST_PNR_DIR)
-	@$(STAGE_KEY) key $@ --clear '$(FAST_PNR_DIR)/synth/inputs.key' --files $(FAST_GROUPS)
+	@$(STAGE_KEY) key $@ --clear '$(FAST_PNR_DIR)/synth/inputs.key' --files $(FAST_GROUPS) \
+		--values "$(FAST_RESET_INPUTS)"
 
 fast-synth: $(FAST_SRC_DONE) $(FAST_PNR_DIR)/groups.key
 	$(FAST_MAKE) synth
