@@ -95,7 +95,8 @@ Results
 -------
 
 Each run takes about a second in the simulator. The figures are those of
-the fast RTL in ``build/fast/src``.
+the fast RTL with the first-touch maps written as whole words, and are the
+same as before that change.
 
 ================= =========== ======================= ==========================
 Run               Verdict     Decision words checked  Figures
@@ -116,17 +117,49 @@ fails 16 monitors in every run.
 Mutants
 -------
 
-``eco/fast/mutants`` holds 19 mutants of the lines that ``eco/fast/rtl.patch``
-changes: the largest frame length at 34 and 36, the ``ID`` revision and its
-condition, each bound of the accepting window, the timeout clock, each end
-of the ignored range, the reset value, step and width of the frame length
-counter, and the width, step and end of the slot counter and the clock at
-which the ring stops. Every mutant fails ``fast_framing``, and all but four
-fail ``fast_reset`` as well. The four (a start in the 2nd or 33rd clock not
-flagged, a start accepted in the 33rd clock, none in the 34th) are
-caught by ``fast_framing`` alone, with 2 to 100 errors. The elaboration check
-of ``pair_count`` is not mutated, because a mutant of it stops the build and
-gives no verdict.
+``eco/fast/mutants`` holds 28 mutants of the lines that ``eco/fast/rtl.patch``
+changes. Nineteen are of the framing lines: the largest frame length at 34
+and 36, the ``ID`` revision and its condition, each bound of the accepting
+window, the timeout clock, each end of the ignored range, the reset value,
+step and width of the frame length counter, and the width, step and end of
+the slot counter and the clock at which the ring stops. Nine are of the
+first-touch maps in ``hist_update``:
+
+============================ ====================================================
+Mutant                       Change
+============================ ====================================================
+``touch_clear_other_bank``   the snapshot clears the bank that is not scanned
+``touch_mark_other_bank``    a write marks its bin in the other bank
+``touch_clear_kept``         the clear does not mask the map
+``touch_clear_inverted``     the mask is inverted, so every mark clears the map
+``touch_mark_update_bin``    the mark is shifted by ``upd_bin`` for ``write_bin``
+``touch_mark_bin_5_bits``    the mark is shifted by ``write_bin[4:0]``
+``touch_mark_bin_pair``      the mark goes to the even bin of the written pair
+``touch_load_without_clear`` the bank loads only at a mark
+``touch_load_without_mark``  the bank loads only at a clear
+============================ ====================================================
+
+Every mutant fails ``fast_framing``, and all but five fail ``fast_reset`` as
+well. Four of the five (a start in the 2nd or 33rd clock not flagged, a
+start accepted in the 33rd clock, none in the 34th) are caught by
+``fast_framing`` alone, with 2 to 100 errors. The fifth clears the scanned
+bank's map only at the next crossing's snapshot, after crossing n+2 has read
+the map for the words of its first two clocks. A bin of crossing n hit in
+those clocks then reads its old count. It gives 12 errors in
+``fast_framing``, which has a candidate in every clock, and 1 in
+``workload35``, all of them counts above the expected ones.
+
+Two changes are not mutated. The elaboration check of ``pair_count`` is left
+out, because a mutant of it stops the build and gives no verdict. A clear
+that wins over a mark of the same bank in the same clock is left out,
+because no stimulus can produce that clock. A bank is cleared at E+5 of its
+crossing, its own last write is at E+4, and crossing n+2 writes it at E+38
+at the earliest. A counter bound into ``hist_update`` for the 15 runs saw
+5,772 snapshot clocks (counted per lane), 2,400 of them with a write to the
+other bank and none with a write to the same bank. That mutant passes every
+run. The proof at 34 clocks does not close with it either (``INCONCLUSIVE``
+after 728 s, no relation found between the registers), so the proof and not
+the bench guards that clock.
 
 Make targets
 ------------

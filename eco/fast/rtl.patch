@@ -132,3 +132,43 @@
  
    always_ff @(posedge clk) begin
      if (!rst_sync_n) begin
+--- rtl/hist_update.sv
++++ rtl/hist_update.sv
+@@ -23,6 +23,8 @@
+   localparam int HALF_BITS = WORD_BITS / 2;
+ 
+   logic [1:0][BINS-1:0] touched;
++  logic [1:0]           touch_clear;
++  logic [1:0]           touch_mark;
+ 
+   logic                 write_valid;
+   logic                 write_bank;
+@@ -167,15 +169,23 @@
+   end
+ 
+   // first-touch maps
++  // A bank loads as a whole word, so that it shares one clock gate rather than
++  // taking an enable for each bin.
++  always_comb begin
++    for (int k = 0; k < 2; k++) begin
++      touch_clear[k] = scan_snap && scan_bank == 1'(k);
++      touch_mark[k] = write_valid && write_bank == 1'(k);
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (!rst_sync_n) begin
+       touched <= '0;
+     end else begin
+-      if (scan_snap) begin
+-        touched[scan_bank] <= '0;
+-      end
+-      if (write_valid) begin
+-        touched[write_bank][write_bin] <= 1'b1;
++      for (int k = 0; k < 2; k++) begin
++        if (touch_clear[k] || touch_mark[k]) begin
++          touched[k] <= (touched[k] & {BINS{!touch_clear[k]}}) | (BINS'(touch_mark[k]) << write_bin);
++        end
+       end
+     end
+   end

@@ -32,6 +32,8 @@ File                Change
                     compares with ``SLOT_MAX - 1`` take that width
 ``pair_count.sv``   elaboration fails when ``FRAME_MAX`` x ``TESTERS`` reaches
                     496, the pairs of 32 candidates
+``hist_update.sv``  each bank of the first-touch map ``touched`` loads as one word
+                    when ``touch_clear`` or ``touch_mark`` is set for it
 =================== ==============================================================
 
 ``length_q`` is 1 in the clock after the start, so it reads k - 1 in the
@@ -53,6 +55,17 @@ fixed widths, and they now follow ``SLOT_MAX``. Both counters stay 6 bits at
 pairs, because 496 pairs exceed any slot. The new check keeps that true for
 any later frame length or tester count. A slot of 35 clocks tests at most
 350 pairs, and ``pair_tests`` (9 bits) holds up to 511.
+
+The first-touch map ``touched`` was written as a clear of the scanned bank
+and a store to one bin of the written bank. Synthesis then saw a separate
+enable for each bin and could not give a bank the one clock gate that the lp
+revision's gated groups ask for. Each bank now loads as a whole word,
+enabled by its clear (``touch_clear``, the snapshot of that bank) or its mark
+(``touch_mark``, a write to it). The new word is the old one masked by the
+clear, with the written bin set, so a clear and a mark of the same bank in
+one clock leave only the marked bin, as the two stores did. The function is
+unchanged, and the 34-clock build with the rewrite is proved equal to the lp
+RTL (see Proof below).
 
 Places left as they are
 -----------------------
@@ -173,8 +186,8 @@ equivalence checker (``tools/fast_equiv.mk``). The 34-clock build is
 synthesized, that netlist is proved against its own RTL, and the lp RTL is
 then proved against it. The 20 register-file macros are boxes on both sides,
 behind the same port gates, the unit and port gates are read as the enables
-of their registers, and no input is held. Both proofs end EQUIVALENT, in 15 s
-and 12 s.
+of their registers, and no input is held. Both proofs end EQUIVALENT, in 34 s
+and 35 s with the first-touch rewrite.
 
 The proof was seen to fail on two bad inputs. The build at 35 gave NOT
 EQUIVALENT, with ``apb_prdata[0]`` as the first difference and registers of
@@ -191,3 +204,4 @@ Not run
   are written apart from this patch.
 * A comparison of the build at 35 with the lp RTL up to the first 35th clock
   without a start, which the specification (Revisions) states.
+* A check that synthesis now gives each bank of ``touched`` one clock gate.

@@ -1,0 +1,12 @@
+bin marked without the top bit of its index
+--- rtl/hist_update.sv
++++ rtl/hist_update.sv
+@@ -184,7 +184,7 @@
+     end else begin
+       for (int k = 0; k < 2; k++) begin
+         if (touch_clear[k] || touch_mark[k]) begin
+-          touched[k] <= (touched[k] & {BINS{!touch_clear[k]}}) | (BINS'(touch_mark[k]) << write_bin);
++          touched[k] <= (touched[k] & {BINS{!touch_clear[k]}}) | (BINS'(touch_mark[k]) << write_bin[4:0]);
+         end
+       end
+     end
