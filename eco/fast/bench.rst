@@ -117,13 +117,13 @@ fails 16 monitors in every run.
 Mutants
 -------
 
-``eco/fast/mutants`` holds 28 mutants of the lines that ``eco/fast/rtl.patch``
+``eco/fast/mutants`` holds 29 mutants of the lines that ``eco/fast/rtl.patch``
 changes. Nineteen are of the framing lines: the largest frame length at 34
 and 36, the ``ID`` revision and its condition, each bound of the accepting
 window, the timeout clock, each end of the ignored range, the reset value,
 step and width of the frame length counter, and the width, step and end of
 the slot counter and the clock at which the ring stops. Nine are of the
-first-touch maps in ``hist_update``:
+first-touch maps in ``hist_update``, and 28 of the 29 are caught:
 
 ============================ ====================================================
 Mutant                       Change
@@ -137,6 +137,8 @@ Mutant                       Change
 ``touch_mark_bin_pair``      the mark goes to the even bin of the written pair
 ``touch_load_without_clear`` the bank loads only at a mark
 ``touch_load_without_mark``  the bank loads only at a clear
+``touch_clear_over_mark``    a clear wins over a mark of the same bank in the
+                             same clock (survives, see below)
 ============================ ====================================================
 
 Every mutant fails ``fast_framing``, and all but five fail ``fast_reset`` as
@@ -149,10 +151,10 @@ those clocks then reads its old count. It gives 12 errors in
 ``fast_framing``, which has a candidate in every clock, and 1 in
 ``workload35``, all of them counts above the expected ones.
 
-Two changes are not mutated. The elaboration check of ``pair_count`` is left
-out, because a mutant of it stops the build and gives no verdict. A clear
-that wins over a mark of the same bank in the same clock is left out,
-because no stimulus can produce that clock. A bank is cleared at E+5 of its
+The elaboration check of ``pair_count`` is not mutated, because a mutant of
+it stops the build and gives no verdict. ``touch_clear_over_mark`` survives,
+so ``make fast-mutants`` fails, because no stimulus can produce the clock it
+changes. A bank is cleared at E+5 of its
 crossing, its own last write is at E+4, and crossing n+2 writes it at E+38
 at the earliest. A counter bound into ``hist_update`` for the 15 runs saw
 5,772 snapshot clocks (counted per lane), 2,400 of them with a write to the
