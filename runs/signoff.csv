@@ -30,6 +30,21 @@ dtt_sector_eco,setup_slack_ns,0.016156
 dtt_sector_eco,synth_cells,70080
 dtt_sector_eco,timed_endpoints,63622
 dtt_sector_eco,wire_length_um,559637
+dtt_sector_fast,bench_decision_latency,51
+dtt_sector_fast,bench_pair_tests_per_crossing,350
+dtt_sector_fast,cell_area_um2,12476.6
+dtt_sector_fast,core_area_um2,24532.7
+dtt_sector_fast,die_area_um2,25924.9
+dtt_sector_fast,excepted_endpoints,2368
+dtt_sector_fast,exceptions,16
+dtt_sector_fast,hold_slack_ns,0.002346
+dtt_sector_fast,max_delays_ns,10.712
+dtt_sector_fast,period_ns,0.712
+dtt_sector_fast,power_mw,70.458
+dtt_sector_fast,setup_slack_ns,0.016492
+dtt_sector_fast,synth_cells,65796
+dtt_sector_fast,timed_endpoints,64588
+dtt_sector_fast,wire_length_um,521392
 dtt_sector_lp,bench_decision_latency,50
 dtt_sector_lp,bench_pair_tests_per_crossing,340
 dtt_sector_lp,cell_area_um2,12482.4
