@@ -11,7 +11,9 @@ and the metal revision, the spare revision with a metal-only fix of the veto,
 all three also at 734 ps. All five have the same ports, pins, outline and
 clock tree buffers (see the specification, Revisions). The lp revision is a
 later full-mask stepping with the metal revision's function and clock gates,
-placed and routed again on the same floorplan (see lp revision below). Figures below come
+placed and routed again on the same floorplan (see lp revision below), and
+the fast revision is its speed grade for 35 clocks per crossing at 712 ps (see
+fast revision below). Figures below come
 from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
 05521bc, which signed off the base and ECO databases. Its base is the layout
 of congestion-01, and its ECO database was made from that base by ECO round 1
@@ -124,6 +126,55 @@ made in the metal and via layers. Its utilization lies below the floorplan
 band, because the clock gates took the place of the load-enable
 multiplexers, and global routing ends with 14 tracks of overflow at the
 track stores (both in the pending list).
+
+fast revision
+-------------
+
+The fast revision is a speed grade of the lp stepping for 35 clocks per
+crossing: ``clk`` at 712 ps, frames of 33 to 35 clocks, 350 pair tests per
+crossing and ``dec_valid`` at E+51 in a 35-clock schedule (see the
+specification, Framing and Revisions). It is built again from its RTL through
+synthesis and layout on the released floorplan, like the lp revision, and
+carries the same 48 spare groups. ``ID`` reads 0x4454_0A04. Its scan chains
+are its own. Figures from its sign-off run fast-01, against the lp
+revision's in lp-01:
+
+=================================== ============= =============
+Figure                              lp, 734 ps    fast, 712 ps
+=================================== ============= =============
+setup slack, func at SS             +16.7 ps      +16.5 ps
+hold slack, func at FF              +4.7 ps       +2.3 ps
+``clk`` mean arrival at SS          243.4 ps      253.0 ps
+clock insertion at SS               277.4 ps      292.4 ps
+clock skew at the registers         35.1 ps       33.2 ps
+port register skew, ``clk``         14.4 ps       19.0 ps
+static drop, VDD and VSS            0.45%, 0.48%  0.46%, 0.33%
+power on the workload               70.9 mW       70.5 mW
+standard cells without register     25.3 mW       24.8 mW
+files
+utilization                         61.94%        61.91%
+clock gates                         400           442
+scan registers, chains              15,208, 17    15,208, 17
+=================================== ============= =============
+
+The mean ``clk`` arrival is 9.6 ps later than in the lp revision, which moves
+the port budgets and the halo transfer by that much, and the hold margin at
+the halo inputs at FF is 2.3 ps. A ring of fast sectors runs one 35-clock
+schedule. Every sector must receive
+``trk_bx_start`` in the same clock, as in every revision, and must have the
+same largest frame length, because each sector expects its neighbours' halo
+words at E+9 and E+10 of its own frame. At starts 35 clocks apart an earlier
+revision times out every frame at 34 clocks, one clock before a fast
+sector, so a ring must not mix fast sectors with sectors of another
+revision. The halo link's margins were measured on the base revision's
+clock tree (see Halo link timing) and have not been measured again for the
+fast revision's tree and period. The link must be timed as a single-cycle
+path at 712 ps with the fast views.
+
+At 712 ps the clock runs slightly faster than 35 times the crossing rate
+(712.88 ps), so a crossing lasts 35.04 clocks. The system's clock is expected
+to be locked to the crossing rate, at 712.88 ps or slower, and the 712 ps of
+sign-off leaves that margin.
 
 Sector ring
 -----------
@@ -400,7 +451,9 @@ revision. The same check shifted patterns through every chain in simulation.
 An inverted output is the complement of the value shifted in. The longest
 chain needs 911 shift clocks (9.11 us at 100 MHz) in the base and ECO
 revisions, 913 in the veto revision and 920 in the spare and metal
-revisions.
+revisions. The fast revision's 17 chains, placed and stitched again, hold
+15,208 registers with spares, the longest 919 (``make fast-final-checks``
+writes them to ``build/fast/checks/scan/chains.txt``).
 
 Power
 -----

@@ -80,7 +80,7 @@ FAST_REPORTS = $(FAST_PNR_DIR)/reports
 
 fast-clock-gates: fast-final
 	mkdir -p $(FAST_REPORTS)
-	RESULTS_DIR=$(FAST_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=$(FAST_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(CURDIR)/$(FUNC_SDC) \
 	CLK_PERIOD_PS=$(FAST_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS) \
 	GATES_REPORT=$(abspath $(FAST_REPORTS))/clock_gates.txt \
 		$(PNR_EXE) -exit -threads $(FAST_THREADS) eco/lp/clock_gates.tcl > $(FAST_REPORTS)/clock_gates.log 2>&1
