@@ -86,7 +86,7 @@ period                              734 ps             712 ps
 setup slack, func at SS             +16.7 ps           +16.5 ps
 hold slack, func at FF              +4.7 ps            +2.3 ps
 hold slack, func at SS and TT                          +8.4 ps, +7.9 ps
-shift setup at SS                   +756.2 ps          +4,507.6 ps
+shift setup at SS                   +756.2 ps          +852.3 ps
 clock skew at the registers         35.1 ps            33.2 ps
 ``clk`` mean arrival at SS          243.4 ps           253.0 ps
 port register skew, ``clk``         14.4 ps            19.0 ps (limit 35.6)
