@@ -46,13 +46,17 @@ a clean clone of commit 8fd582a with no ``HOME`` set took 1,742 s
 (29.0 minutes, exit 0), after release 1.2 had ended. The lp revision's
 part (``make lp-ci``: its bench on the lp RTL, the gate checkers and the
 lockstep run against the metal revision) took 55 s from a clean clone of
-commit c53c7d2 with no ``HOME`` set. A whole ``.ci/run`` with it was not
-timed, because the release run of the six revisions had the machine.
+commit c53c7d2 with no ``HOME`` set. The landing's CI, the first whole
+``.ci/run`` with it, passed in 2,118 s (35.3 minutes). The fast revision's
+part (``make fast-ci``: its model tests, case check and the 15 bench runs on
+the fast RTL) took 33 s from a clean clone; a whole ``.ci/run`` with it has
+not been timed.
 
-CI leaves the layout of the ECO, veto, spare, metal and lp revisions to
-``make signoff``: the lp revision's synthesis, layout, spare stage,
-sign-off, own checks, proofs, mutants of its changed lines and standard-cell
-power bound, the released benches with the kit's read behaviour, ECO round 1, the synthesis of the patched RTL of the veto
+CI leaves the layout of the ECO, veto, spare, metal, lp and fast revisions
+to ``make signoff``: the lp and fast revisions' synthesis, layout, spare
+stage, sign-off, own checks, proofs, mutants of their changed lines and
+standard-cell power bound, the fast revision's gate monitors and the lp
+revision's checks on its 34-clock build, the released benches with the kit's read behaviour, ECO round 1, the synthesis of the patched RTL of the veto
 and metal revisions, the veto round, the spare stage and the metal round,
 their sign-off configurations, every database's own checks (clock insertion,
 SLVT share, scan shift, four-state outputs on the netlist), the spare
@@ -60,5 +64,5 @@ revision's floorplan check and placement and wiring checks, the metal
 round's wiring check and used-spare table, the touched-cell counts, the
 equivalence proofs, the mutants of the metal revision's changed lines, the
 hand-off views with their check and the power split. ``make signoff`` took
-72.0 minutes for three revisions in signoff-09 and 131.5 minutes for five in
-signoff-10.
+72.0 minutes for three revisions in signoff-09, 131.5 minutes for five in
+signoff-10 and 184.3 minutes for six in signoff-11.

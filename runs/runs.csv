@@ -29,3 +29,5 @@ metal-01,2026-12-26,8838ec1,sign-off,17.2,0,14.6,,0,15455,85260
 signoff-10,2026-12-26,fe727dc,sign-off,17.2,0,14.6,354,0,15455,85260
 lp-01,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
 signoff-11,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
+speed-01,2026-12-26,0430fe8,sign-off timing of the lp database at 712 ps,-5.3,-13.5,4.7,14,0,,
+fast-01,2026-12-26,08314a9,sign-off,16.5,0,2.3,28,0,15189,82128
