@@ -22,18 +22,19 @@ signoff-07 rebuilt unchanged.
 
 ## Revisions
 
-Six routed databases are delivered, all with the same outline (die
+Seven routed databases are delivered, all with the same outline (die
 190.512 x 136.08 um) and pins. The first five share their clock tree
-buffers, and the lp revision is placed and routed again:
+buffers, and the lp and fast revisions are placed and routed again:
 
 | revision | database | RTL | clk | clocks per crossing | pair tests per crossing | largest latency | `ID` |
-|---|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|---|
 | base | `build/dtt_sector/layout/.../base/6_final.*` | frozen at `cc50404` | 756 ps, 1.323 GHz | 33 | 330 | 50 clocks | 0x4454_0A01 |
 | ECO | `build/eco/layout/.../eco/6_final.*` | the same | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A01 |
 | veto | `build/veto/layout/.../veto/6_final.*` | the same with `eco/veto/rtl.patch` | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A02 |
 | spare | `build/spare/layout/.../spare/6_final.*` | the veto revision's | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A02 |
 | metal | `build/metal/layout/.../metal/6_final.*` | the veto revision's with `eco/metal/rtl.patch` | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A03 |
 | lp | `build/lp/spare/layout/.../spare/6_final.*` | the metal revision's with `eco/lp/rtl.patch` | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A03 |
+| fast | `build/fast/spare/layout/.../spare/6_final.*` | the lp revision's with `eco/fast/rtl.patch` | 712 ps, 1.403 GHz | 35 | 350 | 51 clocks | 0x4454_0A04 |
 
 Throughput and latency are measured by the testbench's workload runs in
 sign-off. The base was repaired with 40 ps of setup margin, so it already met
@@ -78,6 +79,23 @@ revision's 48 spare groups. Its power on the workload falls from 210.4 mW to
 The lp revision drawn by `make lp-picture` from the database of lp-01, with
 its 400 clock gates and its spare cells enlarged.
 
+The fast revision is the lp stepping's speed grade for 35 clocks per
+crossing at 712 ps (specification, Framing and Revisions;
+[eco/fast/fast.rst](eco/fast/fast.rst)). A start is accepted in the 34th to
+36th clock of a frame, the pair slot runs up to 35 clocks, and `ID` reads
+revision 4. The largest frame length is one RTL parameter, and the RTL built
+at 34 is proved equal to the lp RTL, on which the lp revision's own checks
+pass. The lp database missed 712 ps by 5.3 ps in sign-off
+([runs/speed-01.rst](runs/speed-01.rst)), which was traced to the lp flow's
+routability target. Without it, and with the groups that have a synchronous
+reset now gated too, the fast layout meets 712 ps with 16.5 ps to spare
+([runs/fast-01.rst](runs/fast-01.rst)).
+
+![fast revision, clock gates and spare cells enlarged](doc/layout_fast.png)
+
+The fast revision drawn by `make fast-picture` from the database of
+fast-01, with its 442 clock gates and its spare cells enlarged.
+
 ## Status
 
 All six revisions give **SIGNOFF PASS** with the release bars, and release
@@ -91,34 +109,45 @@ among them. Its figures equal those of signoff-06 (base and ECO), signoff-08
 (veto), spare-01, metal-01 and lp-01 ([runs/lp-01.rst](runs/lp-01.rst)), as
 the record check confirmed, and the table below is from signoff-11.
 
+The fast revision gives **SIGNOFF PASS** in its record run fast-01 (`make
+signoff-fast SIGNOFF_FLAGS=--record` at commit `08314a9`, whose database
+files are those of `e2a592b`), and the fast column of the table below is
+from that run. Release 1.4, one release run of all seven revisions from a
+clean checkout, has not yet ended (see Releases).
+
 Two targets of the lp revision are missed and stand in `signoff/pending`.
 Its utilization with spares is 61.9%, below the floorplan band, because the
 clock gates took the place of the load-enable multiplexers and the outline
 is kept for the ring, so `make signoff` ends with its floorplan check failed.
 Its global routing ends with 14 tracks of overflow at the track stores (354
-in the released revisions), while the router ends clean.
+in the released revisions), while the router ends clean. The fast revision
+misses the same two targets (61.9% with spares, and 28 tracks of overflow
+over track stores 1 and 2 after three attempts to clear them), and one of the
+29 mutants of its changed lines survives because no stimulus reaches the
+clock it changes, so `make fast-mutants` fails; all three stand in
+`signoff/pending`.
 
-| target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | state |
-|---|---|---|---|---|---|---|---|---|
-| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | met |
-| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | met |
-| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | met |
-| port budgets | 45% track in, 50% decision out, 65% halo, 40% APB | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | met |
-| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | met |
-| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | met |
-| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | met |
-| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | met; lp missed |
-| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | met; lp missed |
-| static IR drop | at most 3% per rail | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 0.45% VDD, 0.48% VSS | met |
-| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | estimate |
-| decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | 50 | met |
-| pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | met |
-| instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | a new stepping: 528 spares placed, nothing else moved | met |
-| ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | met |
-| coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
-| hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
+| target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | fast, 712 ps | state |
+|---|---|---|---|---|---|---|---|---|---|
+| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | +16.5 ps | met |
+| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | +2.3 ps at FF | met |
+| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | crossings pass, shift setup +852.3 ps | met |
+| port budgets | 45% track in, 50% decision out, 65% halo, 40% APB | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | met |
+| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | 292.4 ps (own check) | met |
+| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | 19.0 ps | met |
+| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | 9.1% | met |
+| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | 61.9% with spares, below the band (pending) | met; lp and fast missed |
+| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | 0, DRC and LVS pass; global route 28 tracks over (pending) | met; lp and fast missed |
+| static IR drop | at most 3% per rail | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 0.45% VDD, 0.48% VSS | 0.46% VDD, 0.33% VSS | met |
+| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | 70.5 mW (goal 135); cells 24.8 mW (goal 28.0) | estimate |
+| decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | 50 | 51 | met |
+| pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 350 (35 clocks) | met |
+| instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | met |
+| ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | with the fast RTL; fast RTL at 34 clocks with the lp RTL | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | 93.3%, 100%; 28 of 29 on the changed lines (pending) | met; one fast survivor of the changed lines |
+| coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | met |
+| hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop are estimates. The register files have only the kit's
 placeholder Liberty power, a fixed energy on every edge of their two clocks
@@ -156,7 +185,12 @@ another revision. Synthesis did not gate the listed groups that have a
 synchronous reset beside their enable (1,036 bits). The proof of the lp RTL
 against the metal RTL boxes the register-file wrappers, which a separate
 proof covers after reads only, and both rest on the rule that read data are
-used only in the clock after a read, which simulation checks.
+used only in the clock after a read, which simulation checks. In the fast
+revision hold at FF has only +2.3 ps of slack, at a halo input, and the mean
+clock arrival is 9.6 ps later than in lp, so fast sectors must not share a
+ring with sectors of another revision; its own endpoint report reads the
+worst tester compare 4.4 ps below sign-off's figure, a difference that was
+not traced.
 
 ## Releases
 
@@ -182,13 +216,14 @@ revision. The commits after it change documents and run records, which
 |---|---|
 | [doc/specification.rst](doc/specification.rst) | function, pipeline, memories, pair-test arithmetic, decision word, revisions |
 | [doc/interface.rst](doc/interface.rst) | ports, APB registers, resets, requests that meet |
-| [doc/integration.rst](doc/integration.rst) | sector ring, veto, spare, metal and lp revisions, halo link timing, port budgets, scan, power, views |
+| [doc/integration.rst](doc/integration.rst) | sector ring, veto, spare, metal, lp and fast revisions, halo link timing, port budgets, scan, power, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | [eco/round1.rst](eco/round1.rst) | ECO round 1: paths, touched cells, equivalence, sign-off |
 | [eco/veto/round.rst](eco/veto/round.rst) | veto round: logic changed, touched cells, chains, equivalence, sign-off |
 | [eco/spare/stage.rst](eco/spare/stage.rst) | spare stage: steps, size, groups by unit, chains, timing and checks |
 | [eco/metal/round.rst](eco/metal/round.rst) | metal round: plan, spares used, count, masks, timing, equivalence |
 | [eco/lp/lp.rst](eco/lp/lp.rst), [eco/lp/rtl.rst](eco/lp/rtl.rst) | lp revision: gates by group, power, timing, spares, proofs, sign-off; its RTL patch and tests |
+| [eco/fast/fast.rst](eco/fast/fast.rst), [eco/fast/rtl.rst](eco/fast/rtl.rst), [eco/fast/bench.rst](eco/fast/bench.rst) | fast revision: timing classes and fixes, gates, layout, power, proofs, sign-off; its RTL patch; its bench runs, cases and mutants |
 | [runs/](runs/README.rst) | table and records of the layout and sign-off runs |
 | [tools/](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the steps they run |
 
@@ -201,7 +236,7 @@ KLayout, Python 3 with pytest and KLayout's module, and the tools listed in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, the veto and metal revisions' model tests, case checks and benches on the patched RTL, the lp revision's bench, gate checkers and lockstep run, sign-off lock, design, bench, coverage and mutants, synthesis and layout to GDS, the early and layout sign-off gates, the floorplan check and equivalence |
+| `make ci` | the test command: model tests, case check, the veto and metal revisions' model tests, case checks and benches on the patched RTL, the lp revision's bench, gate checkers and lockstep run, the fast revision's model tests, case check and bench, sign-off lock, design, bench, coverage and mutants, synthesis and layout to GDS, the early and layout sign-off gates, the floorplan check and equivalence |
 | `make sim` | the bench on the RTL, every run |
 | `make final` | synthesis and layout of the base to GDS in `build/` |
 | `make eco` | the ECO rounds on the base's routed database |
@@ -212,10 +247,13 @@ KLayout, Python 3 with pytest and KLayout's module, and the tools listed in
 | `make metal`, `make metal-count` | the metal round on the spare revision's routed database, and what it touched |
 | `make lp-sim`, `make lp-lockstep`, `make lp-gate-check`, `make lp-mutants` | the lp revision's bench on its RTL, lockstep against the metal revision, gate checkers and mutants of its changed lines |
 | `make lp-final`, `make lp-spare` | the lp revision from synthesis to GDS on the released floorplan, and its spare stage |
+| `make fast-sim`, `make fast-gate-check`, `make fast-mutants`, `make fast34-lp-checks` | the fast revision's bench on its RTL, with the gate monitors bound in, the mutants of its changed lines, and the lp revision's checks on the fast RTL built at 34 clocks |
+| `make fast-measure` | the lp database timed at 712 ps by sign-off's timing, with its endpoints by class |
+| `make fast-final`, `make fast-spare`, `make signoff-fast` | the fast revision from synthesis to GDS on the released floorplan, its spare stage and its sign-off |
 | `make kitmodel-sim` | the released benches with register-file models that follow the kit on an edge without a read |
-| `make views`, `make eco-views`, `make veto-views`, `make spare-views`, `make metal-views`, `make lp-views` | hand-off views of each revision: GDS, DEF, abstract LEF, Liberty and SPEF at three corners, netlist, SDC for each mode and corner |
+| `make views`, `make eco-views`, `make veto-views`, `make spare-views`, `make metal-views`, `make lp-views`, `make fast-views` | hand-off views of each revision: GDS, DEF, abstract LEF, Liberty and SPEF at three corners, netlist, SDC for each mode and corner |
 | `make views-check` and the same for each revision (`make eco-views-check` and so on) | the views' port arcs against the routed block at each corner |
-| `make signoff` | all six revisions from synthesis to GDS, the six sign-off configurations, the own checks, the ECO counts, the spare and metal checks, the lp benches, equivalence proofs and power bound, the views and the power split |
+| `make signoff` | all seven revisions from synthesis to GDS, the seven sign-off configurations, the own checks, the ECO counts, the spare and metal checks, the lp and fast benches, equivalence proofs and power bounds, the views and the power split |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
 of its inputs, so it is redone exactly when one of them changes, and
