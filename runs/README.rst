@@ -49,9 +49,8 @@ lockstep run against the metal revision) took 55 s from a clean clone of
 commit c53c7d2 with no ``HOME`` set. The landing's CI, the first whole
 ``.ci/run`` with it, passed in 2,118 s (35.3 minutes). The fast revision's
 part (``make fast-ci``: its model tests, case check and the 15 bench runs on
-the fast RTL) took 33 s in a clean clone given the fast include lines of the
-Makefile by hand, before they were committed; a whole ``.ci/run`` with it has
-not been timed.
+the fast RTL) took 35 s in a clean clone of commit 3dc108a with no ``HOME``
+set; a whole ``.ci/run`` with it has not been timed.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp and fast revisions
 to ``make signoff``: the lp and fast revisions' synthesis, layout, spare
