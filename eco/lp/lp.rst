@@ -52,7 +52,10 @@ That makes 345 inferred gates over 5,112 bits, 40 register-file gates and the
 registers behind a gate. Synthesis put no gate on the listed groups that
 have a synchronous reset beside their enable (``u_lane*.u_hist.touched``,
 ``u_cfg.stat_snapshot``, ``u_decision.count_*``, ``u_scan.u_window.win_*``,
-1,036 bits in all) and gave no reason, so these keep their multiplexers. The
+662 bits in all) and gave no reason, so these keep their multiplexers. It
+found no reset input in the whole block and took the synchronous resets for
+plain data, and ``touched`` has an enable for each bin (the fast revision
+names the resets and loads ``touched`` by bank, see ``eco/fast/fast.rst``). The
 register-file gates sit 2.0 to 4.5 um from their file's clock pins, both
 gates of every file on one leaf, and the inferred gates a median 1.1 um from
 the centre of their registers (``make lp-clock-gates``).

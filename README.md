@@ -182,7 +182,9 @@ In the lp revision hold at FF has only +4.7 ps of slack, the clock skew at
 the registers is 35.1 ps (20.8 ps in the metal revision), and its mean clock
 arrival is 10.3 ps later, so lp sectors must not share a ring with sectors of
 another revision. Synthesis did not gate the listed groups that have a
-synchronous reset beside their enable (1,036 bits). The proof of the lp RTL
+synchronous reset beside their enable (662 bits, given earlier as 1,036),
+because it found no reset input in the whole block; the fast revision names
+the resets and gates them. The proof of the lp RTL
 against the metal RTL boxes the register-file wrappers, which a separate
 proof covers after reads only, and both rest on the rule that read data are
 used only in the clock after a read, which simulation checks. In the fast
