@@ -65,4 +65,5 @@ round's wiring check and used-spare table, the touched-cell counts, the
 equivalence proofs, the mutants of the metal revision's changed lines, the
 hand-off views with their check and the power split. ``make signoff`` took
 72.0 minutes for three revisions in signoff-09, 131.5 minutes for five in
-signoff-10 and 184.3 minutes for six in signoff-11.
+signoff-10, 184.3 minutes for six in signoff-11 and 243.9 minutes for seven
+in signoff-12.

@@ -31,3 +31,4 @@ lp-01,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
 signoff-11,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
 speed-01,2026-12-26,0430fe8,sign-off timing of the lp database at 712 ps,-5.3,-13.5,4.7,14,0,,
 fast-01,2026-12-26,08314a9,sign-off,16.5,0,2.3,28,0,15189,82128
+signoff-12,2026-12-27,08314a9,sign-off,16.5,0,2.3,28,0,15189,82128

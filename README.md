@@ -98,22 +98,31 @@ fast-01, with its 442 clock gates and its spare cells enlarged.
 
 ## Status
 
-All six revisions give **SIGNOFF PASS** with the release bars, and release
-1.3 is made (see Releases) with two listed misses of the lp revision.
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
-`b932432` (run signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)) gave
+All seven revisions give **SIGNOFF PASS** with the release bars, and release
+1.4 is made (see Releases) with three listed misses of the lp and fast
+revisions. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+commit `08314a9` (run signoff-12, [runs/signoff-12.rst](runs/signoff-12.rst))
+gave SIGNOFF PASS for the six revisions of release 1.3 and `dtt_sector_fast`,
+and 60 of its 63 parts passed; the lp and fast floorplan checks and the fast
+mutants of the changed lines failed, as listed. The record check found every
+revision's figures equal to its record run, those of release 1.3 below and
+fast-01 for the fast revision.
+
+In release 1.3, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit `b932432` (run signoff-11, [runs/signoff-11.rst](runs/signoff-11.rst)) gave
 SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`,
 `dtt_sector_spare`, `dtt_sector_metal` and `dtt_sector_lp`, and 50 of its 51
 parts passed, every own check, count, proof, mutant set and views check
 among them. Its figures equal those of signoff-06 (base and ECO), signoff-08
 (veto), spare-01, metal-01 and lp-01 ([runs/lp-01.rst](runs/lp-01.rst)), as
-the record check confirmed, and the table below is from signoff-11.
+the record check confirmed, and the table below is from signoff-11 for the
+first six revisions and from fast-01, which signoff-12 repeated, for the fast
+revision.
 
 The fast revision gives **SIGNOFF PASS** in its record run fast-01 (`make
 signoff-fast SIGNOFF_FLAGS=--record` at commit `08314a9`, whose database
 files are those of `e2a592b`), and the fast column of the table below is
-from that run. Release 1.4, one release run of all seven revisions from a
-clean checkout, has not yet ended (see Releases).
+from that run, which signoff-12 repeated.
 
 Two targets of the lp revision are missed and stand in `signoff/pending`.
 Its utilization with spares is 61.9%, below the floorplan band, because the
@@ -202,15 +211,19 @@ not traced.
 | 1.1 | `43174c7` | signoff-09, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 72.0 minutes | SIGNOFF PASS for `dtt_sector` (base), `dtt_sector_eco` (ECO) and `dtt_sector_veto` (veto, 734 ps), own checks on all three, ECO counts and equivalence proofs, views, power split |
 | 1.2 | `fe727dc` | signoff-10, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 131.5 minutes | SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`, `dtt_sector_spare` (spare cells) and `dtt_sector_metal` (metal-only fix), own checks on all five, counts, spare and metal checks, equivalence proofs, mutants of the metal fix, views, power split |
 | 1.3 | `b932432` | signoff-11, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 184.3 minutes | SIGNOFF PASS for the five revisions of 1.2 and `dtt_sector_lp` (clock gates, a later stepping), own checks on all six, counts, spare, metal and lp checks, equivalence proofs, mutants of the metal and lp changes, views, power bound and split; the lp floorplan check fails on its utilization, a listed miss |
+| 1.4 | `08314a9` | signoff-12, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 243.9 minutes | SIGNOFF PASS for the six revisions of 1.3 and `dtt_sector_fast` (712 ps, 35 clocks per crossing), own checks on all seven, counts, spare, metal, lp and fast checks, equivalence proofs, mutants of the metal, lp and fast changes, lp checks on the fast RTL at 34 clocks, views, power bounds and split; the lp and fast floorplan checks (utilization) and one fast mutant fail, listed misses |
 
 Release 1.0 is commit `4d79018`, release 1.1 is commit `43174c7`,
-release 1.2 is commit `fe727dc` and release 1.3 is commit `b932432`. Release 1.1 rebuilds the base and ECO
+release 1.2 is commit `fe727dc`, release 1.3 is commit `b932432` and release
+1.4 is commit `08314a9`. Release 1.1 rebuilds the base and ECO
 databases of release 1.0 with the same figures, and adds the veto revision.
 Release 1.2 rebuilds the three databases of release 1.1 with the same
 figures, and adds the spare and metal revisions. Release 1.3 rebuilds the
 five databases of release 1.2 with the same figures, and adds the lp
-revision. The commits after it change documents and run records, which
-`make signoff` does not read.
+revision. Release 1.4 rebuilds the six databases of release 1.3 with the
+same figures, and adds the fast revision. The commits after it change
+documents, run records and the pending list, and one report recipe that
+`make signoff` does not run (`fast-clock-gates`).
 
 ## Documents
 
