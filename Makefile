@@ -103,8 +103,11 @@ CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_2201
 FLOORPLAN_TCL = $(LAYOUT_DIR)/floorplan/pins.tcl
 OUTLINE_OUTPUTS = $(foreach file,outline.mk macros.tcl pins.tcl,$(LAYOUT_DIR)/floorplan/$(file))
 
+# The compact revision gives its own outline and store arrangement here.
+FLOORPLAN_ARGS ?=
+
 $(FLOORPLAN_TCL): $(LAYOUT_KEYS)/outline.key
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@)
+	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) --out $(dir $@) $(FLOORPLAN_ARGS)
 
 # Registers that the scan chains may end on, so that every scan output is known
 # in operation after a reset. Cell functions are the same in every threshold
@@ -132,7 +135,7 @@ $(LAYOUT_KEYS)/netlist.key: FORCE
 	@$(STAGE_KEY) key $@ --files $(SYNTH_NETLIST) $(FUNC_SDC) --values $(LAYOUT_SETTINGS)
 
 $(LAYOUT_KEYS)/outline.key: FORCE
-	@$(STAGE_KEY) key $@ --files $(SYNTH_NETLIST) $(OUTLINE_FILES)
+	@$(STAGE_KEY) key $@ --files $(SYNTH_NETLIST) $(OUTLINE_FILES) $(if $(FLOORPLAN_ARGS),--values "$(FLOORPLAN_ARGS)")
 
 layout-keys: layout-copy $(RESULTS)/1_2_yosys.v $(FLOORPLAN_TCL) $(RESET_REGISTERS)
 	@$(STAGE_KEY) key $(LAYOUT_KEYS)/floorplan.key --clear $(call stage_results,2 3 4 5 6) \
@@ -209,3 +212,4 @@ include eco/fast/verify.mk
 include eco/fast/fast.mk
 include eco/fast/release.mk
 include $(TOOLS_DIR)/fast_equiv.mk
+include eco/compact/compact.mk

@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
-from floorplan import CORE_HEIGHT, CORE_WIDTH, lef_sizes  # noqa: E402
+from floorplan import CORE_HEIGHT, CORE_WIDTH, MACRO_X_GRID, lef_sizes  # noqa: E402
 
 UTILIZATION = (0.62, 0.64)
 CORE_TOLERANCE_UM = 0.3
@@ -112,7 +112,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--reset-registers", required=True,
                         help="registers known after a reset, one name a line")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        default=(CORE_WIDTH, CORE_HEIGHT), help="outline of the revision, core size in um")
+    parser.add_argument("--stores", choices=("channels", "edges"), default="channels",
+                        help="track stores in facing pairs or at the side edges")
+    parser.add_argument("--mirror-east", action="store_true",
+                        help="hold every bundle in bit order and the east halo pins to the west's mirror")
     args = parser.parse_args()
+    core_wanted = tuple(args.core)
 
     check = Check()
     sizes = lef_sizes(args.lef)
@@ -125,8 +132,8 @@ def main():
     macros = {name: c for name, c in components.items() if c[0].startswith("fakeregfile")}
     core_x0, core_y0 = core[0], core[1]
     core_width, core_height = core[2] - core[0], core[3] - core[1]
-    check(abs(core_width - CORE_WIDTH) < CORE_TOLERANCE_UM and abs(core_height - CORE_HEIGHT) < CORE_TOLERANCE_UM,
-          f"core {core_width:.2f} x {core_height:.2f} um, the fixed outline of {CORE_WIDTH} x {CORE_HEIGHT} um")
+    check(abs(core_width - core_wanted[0]) < CORE_TOLERANCE_UM and abs(core_height - core_wanted[1]) < CORE_TOLERANCE_UM,
+          f"core {core_width:.2f} x {core_height:.2f} um, the fixed outline of {core_wanted[0]} x {core_wanted[1]} um")
     aspect = die_width / die_height
     check(ASPECT[0] <= aspect <= ASPECT[1], f"die {die_width:.2f} x {die_height:.2f} um, aspect {aspect:.3f} east-west")
 
@@ -158,13 +165,24 @@ def main():
     check(west == 2 and len(stores) - west == 2, "two track stores each side of the window logic")
 
     # Pins are all on the west edge in R0, so MY faces east. Each macro must face
-    # a partner across a channel, never a macro's back.
+    # a partner across a channel, never a macro's back. Stores at the side edges
+    # stand flush with the core edge and face the logic instead.
     def pin_edge(c):
         width = sizes[c[0]][0]
         return (c[1] + width, "east") if c[3] in ("FN", "MY") else (c[1], "west")
 
     facing = 0
-    for name, c in macros.items():
+    paired = macros
+    if args.stores == "edges":
+        paired = hist
+        inward = 0
+        for name, c in stores.items():
+            x, side = pin_edge(c)
+            flush_west = abs(c[1] - core_x0) < 1e-3
+            flush_east = core[2] - (c[1] + sizes[c[0]][0]) < MACRO_X_GRID
+            inward += (side == "east" and flush_west) or (side == "west" and flush_east)
+        check(inward == len(stores), f"track stores at the side edges, pin edges facing the logic ({inward} of {len(stores)})")
+    for name, c in paired.items():
         x, side = pin_edge(c)
         partners = [o for n, o in macros.items() if n != name and o[2] == c[2]]
         if side == "east":
@@ -176,7 +194,7 @@ def main():
             nearest = max(ahead, key=lambda o: o[1], default=None)
             ok = nearest is not None and pin_edge(nearest)[1] == "east"
         facing += ok
-    check(facing == len(macros), f"macro pin edges face a partner across a channel ({facing} of {len(macros)})")
+    check(facing == len(paired), f"macro pin edges face a partner across a channel ({facing} of {len(paired)})")
 
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", 0))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", 0))
@@ -219,6 +237,34 @@ def main():
         if not ok:
             wrong.append(port)
     check(not wrong, f"{len(pins)} pins on their sides and layers ({len(wrong)} wrong: {' '.join(wrong[:5])})")
+
+    # bundles in bit order along their edge, and the east halo edge mirrored
+    if args.mirror_east:
+        bundles = defaultdict(list)
+        for port, (layer, x, y) in pins.items():
+            match = re.match(r"(\w+)\[(\d+)\]$", port)
+            if match:
+                along = y if side(x, y) in ("west", "east") else x
+                bundles[match.group(1)].append((int(match.group(2)), along))
+        def ordered(bits):
+            along = [b for b, _ in sorted(bits, key=lambda item: item[1])]
+            return along in (sorted(along), sorted(along, reverse=True))
+
+        unordered = [name for name, bits in bundles.items() if not ordered(bits)]
+        check(not unordered, f"{len(bundles)} bundles each in bit order along its edge ({len(unordered)} not: "
+              f"{' '.join(sorted(unordered)[:4])})")
+        level = 0
+        unlevel = []
+        for port, (layer, x, y) in pins.items():
+            if not port.startswith("halo_w_"):
+                continue
+            partner = "halo_e_" + ("out_" if "_in_" in port else "in_") + port.split("_", 3)[3]
+            if partner not in pins or abs(pins[partner][2] - y) > 1e-3 or pins[partner][0] != layer:
+                unlevel.append(port)
+            else:
+                level += 1
+        check(level > 0 and not unlevel, f"{level} west halo pins level with their mirrored east pins, on the same "
+              f"layer ({len(unlevel)} not: {' '.join(unlevel[:4])})")
 
     # routing layers
     check(settings.get("MIN_ROUTING_LAYER") == "M2" and settings.get("MAX_ROUTING_LAYER") == "M7",

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Write the outline, macro placement and pin placement of dtt_sector.
 
-The outline is fixed. Macros and ports are found in the netlist by name.
+The released outline is fixed, and the compact revision gives its own core and
+store arrangement as options. Macros and ports are found in the netlist by name.
 """
 import argparse
+import math
 import re
 from pathlib import Path
 
@@ -33,6 +35,14 @@ STORE_CHANNEL = 8.64
 # free space at each end of a histogram pair's slot, so that snapping never
 # makes two macros overlap
 SLOT_MARGIN = 0.5
+
+# stores along the west and east core edges, two stacked on each side
+# clearance between the stacked stores and the halo pins above them
+EDGE_HALO_CLEARANCE = 2.0
+
+# placement grid of the core
+CORE_X_GRID = 0.216
+CORE_Y_GRID = 0.54
 
 # pin layers by edge, used in turn
 NORTH_SOUTH_LAYERS = ("M5", "M7")
@@ -111,7 +121,7 @@ def face_to_face(centre, width, channel):
     return [(centre - channel / 2 - width, "MY"), (centre + channel / 2, "R0")]
 
 
-def place_macros(instances, sizes, core, width, height):
+def place_macros(instances, sizes, core, width, height, store_mode):
     x0, y0 = core
     lines = []
 
@@ -130,9 +140,12 @@ def place_macros(instances, sizes, core, width, height):
                 lines.append(f"place_macro -macro_name {{{name}}} -location {{{snap(x, MACRO_X_GRID)} {hist_y}}}"
                              f" -orientation {orient}")
 
-    # track stores, two each side of the window logic
     stores = store_macros(instances)
     store_w, store_h = sizes["fakeregfile_64x64"]
+    if store_mode == "edges":
+        return edge_stores(lines, stores, (store_w, store_h), core, width, hist_y)
+
+    # track stores, two each side of the window logic
     store_y = snap(hist_y - STORE_GAP - store_h, MACRO_Y_GRID)
     channel = STORE_CHANNEL
     order = sorted(stores)
@@ -161,12 +174,32 @@ def place_macros(instances, sizes, core, width, height):
     return lines, bands
 
 
+def edge_stores(lines, stores, size, core, width, hist_y):
+    """Two stores stacked at each side edge of the core, pin edges facing inward.
+
+    No wire crosses a store there, and the halo pins stand above them.
+    """
+    x0, y0 = core
+    store_w, store_h = size
+    order = sorted(stores)
+    east = round(math.floor((x0 + width - store_w) / MACRO_X_GRID) * MACRO_X_GRID, 4)
+    upper = round(math.ceil((y0 + store_h) / MACRO_Y_GRID) * MACRO_Y_GRID, 4)
+    for side, (x, orient) in enumerate(((x0, "MY"), (east, "R0"))):
+        for store, y in zip(order[2 * side:2 * side + 2], (upper, y0)):
+            lines.append(f"place_macro -macro_name {{{stores[store][0]}}} -location {{{x} {y}}}"
+                         f" -orientation {orient}")
+    store_top = upper + store_h
+    bands = {"histogram_y": hist_y, "store_y": y0, "store_top": store_top,
+             "halo_low": store_top + EDGE_HALO_CLEARANCE, "halo_high": hist_y - EDGE_HALO_CLEARANCE}
+    return lines, bands
+
+
 def spread(count, start, end):
     step = (end - start) / count
     return [start + step * (index + 0.5) for index in range(count)]
 
 
-def place_pins(ports, die_width, die_height, core, width, bands):
+def place_pins(ports, die_width, die_height, core, width, bands, mirror_east):
     x0, y0 = core
     north, west, east, south_west, south_east = [], [], [], [], []
     lanes = {}
@@ -201,7 +234,12 @@ def place_pins(ports, die_width, die_height, core, width, bands):
         place(port, NORTH_SOUTH_LAYERS[index % 2], x0 + width / 2 + 0.5 * index, die_height)
 
     # west and east: halo links at the height of the centre band
-    low, high = bands["store_y"] - 8.0, bands["histogram_y"] + 4.0
+    low = bands.get("halo_low", bands["store_y"] - 8.0)
+    high = bands.get("halo_high", bands["histogram_y"] + 4.0)
+    if mirror_east:
+        # outputs at the low end, so that each output lies level with the
+        # east neighbour's input of the same bit
+        east.sort(key=lambda port: ("_out_" not in port,) + port_order(port))
     for side, x in ((west, 0.0), (east, die_width)):
         for index, (port, y) in enumerate(zip(side, spread(len(side), low, high))):
             place(port, EAST_WEST_LAYERS[index % 2], x, y)
@@ -224,18 +262,28 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        default=(CORE_WIDTH, CORE_HEIGHT), help="core size in um")
+    parser.add_argument("--stores", choices=("channels", "edges"), default="channels",
+                        help="track stores in facing pairs or at the side edges")
+    parser.add_argument("--mirror-east", action="store_true",
+                        help="east halo pins in the mirrored order of the west")
     args = parser.parse_args()
+
+    width, height = args.core
+    for size, grid in ((width, CORE_X_GRID), (height, CORE_Y_GRID)):
+        if abs(size / grid - round(size / grid)) > 1e-6:
+            parser.error(f"core size {size} is not a multiple of {grid} um")
 
     sizes = lef_sizes(args.lef)
     ports, instances = read_netlist(args.netlist)
     std_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if not m.startswith("fakeregfile"))
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _ in instances if m.startswith("fakeregfile"))
 
-    width, height = CORE_WIDTH, CORE_HEIGHT
     core = (DIE_MARGIN, DIE_MARGIN)
     die_width, die_height = width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN
-    macro_lines, bands = place_macros(instances, sizes, core, width, height)
-    pin_lines = place_pins(ports, die_width, die_height, core, width, bands)
+    macro_lines, bands = place_macros(instances, sizes, core, width, height, args.stores)
+    pin_lines = place_pins(ports, die_width, die_height, core, width, bands, args.mirror_east)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

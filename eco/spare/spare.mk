@@ -98,9 +98,11 @@ spare-report: $(SPARE_RESULTS)/6_final.def
 	$(PYTHON) eco/wires_held.py --start $(SPARE_START)/$(DESIGN).def --final $(SPARE_RESULTS)/6_final.def \
 		--changed $(SPARE_RESULTS)/spare_nets.txt
 
+FLOORPLAN_CHECK_ARGS ?=
+
 spare-floorplan: $(SPARE_RESULTS)/6_final.def
 	$(PYTHON) flow/check_floorplan.py --def $(SPARE_RESULTS)/6_final.def --lef $(CELL_LEFS) \
-		--config flow/config.mk --reset-registers $(RESET_REGISTERS)
+		--config flow/config.mk --reset-registers $(RESET_REGISTERS) $(FLOORPLAN_CHECK_ARGS)
 
 # own checks on the spare database, with the veto revision's benches
 spare-checks: $(VETO_SRC_DONE) $(SPARE_RESULTS)/6_final.def
