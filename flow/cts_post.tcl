@@ -96,6 +96,15 @@ utl::info FLW 6 "[llength $::macro_clock_pins] macro clock pins joined to the re
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# extra hold margin at the link inputs
+# Their budgets refer to the register nearest the mean arrival, chosen here
+# on the unrouted tree, and after routing another register is nearest. The
+# margin covers that move at the inputs alone, where a derivative sets it.
+if {[info exists ::env(INPUT_HOLD_MARGIN_PS)]} {
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(INPUT_HOLD_MARGIN_PS)}] \
+    [get_ports $::env(INPUT_HOLD_PORTS)]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
