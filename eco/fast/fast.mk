@@ -11,9 +11,15 @@ FAST_GROUPS = eco/lp/gated_groups.txt
 # it leaves every register with a synchronous reset ungated.
 FAST_RESET_INPUTS = rst_n presetn
 FAST_NETLIST = $(FAST_PNR_DIR)/synth/$(DESIGN).v
+# A derivative layout of the same RTL (the compact revision) sets its own
+# build folder, flow settings, hooks and floorplan options here.
+FAST_FLOW_CONFIG ?= eco/fast/config.mk
+FAST_MORE_FLOW_FILES ?=
+FAST_FLOORPLAN_ARGS ?=
 FAST_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(FAST_PNR_DIR) RTL_DIR=$(FAST_RTL_SRC)/rtl \
 	THREADS=$(FAST_THREADS) CLK_PERIOD_PS=$(FAST_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS) \
-	SYNTH_GATED_GROUPS=$(abspath $(FAST_GROUPS)) SYNTH_RESET_INPUTS="$(FAST_RESET_INPUTS)"
+	SYNTH_GATED_GROUPS=$(abspath $(FAST_GROUPS)) SYNTH_RESET_INPUTS="$(FAST_RESET_INPUTS)" \
+	FLOORPLAN_ARGS="$(FAST_FLOORPLAN_ARGS)"
 
 .PHONY: fast-synth fast-gates fast-copy fast-floorplan fast-place fast-cts fast-route fast-final \
 	fast-clocks fast-clock-gates fast-timing
@@ -39,8 +45,8 @@ fast-gates:
 FAST_LAYOUT_DIR = $(abspath $(FAST_PNR_DIR))/layout
 FAST_RESULTS = $(FAST_LAYOUT_DIR)/results/asap7/$(DESIGN)/base
 FAST_FLOW_FILES = eco/fast/config.mk $(wildcard eco/fast/*.tcl)
-FAST_LAYOUT = $(FAST_MAKE) FLOW_CONFIG=eco/fast/config.mk \
-	FLOORPLAN_FILES="$(FLOORPLAN_FILES) eco/lp/config.mk eco/fast/config.mk eco/lp/scan_swap.tcl" \
+FAST_LAYOUT = $(FAST_MAKE) FLOW_CONFIG=$(FAST_FLOW_CONFIG) \
+	FLOORPLAN_FILES="$(FLOORPLAN_FILES) eco/lp/config.mk eco/fast/config.mk $(FAST_MORE_FLOW_FILES) eco/lp/scan_swap.tcl" \
 	PLACE_FILES="$(PLACE_FILES) eco/lp/place_gates.tcl $(wildcard eco/fast/place_*.tcl)" \
 	CTS_FILES="$(CTS_FILES) eco/lp/cts_pre.tcl eco/lp/cts_post.tcl $(wildcard eco/fast/cts_*.tcl)" \
 	ROUTE_FILES="$(wildcard eco/fast/route_*.tcl)"
@@ -52,6 +58,10 @@ fast-copy:
 	done
 	@for file in $(FAST_FLOW_FILES); do \
 		cmp -s $$file $(FAST_LAYOUT_DIR)/inputs/eco/fast/$$(basename $$file) || cp $$file $(FAST_LAYOUT_DIR)/inputs/eco/fast/; \
+	done
+	@for file in $(FAST_MORE_FLOW_FILES); do \
+		mkdir -p $(FAST_LAYOUT_DIR)/inputs/$$(dirname $$file); \
+		cmp -s $$file $(FAST_LAYOUT_DIR)/inputs/$$file || cp $$file $(FAST_LAYOUT_DIR)/inputs/$$file; \
 	done
 
 fast-floorplan: fast-synth fast-copy

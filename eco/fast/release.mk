@@ -2,6 +2,9 @@
 # The spare stage runs with the released set of groups on the fast routed
 # database, at the fast period.
 FAST_SPARE_DIR = $(FAST_DIR)/spare
+FAST_CHECKS_DIR = $(FAST_DIR)/checks
+FAST_SIGNOFF_NAME = dtt_sector_fast
+FAST_PICTURE = doc/layout_fast.png
 FAST_SPARE_RESULTS = $(abspath $(FAST_SPARE_DIR))/layout/results/asap7/$(DESIGN)/spare
 FAST_SPARE = $(MAKE) --no-print-directory SPARE_DIR=$(FAST_SPARE_DIR) SPARE_FROM=$(FAST_RESULTS) \
 	SPARE_GROUPS=$(LP_SPARE_GROUPS) ECO_PERIOD_PS=$(FAST_PERIOD_PS) \
@@ -21,17 +24,17 @@ fast-floorplan-check: fast-spare
 
 # own checks on the database with spares, with the fast benches and models
 fast-final-checks: $(FAST_SRC_DONE) fast-spare
-	$(MAKE) --no-print-directory checks RESULTS=$(FAST_SPARE_RESULTS) CHECKS_DIR=$(FAST_DIR)/checks \
+	$(MAKE) --no-print-directory checks RESULTS=$(FAST_SPARE_RESULTS) CHECKS_DIR=$(FAST_CHECKS_DIR) \
 		RTL_DIR=$(FAST_SRC)/rtl XPROP_BENCH="$(FAST_SRC)/tb/apb_master.sv $(FAST_SRC)/tb/xprop_tb.sv" \
 		CLK_PERIOD_PS=$(FAST_PERIOD_PS) CLK_UNCERTAINTY_PERIOD_PS=$(CLK_PERIOD_PS)
 
 signoff-fast: fast-spare fast-synth $(FAST_SRC_DONE) $(FAST_WORKLOAD) | $(FAST_CASES)
-	signoff run signoff/dtt_sector_fast.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(FAST_SIGNOFF_NAME).toml $(SIGNOFF_FLAGS)
 
 # standard cells without the register files, from the sign-off's power check
 fast-power-cells:
 	$(PYTHON) scripts/power_split.py --macros $(subst $(eval) ,$(comma),$(MACROS)) \
-		--max-cells-mw $(LP_CELLS_LIMIT_MW) build/signoff/dtt_sector_fast/power
+		--max-cells-mw $(LP_CELLS_LIMIT_MW) build/signoff/$(FAST_SIGNOFF_NAME)/power
 
 # hand-off views of the database with spares
 FAST_VIEWS_DIR = $(abspath $(FAST_DIR))/handoff
@@ -46,4 +49,4 @@ fast-views-check:
 fast-picture: $(FAST_SPARE_RESULTS)/6_final.def scripts/layout_picture.py
 	$(PYTHON) scripts/layout_picture.py --def $< --macros $(MACROS) --mark-gates \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) \
-		--out doc/layout_fast.png > $(FAST_DIR)/picture.log 2>&1 || (tail -5 $(FAST_DIR)/picture.log; exit 1)
+		--out $(FAST_PICTURE) > $(FAST_SPARE_DIR)/picture.log 2>&1 || (tail -5 $(FAST_SPARE_DIR)/picture.log; exit 1)
