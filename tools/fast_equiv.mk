@@ -43,10 +43,11 @@ fast-equiv-lp: $(FAST_EQUIV_SRC)/patched $(LP_SRC_DONE)
 .PHONY: fast-equiv
 
 FAST_EQUIV_NETLIST ?= $(FAST_SPARE_RESULTS)/6_final.v
-FAST_EQUIV_VARS = RTL_DIR=$(FAST_SRC)/rtl RTL_KEY=$(FAST_DIR)/rtl.key EQUIV_DIR=$(FAST_DIR)/equiv_final \
+FAST_EQUIV_FINAL_DIR ?= $(FAST_DIR)/equiv_final
+FAST_EQUIV_VARS = RTL_DIR=$(FAST_SRC)/rtl RTL_KEY=$(FAST_DIR)/rtl.key EQUIV_DIR=$(FAST_EQUIV_FINAL_DIR) \
 	EQUIV_STAGES=$(FAST_PNR_DIR)/synth/stages EQUIV_FINAL_NETLIST=$(FAST_EQUIV_NETLIST) \
 	EQUIV_THREADS=$(FAST_EQUIV_THREADS)
 
 fast-equiv: $(FAST_SRC_DONE) $(FAST_EQUIV_NETLIST)
-	rm -f $(FAST_DIR)/equiv_final/final/netlist.v
+	rm -f $(FAST_EQUIV_FINAL_DIR)/final/netlist.v
 	$(MAKE) --no-print-directory equiv $(FAST_EQUIV_VARS) -o $(FAST_EQUIV_NETLIST)
