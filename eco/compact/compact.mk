@@ -32,3 +32,30 @@ $(COMPACT_RELEASE_RULES):
 
 signoff-compact:
 	$(MAKE) --no-print-directory signoff-fast $(COMPACT_RELEASE_VARIABLES)
+
+# measure
+# Cell area by kind, and the worst endpoints of a sign-off run by class,
+# timed by the open timer on sign-off's parasitics and constraints.
+COMPACT_MEASURE_DEF ?= $(COMPACT_RESULTS)/6_final.def
+COMPACT_MEASURE_SIGNOFF ?= build/signoff/dtt_sector_compact
+COMPACT_MEASURE_ENDS = 3000
+
+.PHONY: compact-area compact-measure-ends compact-crossings
+
+compact-area:
+	$(PYTHON) eco/compact/measure/area_by_kind.py --def $(COMPACT_MEASURE_DEF) \
+		--netlist $(COMPACT_PNR_DIR)/synth/$(DESIGN).v --placed $(COMPACT_RESULTS)/3_place.def --lef $(CELL_LEFS)
+
+compact-measure-ends:
+	for corner in slow fast; do \
+		SIGNOFF_DIR=$(abspath $(COMPACT_MEASURE_SIGNOFF)) REPORT_DEF=$(abspath $(COMPACT_MEASURE_DEF)) \
+		REPORT_CORNER=$$corner REPORT_ENDS=$(COMPACT_MEASURE_ENDS) PLATFORM_DIR=$(PLATFORM_DIR) \
+			openroad -exit -no_splash -threads 4 eco/compact/measure/endpoints.tcl \
+			> $(COMPACT_MEASURE_SIGNOFF)/ends_$$corner.txt 2>&1 || exit 1; \
+	done
+	$(PYTHON) eco/fast/measure/classes.py --slow $(COMPACT_MEASURE_SIGNOFF)/ends_slow.txt \
+		--fast $(COMPACT_MEASURE_SIGNOFF)/ends_fast.txt
+
+compact-crossings:
+	$(PYTHON) eco/compact/measure/store_crossings.py --def $(COMPACT_MEASURE_DEF) \
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef

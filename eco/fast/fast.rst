@@ -37,9 +37,14 @@ histogram loop             +74.43 ps    +77.26 ps    none
 Both columns are the worst setup endpoint of each class at SS from
 ``make fast-measure-ends`` on sign-off's parasitics and constraints. On the
 lp database it agreed with sign-off within 0.05 ps. On the fast database it
-reads the worst tester compare 4.4 ps below sign-off's +16.5 ps, a
-difference that was not traced (sign-off reads its own copies of the
-sequential Liberty files, the script the kit's). The tree, Vt and logic
+reads the worst tester compare 4.4 ps below sign-off's +16.5 ps. The
+difference was traced later (run area-01): the script runs in the layout
+tool, whose delay calculator counts two gate inputs on one net as switching
+together, and the last gate of that path (an ``AO332x1``) has two inputs on
+one net. The ports and lane-cut figures of the fast column are low for the
+same reason (sign-off: +66.44 ps and +20.99 ps). The compact revision's
+script (``eco/compact/measure/endpoints.tcl``) times the routed DEF in the
+open timer and agrees with sign-off. The tree, Vt and logic
 were left as the lp flow builds them. The hold margin at FF is 2.3 ps, at a
 halo input whose budget refers to a tester's clock pin 27 ps earlier than
 the port register's. The gated trees' skew is 33.2 ps (35.1 ps in lp), and
