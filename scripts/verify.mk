@@ -45,6 +45,16 @@ signoff-early: place
 signoff-layout: final
 	signoff run $(SIGNOFF_CONFIG) --only constrained,exceptions,sdc,macros,grid,routing,slack --out $(SIGNOFF_OUT)/layout
 
+# The same items in three runs, each with one of the constraint audits, for
+# CI to run side by side.
+SIGNOFF_LAYOUT_GROUPS = constrained,macros,grid exceptions,routing sdc,slack
+
+.PHONY: $(addprefix signoff-layout-,$(subst $(comma),-,$(SIGNOFF_LAYOUT_GROUPS)))
+
+$(addprefix signoff-layout-,$(subst $(comma),-,$(SIGNOFF_LAYOUT_GROUPS))): final
+	signoff run $(SIGNOFF_CONFIG) --only $(subst -,$(comma),$(patsubst signoff-layout-%,%,$@)) \
+		--out $(SIGNOFF_OUT)/layout-$(patsubst signoff-layout-%,%,$@)
+
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
@@ -63,7 +73,57 @@ power-split:
 	$(PYTHON) scripts/power_split.py --macros $(subst $(eval) ,$(comma),$(MACROS)) $(POWER_FOLDERS)
 
 # continuous integration
-ci: model-test cases-check veto-ci metal-ci lp-ci fast-ci signoff-function signoff-early check-floorplan signoff-layout equiv
+# The case checks run first and alone, because their generators rewrite
+# tests/cases in place while the benches read it. The base's synthesis and
+# layout then run as one chain, beside sign-off's function group and the
+# RTL parts. Two makes must never reach the same layout stage, so the early
+# gate runs beside the rest of the layout with place marked done, and the
+# checks of the routed block with layout-keys marked done. THREADS is part
+# of the stage keys, so it is pinned.
+CI_DIR = build/ci
+CI_THREADS = 8
+
+# $(call ci_together,TARGETS,OPTIONS) runs a make for each target at once and
+# prints their output from build/ci when all have ended. It fails if any of
+# them failed.
+define ci_together
+	+@mkdir -p $(CI_DIR); \
+	pids=""; \
+	for part in $(1); do \
+		echo "== $$part started $$(date -u +%H:%M:%S)"; \
+		{ $(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(2) $$part; status=$$?; \
+			echo "== $$part ended $$(date -u +%H:%M:%S), exit $$status"; exit $$status; } \
+			> $(CI_DIR)/$$part.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	failed=""; \
+	set -- $(1); \
+	for pid in $$pids; do \
+		wait $$pid || failed="$$failed $$1"; \
+		cat $(CI_DIR)/$$1.log; \
+		shift; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL ci:$$failed"; exit 1; fi
+endef
+
+.PHONY: ci-layout ci-routed ci-revisions
+
+ci:
+	$(MAKE) --no-print-directory cases-check veto-cases-check
+	$(call ci_together,ci-layout signoff-function ci-revisions,)
+	@echo "PASS ci"
+
+ci-layout:
+	$(MAKE) --no-print-directory place
+	$(call ci_together,signoff-early ci-routed,-o place)
+
+ci-routed:
+	$(MAKE) --no-print-directory final
+	$(call ci_together,check-floorplan $(addprefix signoff-layout-,$(subst $(comma),-,$(SIGNOFF_LAYOUT_GROUPS))) equiv,-o layout-keys)
+
+# The veto cases were checked before the others started.
+ci-revisions:
+	$(MAKE) --no-print-directory -o veto-cases-check model-test veto-ci metal-ci lp-ci fast-ci
 
 # full sign-off from a clean checkout, the ECO, veto, spare, metal, lp and
 # fast revisions and the hand-off views included. Every part runs, and the target fails at the end if
