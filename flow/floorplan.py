@@ -121,7 +121,7 @@ def face_to_face(centre, width, channel):
     return [(centre - channel / 2 - width, "MY"), (centre + channel / 2, "R0")]
 
 
-def place_macros(instances, sizes, core, width, height, store_mode):
+def place_macros(instances, sizes, core, width, height, store_mode, slot_margin=SLOT_MARGIN):
     x0, y0 = core
     lines = []
 
@@ -134,7 +134,7 @@ def place_macros(instances, sizes, core, width, height, store_mode):
     for lane in lanes:
         for bank in (0, 1):
             centre = x0 + pair_width * (2 * lane + bank + 0.5)
-            channel = pair_width - 2 * hist_w - 2 * SLOT_MARGIN
+            channel = pair_width - 2 * hist_w - 2 * slot_margin
             for half, (x, orient) in zip(("even", "odd"), face_to_face(centre, hist_w, channel)):
                 name = histogram[(lane, bank, half)][0]
                 lines.append(f"place_macro -macro_name {{{name}}} -location {{{snap(x, MACRO_X_GRID)} {hist_y}}}"
@@ -268,6 +268,8 @@ def main():
                         help="track stores in facing pairs or at the side edges")
     parser.add_argument("--mirror-east", action="store_true",
                         help="east halo pins in the mirrored order of the west")
+    parser.add_argument("--slot-margin", type=float, default=SLOT_MARGIN,
+                        help="free space at each end of a histogram pair's slot, in um")
     args = parser.parse_args()
 
     width, height = args.core
@@ -282,7 +284,7 @@ def main():
 
     core = (DIE_MARGIN, DIE_MARGIN)
     die_width, die_height = width + 2 * DIE_MARGIN, height + 2 * DIE_MARGIN
-    macro_lines, bands = place_macros(instances, sizes, core, width, height, args.stores)
+    macro_lines, bands = place_macros(instances, sizes, core, width, height, args.stores, args.slot_margin)
     pin_lines = place_pins(ports, die_width, die_height, core, width, bands, args.mirror_east)
 
     out = Path(args.out)
