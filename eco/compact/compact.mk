@@ -3,7 +3,7 @@
 # run with the compact build folder, settings and floorplan options.
 COMPACT_DIR = build/compact
 COMPACT_PNR_DIR ?= $(COMPACT_DIR)/layout
-COMPACT_FLOORPLAN_ARGS = --core 182.736 129.06 --stores edges --mirror-east
+COMPACT_FLOORPLAN_ARGS = --core 182.736 129.06 --stores edges --mirror-east --slot-margin 0.28
 COMPACT_FLOW_FILES = eco/compact/config.mk $(wildcard eco/compact/*.tcl)
 COMPACT_VARIABLES = FAST_PNR_DIR=$(COMPACT_PNR_DIR) FAST_FLOW_CONFIG=eco/compact/config.mk \
 	FAST_MORE_FLOW_FILES="$(COMPACT_FLOW_FILES)" FAST_FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)"

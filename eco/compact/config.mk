@@ -1,13 +1,17 @@
 COMPACT_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 include $(COMPACT_FLOW_DIR)/../fast/config.mk
 
-# clock tree and timing repair
-# Hold is repaired 5 ps over the limit inside the block and 30 ps at the link
-# inputs. Only the inputs missed hold at sign-off with 20 ps everywhere (2 ps
-# at FF), and the other 7,000 hold buffers that 20 ps placed cost about a
-# point of utilization. Setup repair aims 25 ps over the limit, which met
-# 712 ps with fewer resized cells than 40 ps.
+# floorplan
+# Rows stop 1.08 um short of a register file's sides, so that its pin column
+# is left to the wires that reach the pins.
+export MACRO_ROWS_HALO_X = 1.08
+
+# timing repair
+# Hold is repaired 5 ps over the limit inside the block and 20 ps at the
+# inputs of clk. The inputs alone missed hold at sign-off with 20 ps
+# everywhere, and most of the 8,000 hold buffers that it placed served
+# endpoints with 30 ps or more at FF.
 export HOLD_SLACK_MARGIN = 5
-export INPUT_HOLD_MARGIN_PS = 25
-export INPUT_HOLD_PORTS = trk_* halo_w_in_* halo_e_in_*
+export INPUT_HOLD_MARGIN_PS = 15
+export INPUT_HOLD_PORTS = trk_* halo_w_in_* halo_e_in_* $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_in[$(chain)])
 export SETUP_SLACK_MARGIN = 25
