@@ -66,7 +66,7 @@ signoff-eco: eco
 
 # power of each revision by group and kind, from its sign-off's power check
 POWER_FOLDERS = $(foreach name,dtt_sector dtt_sector_eco dtt_sector_veto dtt_sector_spare dtt_sector_metal dtt_sector_lp \
-	dtt_sector_fast,\
+	dtt_sector_fast dtt_sector_compact,\
 	build/signoff/$(name)/power)
 
 power-split:
@@ -125,25 +125,57 @@ ci-routed:
 ci-revisions:
 	$(MAKE) --no-print-directory -o veto-cases-check model-test veto-ci metal-ci lp-ci fast-ci
 
-# full sign-off from a clean checkout, the ECO, veto, spare, metal, lp and
-# fast revisions and the hand-off views included. Every part runs, and the target fails at the end if
-# any part failed.
-SIGNOFF_PARTS = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
+# full sign-off from a clean checkout
+# Every revision is built and signed off, with the hand-off views. The
+# released revisions from base to metal each start from the one before, and
+# the lp, fast and compact steppings from their own RTL, so the two groups
+# run side by side. The base layout, every patched source and the cases are
+# made first, because both groups read them. Each group runs its parts in
+# turn, and the target fails at the end if any part failed.
+SIGNOFF_RELEASED = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
 	views views-check eco-views eco-views-check \
 	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check \
 	signoff-spare spare-report spare-floorplan spare-equiv spare-equiv-netlist spare-checks spare-views spare-views-check \
 	signoff-metal metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
-	metal-views metal-views-check kitmodel-sim \
-	signoff-lp lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
+	metal-views metal-views-check kitmodel-sim
+SIGNOFF_STEPPINGS = signoff-lp lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
 	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells \
 	signoff-fast fast-spare-report fast-floorplan-check fast-equiv fast-equiv-lp fast-final-checks \
-	fast-gate-check fast-mutants fast34-lp-checks fast-views fast-views-check fast-power-cells power-split
+	fast-gate-check fast-mutants fast34-lp-checks fast-views fast-views-check fast-power-cells \
+	signoff-compact compact-spare-report compact-floorplan-check compact-equiv compact-final-checks \
+	compact-views compact-views-check compact-power-cells
+SIGNOFF_PARTS = $(SIGNOFF_RELEASED) $(SIGNOFF_STEPPINGS) power-split
+SIGNOFF_SOURCES = final $(VETO_SRC_DONE) $(METAL_SRC_DONE) $(LP_SRC_DONE) $(FAST_SRC_DONE) $(FAST34_SRC_DONE) \
+	$(ECO_CASES) $(FAST_WORKLOAD)
 
-signoff:
+SIGNOFF_GROUP_DIR = build/signoff/groups
+
+.PHONY: signoff-group
+
+# $(MAKE) signoff-group GROUP_PARTS=... runs the parts in turn and lists
+# those that failed in GROUP_FAILED.
+signoff-group:
 	@failed=""; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(GROUP_PARTS); do \
 		echo "== $$part $$(date -u +%H:%M:%S)"; \
 		$(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "$$failed" > $(GROUP_FAILED); \
+	[ -z "$$failed" ]
+
+signoff:
+	+@mkdir -p $(SIGNOFF_GROUP_DIR); \
+	echo "== sources $$(date -u +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES) || { echo "FAIL signoff: sources"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(SIGNOFF_RELEASED)" \
+		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/released.failed > $(SIGNOFF_GROUP_DIR)/released.log 2>&1 & released=$$!; \
+	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(SIGNOFF_STEPPINGS)" \
+		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/steppings.failed > $(SIGNOFF_GROUP_DIR)/steppings.log 2>&1 & steppings=$$!; \
+	wait $$released; wait $$steppings; \
+	cat $(SIGNOFF_GROUP_DIR)/released.log $(SIGNOFF_GROUP_DIR)/steppings.log; \
+	failed="$$(cat $(SIGNOFF_GROUP_DIR)/released.failed $(SIGNOFF_GROUP_DIR)/steppings.failed 2>/dev/null || echo 'a group without a verdict')"; \
+	echo "== power-split $$(date -u +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory power-split || failed="$$failed power-split"; \
+	failed="$$(echo $$failed)"; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $$failed"; exit 1; fi; \
 	echo "PASS signoff: $(SIGNOFF_PARTS)"
