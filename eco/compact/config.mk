@@ -8,9 +8,9 @@ export MACRO_ROWS_HALO_X = 1.08
 
 # timing repair
 # Hold is repaired 5 ps over the limit inside the block and 20 ps at the
-# inputs of clk. The inputs alone missed hold at sign-off with 20 ps
-# everywhere, and most of the 8,000 hold buffers that it placed served
-# endpoints with 30 ps or more at FF.
+# inputs of clk. With 20 ps everywhere only inputs missed hold at sign-off,
+# and 3,000 of the 8,100 hold buffers it placed fed only endpoints with 30 ps
+# or more at FF (run area-01).
 export HOLD_SLACK_MARGIN = 5
 export INPUT_HOLD_MARGIN_PS = 15
 export INPUT_HOLD_PORTS = trk_* halo_w_in_* halo_e_in_* $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_in[$(chain)])
