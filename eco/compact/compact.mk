@@ -9,9 +9,10 @@ COMPACT_VARIABLES = FAST_PNR_DIR=$(COMPACT_PNR_DIR) FAST_FLOW_CONFIG=eco/compact
 	FAST_MORE_FLOW_FILES="$(COMPACT_FLOW_FILES)" FAST_FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN_ARGS)"
 COMPACT_RESULTS = $(abspath $(COMPACT_PNR_DIR))/layout/results/asap7/$(DESIGN)/base
 
-.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-clocks \
+	compact-clock-gates
 
-compact-synth compact-floorplan compact-place compact-cts compact-route compact-final:
+compact-synth compact-floorplan compact-place compact-cts compact-route compact-final compact-clocks compact-clock-gates:
 	$(MAKE) --no-print-directory $(patsubst compact-%,fast-%,$@) $(COMPACT_VARIABLES)
 
 # spare cells, own checks, sign-off and hand-off views
@@ -36,7 +37,7 @@ signoff-compact:
 # measure
 # Cell area by kind, and the worst endpoints of a sign-off run by class,
 # timed by the open timer on sign-off's parasitics and constraints.
-COMPACT_MEASURE_DEF ?= $(COMPACT_RESULTS)/6_final.def
+COMPACT_MEASURE_DEF ?= $(abspath $(COMPACT_DIR))/spare/layout/results/asap7/$(DESIGN)/spare/6_final.def
 COMPACT_MEASURE_SIGNOFF ?= build/signoff/dtt_sector_compact
 COMPACT_MEASURE_ENDS = 3000
 
@@ -59,3 +60,16 @@ compact-measure-ends:
 compact-crossings:
 	$(PYTHON) eco/compact/measure/store_crossings.py --def $(COMPACT_MEASURE_DEF) \
 		--lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# halo link margins between two sectors of one database, by the open timer
+# on sign-off's parasitics and constraints
+.PHONY: compact-halo-link
+
+compact-halo-link:
+	for corner in fast typical slow; do \
+		SIGNOFF_DIR=$(abspath $(COMPACT_MEASURE_SIGNOFF)) REPORT_DEF=$(abspath $(COMPACT_MEASURE_DEF)) \
+		REPORT_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+			openroad -exit -no_splash -threads 4 eco/compact/measure/halo_link.tcl \
+			> $(COMPACT_MEASURE_SIGNOFF)/halo_link_$$corner.txt 2>&1 || exit 1; \
+		grep '^halo \(link_margin\|setup_input\|setup_output\|hold_input\)' $(COMPACT_MEASURE_SIGNOFF)/halo_link_$$corner.txt; \
+	done
