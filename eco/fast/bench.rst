@@ -163,6 +163,15 @@ run. The proof at 34 clocks does not close with it either (``INCONCLUSIVE``
 after 728 s, no relation found between the registers), so the proof and not
 the bench guards that clock.
 
+An induction proof shows that no reachable clock holds a snapshot clear of a
+bank together with a write to the same bank, in the RTL at 35 clocks and at
+34, so the mutant equals the RTL on every reachable state
+(``eco/fast/proofs/README.rst``, ``make fast-touch-proof``). It closes at
+depth 2 with 13 strengthening invariants of the framing, the lane gates and
+the bank selects, each proved with it, and fails at step 73 on a copy whose
+snapshot comes one clock earlier. The mutant stays a listed survivor of
+``make fast-mutants``, because the bench alone cannot reach that clock.
+
 Make targets
 ------------
 

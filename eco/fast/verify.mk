@@ -164,3 +164,19 @@ fast-mutants: $(FAST_SRC_DONE) $(FAST_WORKLOAD) | $(FAST_CASES)
 
 # the fast revision's part of continuous integration, RTL level only
 fast-ci: fast-model-test fast-cases-check fast-sim
+
+# first-touch map proof
+# No clock holds a snapshot clear of a bank and a write to the same bank,
+# which is the only clock where touch_clear_over_mark differs from the RTL.
+FAST_PROOF_DIR = build/fast/proof
+
+.PHONY: fast-touch-proof
+
+fast-touch-proof: $(FAST_SRC_DONE)
+	rm -rf $(FAST_PROOF_DIR)
+	mkdir -p $(FAST_PROOF_DIR)
+	sby -f -d $(FAST_PROOF_DIR)/prove eco/fast/proofs/touch_clear.sby prove > $(FAST_PROOF_DIR)/prove.log 2>&1; \
+	status=$$?; grep -h 'DONE\|summary' $(FAST_PROOF_DIR)/prove.log | tail -3; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FAST_PROOF_DIR)/prove/status; then \
+		echo "FAIL fast-touch-proof: see $(FAST_PROOF_DIR)/prove.log"; exit 1; fi; \
+	echo "PASS fast-touch-proof: no snapshot clear meets a write of the same bank"
