@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
-from floorplan import CORE_HEIGHT, CORE_WIDTH, MACRO_X_GRID, lef_sizes  # noqa: E402
+from floorplan import CORE_HEIGHT, CORE_WIDTH, MACRO_X_GRID, SLOT_MARGIN, lef_sizes  # noqa: E402
 
 UTILIZATION = (0.62, 0.64)
 CORE_TOLERANCE_UM = 0.3
@@ -118,6 +118,8 @@ def main():
                         help="track stores in facing pairs or at the side edges")
     parser.add_argument("--mirror-east", action="store_true",
                         help="hold every bundle in bit order and the east halo pins to the west's mirror")
+    parser.add_argument("--slot-margin", type=float, default=SLOT_MARGIN,
+                        help="free space at each end of a histogram pair's slot, as the floorplan script had it")
     args = parser.parse_args()
     core_wanted = tuple(args.core)
 
@@ -157,6 +159,17 @@ def main():
     misplaced = [n for n, c in hist.items()
                  if int((c[1] + sizes[c[0]][0] / 2 - core_x0) // quarter) != int(re.search(r"u_lane(\d+)", n).group(1))]
     check(not misplaced, f"histogram macros under their lanes ({len(misplaced)} elsewhere)")
+    # Each channel keeps its slot's width less both macros and margins, give
+    # or take the macro grid.
+    channel_min = core_width / 8 - 2 * sizes["fakeregfile_32x46"][0] - 2 * args.slot_margin - MACRO_X_GRID
+    channels = []
+    for lane in range(4):
+        for bank in range(2):
+            pair = sorted(c for n, c in hist.items() if re.search(rf"u_lane{lane}\..*u_ram_b{bank}_", n))
+            if len(pair) == 2:
+                channels.append(pair[1][1] - (pair[0][1] + sizes[pair[0][0]][0]))
+    check(len(channels) == 8 and min(channels) >= channel_min,
+          f"8 histogram channels of {min(channels, default=0):.2f} um or more ({channel_min:.2f} um wanted)")
     hist_y = min(c[2] for c in hist.values()) if hist else 0
     check(all(c[2] + sizes[c[0]][1] < hist_y for c in stores.values()),
           "track stores in the band below the histogram row")
