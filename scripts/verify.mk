@@ -127,33 +127,38 @@ ci-revisions:
 
 # full sign-off from a clean checkout
 # Every revision is built and signed off, with the hand-off views. The
-# released revisions from base to metal each start from the one before, and
-# the lp, fast and compact steppings from their own RTL, so the two groups
-# run side by side. The base layout, every patched source and the cases are
-# made first, because both groups read them. Each group runs its parts in
-# turn, and the target fails at the end if any part failed.
-SIGNOFF_RELEASED = signoff-full check-floorplan checks signoff-eco eco-count eco-equiv eco-checks \
-	views views-check eco-views eco-views-check \
-	signoff-veto veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check \
-	signoff-spare spare-report spare-floorplan spare-equiv spare-equiv-netlist spare-checks spare-views spare-views-check \
-	signoff-metal metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
-	metal-views metal-views-check kitmodel-sim
-SIGNOFF_STEPPINGS = signoff-lp lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
-	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells \
-	signoff-fast fast-spare-report fast-floorplan-check fast-equiv fast-equiv-lp fast-final-checks \
-	fast-gate-check fast-mutants fast34-lp-checks fast-views fast-views-check fast-power-cells \
-	signoff-compact compact-spare-report compact-floorplan-check compact-equiv compact-final-checks \
-	compact-views compact-views-check compact-power-cells
-SIGNOFF_PARTS = $(SIGNOFF_RELEASED) $(SIGNOFF_STEPPINGS) power-split
-SIGNOFF_SOURCES = final $(VETO_SRC_DONE) $(METAL_SRC_DONE) $(LP_SRC_DONE) $(FAST_SRC_DONE) $(FAST34_SRC_DONE) \
+# patched sources, the cases and every database are made first, the released
+# chain (base to metal) beside the lp, fast and compact steppings. Two groups
+# then run side by side, each with four sign-offs and then its share of the
+# other parts, and the power split comes last. Two sign-offs at once must
+# stay under the machine's memory: at the default core count two of them
+# took all 47 GB and one was stopped, and at SIGNOFF_JOBS cores each they
+# took 37 GB. The target fails at the end if any part failed.
+SIGNOFF_JOBS = 6
+SIGNOFF_SOURCES = $(VETO_SRC_DONE) $(METAL_SRC_DONE) $(LP_SRC_DONE) $(FAST_SRC_DONE) $(FAST34_SRC_DONE) \
 	$(ECO_CASES) $(FAST_WORKLOAD)
-
+SIGNOFF_RELEASED_BUILDS = final eco veto spare metal
+SIGNOFF_STEPPING_BUILDS = lp-spare fast-spare compact-spare
+SIGNOFF_FIRST = signoff-full signoff-eco signoff-veto signoff-spare \
+	check-floorplan checks eco-count eco-equiv eco-checks views views-check eco-views eco-views-check \
+	veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check \
+	spare-report spare-floorplan spare-equiv spare-equiv-netlist spare-checks spare-views spare-views-check \
+	metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
+	metal-views metal-views-check kitmodel-sim
+SIGNOFF_SECOND = signoff-metal signoff-lp signoff-fast signoff-compact \
+	lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
+	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells \
+	fast-spare-report fast-floorplan-check fast-equiv fast-equiv-lp fast-final-checks \
+	fast-gate-check fast-mutants fast34-lp-checks fast-views fast-views-check fast-power-cells \
+	compact-spare-report compact-floorplan-check compact-equiv compact-final-checks \
+	compact-views compact-views-check compact-power-cells
+SIGNOFF_PARTS = $(SIGNOFF_FIRST) $(SIGNOFF_SECOND) power-split
 SIGNOFF_GROUP_DIR = build/signoff/groups
 
 .PHONY: signoff-group
 
-# $(MAKE) signoff-group GROUP_PARTS=... runs the parts in turn and lists
-# those that failed in GROUP_FAILED.
+# $(MAKE) signoff-group GROUP_PARTS=... GROUP_FAILED=FILE runs the parts in
+# turn and writes those that failed to FILE.
 signoff-group:
 	@failed=""; \
 	for part in $(GROUP_PARTS); do \
@@ -163,19 +168,32 @@ signoff-group:
 	echo "$$failed" > $(GROUP_FAILED); \
 	[ -z "$$failed" ]
 
+# $(call signoff_together,NAME,PARTS,NAME,PARTS,FLAGS) runs two groups side by
+# side, and prints their logs when both have ended.
+define signoff_together
+	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(2)" $(5) \
+		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/$(1).failed > $(SIGNOFF_GROUP_DIR)/$(1).log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(4)" $(5) \
+		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/$(3).failed > $(SIGNOFF_GROUP_DIR)/$(3).log 2>&1 & second=$$!; \
+	wait $$first; wait $$second; \
+	cat $(SIGNOFF_GROUP_DIR)/$(1).log $(SIGNOFF_GROUP_DIR)/$(3).log; \
+	for group in $(1) $(3); do \
+		[ -f $(SIGNOFF_GROUP_DIR)/$$group.failed ] || echo " $$group" > $(SIGNOFF_GROUP_DIR)/$$group.failed; \
+		failed="$$failed $$(cat $(SIGNOFF_GROUP_DIR)/$$group.failed)"; \
+	done
+endef
+
 signoff:
-	+@mkdir -p $(SIGNOFF_GROUP_DIR); \
+	+@rm -rf $(SIGNOFF_GROUP_DIR); mkdir -p $(SIGNOFF_GROUP_DIR); failed=""; \
 	echo "== sources $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_SOURCES) || { echo "FAIL signoff: sources"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(SIGNOFF_RELEASED)" \
-		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/released.failed > $(SIGNOFF_GROUP_DIR)/released.log 2>&1 & released=$$!; \
-	$(MAKE) --no-print-directory signoff-group GROUP_PARTS="$(SIGNOFF_STEPPINGS)" \
-		GROUP_FAILED=$(SIGNOFF_GROUP_DIR)/steppings.failed > $(SIGNOFF_GROUP_DIR)/steppings.log 2>&1 & steppings=$$!; \
-	wait $$released; wait $$steppings; \
-	cat $(SIGNOFF_GROUP_DIR)/released.log $(SIGNOFF_GROUP_DIR)/steppings.log; \
-	failed="$$(cat $(SIGNOFF_GROUP_DIR)/released.failed $(SIGNOFF_GROUP_DIR)/steppings.failed 2>/dev/null || echo 'a group without a verdict')"; \
+	echo "== databases $$(date -u +%H:%M:%S)"; \
+	$(call signoff_together,released-builds,$(SIGNOFF_RELEASED_BUILDS),stepping-builds,$(SIGNOFF_STEPPING_BUILDS),); \
+	echo "== sign-off $$(date -u +%H:%M:%S)"; \
+	$(call signoff_together,first,$(SIGNOFF_FIRST),second,$(SIGNOFF_SECOND),SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)"); \
 	echo "== power-split $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory power-split || failed="$$failed power-split"; \
 	failed="$$(echo $$failed)"; \
+	echo "== end $$(date -u +%H:%M:%S)"; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $$failed"; exit 1; fi; \
 	echo "PASS signoff: $(SIGNOFF_PARTS)"
