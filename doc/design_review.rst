@@ -617,3 +617,61 @@ mode at SS.
        notes.
      - scan shift through all 17 chains on the fast database, with the
        traced lengths and inversions in the integration notes
+
+Compact revision
+----------------
+
+The plan of the compact revision (the fast RTL in an outline of its own) was
+reviewed before its first layout. DR-60 to DR-63 were found there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-60
+     - The cell area to recover (about 300 um2) was taken from the fast
+       database, but routed cells grow as the core shrinks (about 0.42 um2
+       per um2 of core in closure-02). A die of 25,000 um2 with 300 um2
+       recovered would land near 64.8% utilization, above the floorplan
+       band, and the outline would be fixed before any compact layout
+       existed.
+     - high
+     - A trial layout of the compact floorplan with the recovery settings,
+       in a core at the goal, gives the cell area, and the outline is
+       fixed from it.
+     - the trial layouts of run compact-01; the floorplan check and die
+       area of ``dtt_sector_compact``
+   * - DR-61
+     - Sizing clock gates by their fanout would make each of the 40
+       register-file port gates, which drive one 25 fF clock pin with a
+       227 ps transition limit, an ``ICGx1``, about 300 ps of transition
+       at SS.
+     - medium
+     - Gates and tree cells are sized by load and the sink's transition
+       limit, and the port gates are not downsized.
+     - sign-off's slew check at SS; the compact clock-gate report
+   * - DR-62
+     - With the base's halo pin order both edges hold ``in_data``,
+       ``in_valid``, ``out_data`` and ``out_valid`` from the bottom, so
+       ``halo_e_out_data[i]`` of one sector sits 113 slots above
+       ``halo_w_in_data[i]`` of its neighbour, and the two bundles of every
+       junction cross.
+     - medium
+     - The east edge mirrors the west, so each output lies level with the
+       neighbour's input. No pin table is frozen against the base.
+     - the floorplan check on ``compact`` (bundles in bit order, each west
+       halo pin level with its mirrored east pin); integration notes, ring
+       wiring
+   * - DR-63
+     - A serial ``make signoff`` already took 243.9 minutes for seven
+       configurations, and an eighth makes about 300. Nothing showed how
+       much can overlap on 15 cores and 47 GB.
+     - low
+     - A measured trial of two sign-offs side by side decides the overlap,
+       and the release run states its measured time.
+     - the trial's record; the release run's record

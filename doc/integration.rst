@@ -13,7 +13,9 @@ clock tree buffers (see the specification, Revisions). The lp revision is a
 later full-mask stepping with the metal revision's function and clock gates,
 placed and routed again on the same floorplan (see lp revision below), and
 the fast revision is its speed grade for 35 clocks per crossing at 712 ps (see
-fast revision below). Figures below come
+fast revision below). The compact revision has the fast revision's function
+in a smaller outline of its own, with the east halo pins mirrored, for a ring
+that is laid out again (see compact revision below). Figures below come
 from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
 05521bc, which signed off the base and ECO databases. Its base is the layout
 of congestion-01, and its ECO database was made from that base by ECO round 1
@@ -166,15 +168,88 @@ same largest frame length, because each sector expects its neighbours' halo
 words at E+9 and E+10 of its own frame. At starts 35 clocks apart an earlier
 revision times out every frame at 34 clocks, one clock before a fast
 sector, so a ring must not mix fast sectors with sectors of another
-revision. The halo link's margins were measured on the base revision's
-clock tree (see Halo link timing) and have not been measured again for the
-fast revision's tree and period. The link must be timed as a single-cycle
-path at 712 ps with the fast views.
+revision. The halo link's margins of two fast sectors, measured as in Halo
+link timing on the database and parasitics of fast-01
+(``eco/compact/measure/halo_link.tcl``, run after the release of the fast
+revision), are 42.9 ps at FF, 59.2 ps at TT and 80.2 ps at SS before the
+link's wire, and the halo input and output paths keep +37.3 ps and
++66.4 ps of setup at SS. The link must be timed as a single-cycle path at
+712 ps with the fast views.
 
 At 712 ps the clock runs slightly faster than 35 times the crossing rate
 (712.88 ps), so a crossing lasts 35.04 clocks. The system's clock is expected
 to be locked to the crossing rate, at 712.88 ps or slower, and the 712 ps of
 sign-off leaves that margin.
+
+compact revision
+----------------
+
+The compact revision is the fast revision's function in an outline of its
+own, for a chip whose ring is laid out again (see the specification,
+Revisions). Its abstract LEF (``make compact-views``) has a die of
+187.056 x 133.38 um, against 190.512 x 136.08 um for the other revisions,
+so it cannot replace them in a released ring. Its pins are on the same
+sides as before and every bundle keeps its bit order, but the east edge
+mirrors the west:
+
+=============== ============================== ==============================
+Slots, from the West edge                      East edge
+bottom
+=============== ============================== ==============================
+1 to 112        ``halo_w_in_data[0:111]``      ``halo_e_out_data[0:111]``
+113             ``halo_w_in_valid``            ``halo_e_out_valid``
+114 to 225      ``halo_w_out_data[0:111]``     ``halo_e_in_data[0:111]``
+226             ``halo_w_out_valid``           ``halo_e_in_valid``
+=============== ============================== ==============================
+
+The 226 pins of each edge lie between 60.308 and 90.812 um from the die's
+bottom, 0.1355 um apart, alternately on M4 and M6, and each east pin has
+the same height and layer as the west pin it faces. With two compact
+sectors abutted, ``halo_e_out_data[i]`` of sector s lies level with
+``halo_w_in_data[i]`` of sector s+1, and ``halo_w_out_data[i]`` of sector
+s+1 with ``halo_e_in_data[i]`` of sector s, so every junction wires
+straight across without the crossing of the two 113-wire bundles that the
+released pin order gives. The ring closure from sector 9 to sector 1 is
+chip wiring, as before. Figures from its sign-off run compact-01, against
+the fast revision's:
+
+=================================== ============= ===============
+Figure                              fast, 712 ps  compact, 712 ps
+=================================== ============= ===============
+setup slack, func at SS             +16.5 ps      +28.3 ps
+hold slack, func at FF              +2.3 ps       +4.8 ps
+``clk`` mean arrival at SS          253.0 ps      249.1 ps
+clock insertion at SS               292.4 ps      286.0 ps
+clock skew at the registers         33.2 ps       30.6 ps
+port register skew, ``clk``         19.0 ps       13.0 ps
+static drop, VDD and VSS            0.46%, 0.33%  0.39%, 0.40%
+power on the workload               70.5 mW       69.8 mW
+utilization                         61.91%        62.59%
+scan registers, chains              15,208, 17    15,208, 17
+=================================== ============= ===============
+
+The halo links between two compact sectors, measured as in Halo link timing
+on the database and parasitics of compact-01 (``make compact-halo-link``):
+
+================================================ ========= ========= =========
+Halo link of two compact sectors (compact-01)    FF        TT        SS
+================================================ ========= ========= =========
+hold slack at the halo input registers, inputs   -2.3 ps   -5.2 ps   -11.8 ps
+undriven
+earliest halo output change after the mean       44.8 ps   59.4 ps   84.8 ps
+clock arrival, 5 fF load
+hold margin of the link, before its wire         42.4 ps   54.2 ps   72.9 ps
+setup slack of the halo input paths              +126.5 ps +94.4 ps  +28.3 ps
+setup slack of the halo output paths             +136.4 ps +114.8 ps +67.0 ps
+================================================ ========= ========= =========
+
+For two compact sectors whose ``clk`` ports switch together the fast corner
+binds hold: a sector's ``clk`` may arrive at most 42.4 ps after its
+neighbour's, plus the link wire's minimum delay. A compact ring must not mix
+in sectors of another revision, whose outline, pins and tree differ. The
+scan chains hold 15,208 registers, the ``clk`` chains 911 to 918 and the
+``pclk`` chain 589 (``make compact-final-checks`` writes them to
+``build/compact/checks/scan/chains.txt``).
 
 Sector ring
 -----------

@@ -82,6 +82,16 @@ In ``func`` mode every output of the fast revision equals the lp revision's
 in every clock, except ``apb_prdata`` in a read of ``ID``, up to the first
 clock that is the 35th clock of an open frame and has no start.
 
+The compact revision is the fast revision in an outline of its own, for a
+chip whose sector ring is laid out again. It is a further full-mask stepping
+built from the fast RTL, unchanged, through synthesis and layout in a die of
+at most 25,000 um2, so its function, ports, register map and ``ID`` are the
+fast revision's. Its pins are on the same sides and in the same bit order,
+except that the east edge mirrors the west: ``halo_e_out_*`` lie at the low
+end of the east edge and ``halo_e_in_*`` above them, so that each output
+lies level with the east neighbour's input of the same bit. Its scan chains
+are its own and are given in the integration notes.
+
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 Revision Database             ``clk``  Frequency Clocks    Pair tests   Largest   Latency   ``ID``
                                                  per       per crossing latency   limit     revision
@@ -94,6 +104,7 @@ spare    spare database       734 ps   1.363 GHz 34        340          50 clock
 metal    metal database       734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 lp       lp database          734 ps   1.363 GHz 34        340          50 clocks 53 clocks 3
 fast     fast database        712 ps   1.403 GHz 35        350          51 clocks 53 clocks 4
+compact  compact database     712 ps   1.403 GHz 35        350          51 clocks 53 clocks 4
 ======== ==================== ======== ========= ========= ============ ========= ========= ========
 
 Pair tests per crossing and the largest decision latency are measured by the
@@ -107,7 +118,9 @@ spare-01 and metal-01. The lp revision is held to the same bounds, and its
 row gives the figures of its sign-off run lp-01. The fast revision is held to
 at least 350 pair tests and at most 53 clocks, and until its sign-off run has
 measured them its row gives the figures that its schedule sets, ``T x S`` and
-16 + S at S = 35. Latency counts clocks from the crossing's last track word
+16 + S at S = 35. The compact revision runs the fast revision's bench and is
+held to the same bounds, and its row gives the figures of its sign-off run
+compact-01. Latency counts clocks from the crossing's last track word
 to ``dec_valid``.
 
 Data flow

@@ -32,3 +32,14 @@ signoff-11,2026-12-26,b932432,sign-off,16.7,0,4.7,14,0,15053,81618
 speed-01,2026-12-26,0430fe8,sign-off timing of the lp database at 712 ps,-5.3,-13.5,4.7,14,0,,
 fast-01,2026-12-26,08314a9,sign-off,16.5,0,2.3,28,0,15189,82128
 signoff-12,2026-12-27,08314a9,sign-off,16.5,0,2.3,28,0,15189,82128
+area-01-h10,2026-12-27,490c68d,sign-off timing of a fast trial with a hold margin of 10 ps,26.2,,-1.0,,,14857,
+area-01-h5,2026-12-27,490c68d,sign-off timing of a fast trial with a hold margin of 5 ps,25.4,,1.8,,,14778,
+area-01-s20,2026-12-27,490c68d,sign-off timing of a fast trial with a setup margin of 20 ps,28.4,,3.5,,,15101,
+area-01-h10s20,2026-12-27,490c68d,sign-off timing of a fast trial with both margins cut,26.9,,6.5,,,14785,
+compact-t1,2026-12-27,uncommitted,sign-off timing of a compact trial with the fast flow's margins,21.5,,-1.7,18,,15153,
+compact-t3,2026-12-27,uncommitted,sign-off timing of a compact trial (hold 10 ps setup 25 ps),28.9,,5.4,23,,14858,
+compact-t4,2026-12-27,uncommitted,sign-off timing of a compact trial (hold 5 ps and 25 ps more at the inputs),7.6,,3.3,15,,14914,
+compact-t6,2026-12-27,uncommitted,sign-off timing of a compact trial (t4 with rows 1.08 um from the register files),19.0,,5.6,9,,14797,
+compact-t7,2026-12-27,uncommitted,sign-off timing of a compact trial (t6 with 15 ps more at the inputs),22.8,,0.8,9,,14766,
+compact-t9,2026-12-27,8f0da89,sign-off timing of the compact trial that was taken (histogram channels of the released width),28.1,,5.6,10,,14698,
+compact-01,2026-12-27,83213f5,sign-off,28.3,0,4.8,10,0,14760,77130

@@ -22,9 +22,11 @@ signoff-07 rebuilt unchanged.
 
 ## Revisions
 
-Seven routed databases are delivered, all with the same outline (die
-190.512 x 136.08 um) and pins. The first five share their clock tree
-buffers, and the lp and fast revisions are placed and routed again:
+Eight routed databases are delivered. The first seven have the same outline
+(die 190.512 x 136.08 um) and pins, the first five share their clock tree
+buffers, and the lp and fast revisions are placed and routed again. The
+compact revision is the fast revision in its own die of 187.056 x 133.38 um
+with the east halo pins mirrored:
 
 | revision | database | RTL | clk | clocks per crossing | pair tests per crossing | largest latency | `ID` |
 |---|---|---|---|---|---|---|---|
@@ -35,6 +37,7 @@ buffers, and the lp and fast revisions are placed and routed again:
 | metal | `build/metal/layout/.../metal/6_final.*` | the veto revision's with `eco/metal/rtl.patch` | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A03 |
 | lp | `build/lp/spare/layout/.../spare/6_final.*` | the metal revision's with `eco/lp/rtl.patch` | 734 ps, 1.363 GHz | 34 | 340 | 50 clocks | 0x4454_0A03 |
 | fast | `build/fast/spare/layout/.../spare/6_final.*` | the lp revision's with `eco/fast/rtl.patch` | 712 ps, 1.403 GHz | 35 | 350 | 51 clocks | 0x4454_0A04 |
+| compact | `build/compact/spare/layout/.../spare/6_final.*` | the fast revision's | 712 ps, 1.403 GHz | 35 | 350 | 51 clocks | 0x4454_0A04 |
 
 Throughput and latency are measured by the testbench's workload runs in
 sign-off. The base was repaired with 40 ps of setup margin, so it already met
@@ -96,9 +99,40 @@ reset now gated too, the fast layout meets 712 ps with 16.5 ps to spare
 The fast revision drawn by `make fast-picture` from the database of
 fast-01, with its 442 clock gates and its spare cells enlarged.
 
+The compact revision is the fast revision's RTL, unchanged, in an outline of
+its own for a ring that is laid out again (specification, Revisions;
+[eco/compact/compact.rst](eco/compact/compact.rst)). Its die of
+187.056 x 133.38 um (24,949.5 um2) is 3.8% smaller. The four track stores
+stand at the west and east edges of the core with their pins facing the
+logic, so no bundle crosses them, and the east halo pins mirror the west so
+that abutted sectors wire straight across. Hold is repaired 5 ps over the
+limit inside the block and 20 ps at the link inputs, whose budgets refer to
+a register that moves after routing, which took 428 um2 of cells off
+against fast ([runs/area-01.rst](runs/area-01.rst),
+[runs/compact-01.rst](runs/compact-01.rst)). It meets 712 ps with 28.3 ps
+to spare at 62.6% utilization.
+
+![compact revision, clock gates and spare cells enlarged](doc/layout_compact.png)
+
+The compact revision drawn by `make compact-picture` from the database of
+compact-01, with its 442 clock gates and its spare cells enlarged.
+
 ## Status
 
-All seven revisions give **SIGNOFF PASS** with the release bars, and release
+The compact revision gives **SIGNOFF PASS** in its record run compact-01
+(`make signoff-compact SIGNOFF_FLAGS="--record -j 6"` at commit `83213f5`,
+[runs/compact-01.rst](runs/compact-01.rst)), and its own checks pass: clock
+insertion, SLVT share, scan shift through every chain, the four-state run,
+the floorplan check with its outline and pin order, the spare report, the
+equivalence of the final netlist with spares and the fast RTL, and the views
+check. Its global routing ends 10 tracks over, listed in `signoff/pending`.
+Release 1.5, one `make signoff SIGNOFF_FLAGS=--release` over the eight
+configurations from a clean checkout, has not been run yet, so the compact
+revision is not released. `make signoff` now runs two sign-offs side by side
+(see [runs/overlap-01.rst](runs/overlap-01.rst)); its time is estimated at
+about 200 minutes and has not been measured.
+
+All seven released revisions give **SIGNOFF PASS** with the release bars, and release
 1.4 is made (see Releases) with three listed misses of the lp and fast
 revisions. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
 commit `08314a9` (run signoff-12, [runs/signoff-12.rst](runs/signoff-12.rst))
@@ -136,27 +170,27 @@ over track stores 1 and 2 after three attempts to clear them), and one of the
 clock it changes, so `make fast-mutants` fails; all three stand in
 `signoff/pending`.
 
-| target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | fast, 712 ps | state |
-|---|---|---|---|---|---|---|---|---|---|
-| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | +16.5 ps | met |
-| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | +2.3 ps at FF | met |
-| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | crossings pass, shift setup +852.3 ps | met |
-| port budgets | 45% track in, 50% decision out, 65% halo, 40% APB | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | met |
-| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | 292.4 ps (own check) | met |
-| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | 19.0 ps | met |
-| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | 9.1% | met |
-| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | 61.9% with spares, below the band (pending) | met; lp and fast missed |
-| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | 0, DRC and LVS pass; global route 28 tracks over (pending) | met; lp and fast missed |
-| static IR drop | at most 3% per rail | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 0.45% VDD, 0.48% VSS | 0.46% VDD, 0.33% VSS | met |
-| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | 70.5 mW (goal 135); cells 24.8 mW (goal 28.0) | estimate |
-| decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | 50 | 51 | met |
-| pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 350 (35 clocks) | met |
-| instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | met |
-| ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | with the fast RTL; fast RTL at 34 clocks with the lp RTL | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | 93.3%, 100%; 28 of 29 on the changed lines (pending) | met; one fast survivor of the changed lines |
-| coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | met |
-| hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
+| target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | fast, 712 ps | compact, 712 ps | state |
+|---|---|---|---|---|---|---|---|---| --- |---|
+| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | +16.5 ps | +28.3 ps | met |
+| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | +2.3 ps at FF | +4.8 ps at FF | met |
+| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | crossings pass, shift setup +852.3 ps | crossings pass, shift setup +931.1 ps | met |
+| port budgets | 45% track in, 50% decision out, 65% halo, 40% APB | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | met |
+| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | 292.4 ps (own check) | 286.0 ps (own check) | met |
+| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | 19.0 ps | 13.0 ps | met |
+| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | 9.1% | 8.8% | met |
+| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | 61.9% with spares, below the band (pending) | 62.6% with spares, 1.402:1, own outline of 24,950 um2 (at most 25,000) | met; lp and fast missed |
+| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | 0, DRC and LVS pass; global route 28 tracks over (pending) | 0, DRC and LVS pass; global route 10 tracks over (pending) | met; lp, fast and compact missed |
+| static IR drop | at most 3% per rail | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 0.45% VDD, 0.48% VSS | 0.46% VDD, 0.33% VSS | 0.39% VDD, 0.40% VSS | met |
+| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | 70.5 mW (goal 135); cells 24.8 mW (goal 28.0) | 69.8 mW (goal 135); cells 24.1 mW (goal 28.0) | estimate |
+| decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | 50 | 51 | 51 | met |
+| pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 350 (35 clocks) | 350 (35 clocks) | met |
+| instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | met |
+| ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | with the fast RTL; fast RTL at 34 clocks with the lp RTL | with the fast RTL | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | 93.3%, 100%; 28 of 29 on the changed lines (pending) | 93.3%, 100% | met; one fast survivor of the changed lines |
+| coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | SIGNOFF PASS (compact-01, record run); release bars not yet run | met; compact not yet released |
+| hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop are estimates. The register files have only the kit's
 placeholder Liberty power, a fixed energy on every edge of their two clocks
@@ -199,9 +233,19 @@ proof covers after reads only, and both rest on the rule that read data are
 used only in the clock after a read, which simulation checks. In the fast
 revision hold at FF has only +2.3 ps of slack, at a halo input, and the mean
 clock arrival is 9.6 ps later than in lp, so fast sectors must not share a
-ring with sectors of another revision; its own endpoint report reads the
-worst tester compare 4.4 ps below sign-off's figure, a difference that was
-not traced.
+ring with sectors of another revision. Its endpoint report, run in the
+layout tool, read the worst tester compare 4.4 ps below sign-off's figure,
+because that tool's delay calculator counts two gate inputs on one net as
+switching together ([runs/area-01.rst](runs/area-01.rst)); the compact
+revision's report uses the open timer and agrees with sign-off. The fast
+mutant that survives is proved to change nothing on any reachable state
+(`make fast-touch-proof`), but the bench still cannot see it.
+In the compact revision the extra hold margin at the link inputs costs setup
+there (its worst setup path, +28.3 ps, is a halo input with three hold
+buffers), no clock gate or tree cell was resized, the spread of its results
+with the placer's seed is unknown, and the layout tool's drop analysis warns
+that part of the supply pin metal of track store 0 is not joined, which
+sign-off's grid check does not report.
 
 ## Releases
 
@@ -239,6 +283,7 @@ documents, run records and the pending list, and one report recipe that
 | [eco/metal/round.rst](eco/metal/round.rst) | metal round: plan, spares used, count, masks, timing, equivalence |
 | [eco/lp/lp.rst](eco/lp/lp.rst), [eco/lp/rtl.rst](eco/lp/rtl.rst) | lp revision: gates by group, power, timing, spares, proofs, sign-off; its RTL patch and tests |
 | [eco/fast/fast.rst](eco/fast/fast.rst), [eco/fast/rtl.rst](eco/fast/rtl.rst), [eco/fast/bench.rst](eco/fast/bench.rst) | fast revision: timing classes and fixes, gates, layout, power, proofs, sign-off; its RTL patch; its bench runs, cases and mutants |
+| [eco/compact/compact.rst](eco/compact/compact.rst) | compact revision: outline and floorplan, cell area by kind, timing, clocks, power, proofs, sign-off, make targets |
 | [runs/](runs/README.rst) | table and records of the layout and sign-off runs |
 | [tools/](tools/README.rst) | the synthesis, layout, simulation and equivalence tools, their versions and the steps they run |
 
@@ -246,12 +291,13 @@ documents, run records and the pending list, and one report recipe that
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator,
-KLayout, Python 3 with pytest and KLayout's module, and the tools listed in
-[tools/README.rst](tools/README.rst).
+KLayout, Python 3 with pytest and KLayout's module, OpenROAD's own timer for
+the measure scripts, SymbiYosys with Yices for `make fast-touch-proof`, and
+the tools listed in [tools/README.rst](tools/README.rst).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, case check, the veto and metal revisions' model tests, case checks and benches on the patched RTL, the lp revision's bench, gate checkers and lockstep run, the fast revision's model tests, case check and bench, sign-off lock, design, bench, coverage and mutants, synthesis and layout to GDS, the early and layout sign-off gates, the floorplan check and equivalence |
+| `make ci` | the test command: the case checks, then side by side the base's synthesis and layout to GDS with the early and layout sign-off gates, the floorplan check and equivalence; sign-off's lock, design, bench, coverage and mutant checks; and the model tests with the veto, metal, lp and fast revisions' RTL parts (model tests, case checks, benches, the lp gate checkers and lockstep run) |
 | `make sim` | the bench on the RTL, every run |
 | `make final` | synthesis and layout of the base to GDS in `build/` |
 | `make eco` | the ECO rounds on the base's routed database |
@@ -265,10 +311,14 @@ KLayout, Python 3 with pytest and KLayout's module, and the tools listed in
 | `make fast-sim`, `make fast-gate-check`, `make fast-mutants`, `make fast34-lp-checks` | the fast revision's bench on its RTL, with the gate monitors bound in, the mutants of its changed lines, and the lp revision's checks on the fast RTL built at 34 clocks |
 | `make fast-measure` | the lp database timed at 712 ps by sign-off's timing, with its endpoints by class |
 | `make fast-final`, `make fast-spare`, `make signoff-fast` | the fast revision from synthesis to GDS on the released floorplan, its spare stage and its sign-off |
+| `make fast-touch-proof` | the induction proof that no snapshot clear meets a write of the same bank |
+| `make compact-final`, `make compact-spare`, `make signoff-compact` | the compact revision from synthesis to GDS in its own outline, its spare stage and its sign-off |
+| `make compact-final-checks`, `make compact-floorplan-check`, `make compact-equiv`, `make compact-power-cells` | the compact revision's own checks, floorplan check, equivalence with the fast RTL and standard-cell power bound |
+| `make compact-area`, `make compact-halo-link`, `make compact-measure-ends` | cell area by kind, the halo link margins between two compact sectors, and the worst endpoints by class |
 | `make kitmodel-sim` | the released benches with register-file models that follow the kit on an edge without a read |
-| `make views`, `make eco-views`, `make veto-views`, `make spare-views`, `make metal-views`, `make lp-views`, `make fast-views` | hand-off views of each revision: GDS, DEF, abstract LEF, Liberty and SPEF at three corners, netlist, SDC for each mode and corner |
+| `make views`, `make eco-views`, `make veto-views`, `make spare-views`, `make metal-views`, `make lp-views`, `make fast-views`, `make compact-views` | hand-off views of each revision: GDS, DEF, abstract LEF, Liberty and SPEF at three corners, netlist, SDC for each mode and corner |
 | `make views-check` and the same for each revision (`make eco-views-check` and so on) | the views' port arcs against the routed block at each corner |
-| `make signoff` | all seven revisions from synthesis to GDS, the seven sign-off configurations, the own checks, the ECO counts, the spare and metal checks, the lp and fast benches, equivalence proofs and power bounds, the views and the power split |
+| `make signoff` | all eight revisions from synthesis to GDS, then the eight sign-off configurations in two groups side by side, the own checks, the ECO counts, the spare and metal checks, the lp and fast benches, equivalence proofs and power bounds, the views and the power split |
 
 `build/` may be a link to a cache folder. Every stage is keyed on the content
 of its inputs, so it is redone exactly when one of them changes, and
