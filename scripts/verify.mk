@@ -135,8 +135,10 @@ ci-revisions:
 # took all 47 GB and one was stopped, and at SIGNOFF_JOBS cores each they
 # took 37 GB. The target fails at the end if any part failed.
 SIGNOFF_JOBS = 6
+# The spare stages of both groups read the base's copy of the flow, so it is
+# made here too.
 SIGNOFF_SOURCES = $(VETO_SRC_DONE) $(METAL_SRC_DONE) $(LP_SRC_DONE) $(FAST_SRC_DONE) $(FAST34_SRC_DONE) \
-	$(ECO_CASES) $(FAST_WORKLOAD)
+	$(ECO_CASES) $(FAST_WORKLOAD) layout-copy
 SIGNOFF_RELEASED_BUILDS = final eco veto spare metal
 SIGNOFF_STEPPING_BUILDS = lp-spare fast-spare compact-spare
 SIGNOFF_FIRST = signoff-full signoff-eco signoff-veto signoff-spare \
