@@ -8,7 +8,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).parent))
-from floorplan import CORE_HEIGHT, CORE_WIDTH, MACRO_X_GRID, SLOT_MARGIN, lef_sizes  # noqa: E402
+from floorplan import MACRO_X_GRID, add_outline_options, lef_sizes  # noqa: E402
 
 UTILIZATION = (0.62, 0.64)
 CORE_TOLERANCE_UM = 0.3
@@ -112,14 +112,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--reset-registers", required=True,
                         help="registers known after a reset, one name a line")
-    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
-                        default=(CORE_WIDTH, CORE_HEIGHT), help="outline of the revision, core size in um")
-    parser.add_argument("--stores", choices=("channels", "edges"), default="channels",
-                        help="track stores in facing pairs or at the side edges")
-    parser.add_argument("--mirror-east", action="store_true",
-                        help="hold every bundle in bit order and the east halo pins to the west's mirror")
-    parser.add_argument("--slot-margin", type=float, default=SLOT_MARGIN,
-                        help="free space at each end of a histogram pair's slot, as the floorplan script had it")
+    add_outline_options(parser)
     args = parser.parse_args()
     core_wanted = tuple(args.core)
 

@@ -257,11 +257,8 @@ def place_pins(ports, die_width, die_height, core, width, bands, mirror_east):
     return lines
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
+# The floorplan check takes the same options, so that it holds what was drawn.
+def add_outline_options(parser):
     parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         default=(CORE_WIDTH, CORE_HEIGHT), help="core size in um")
     parser.add_argument("--stores", choices=("channels", "edges"), default="channels",
@@ -270,6 +267,14 @@ def main():
                         help="east halo pins in the mirrored order of the west")
     parser.add_argument("--slot-margin", type=float, default=SLOT_MARGIN,
                         help="free space at each end of a histogram pair's slot, in um")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    add_outline_options(parser)
     args = parser.parse_args()
 
     width, height = args.core

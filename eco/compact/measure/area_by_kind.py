@@ -5,6 +5,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
+from floorplan import lef_sizes as lef_outlines  # noqa: E402
+
 # kinds in the order of the table
 # The floorplan check counts every kind but fill and decap.
 KINDS = [
@@ -59,15 +63,7 @@ def fail(text):
 
 
 def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
-                sizes[name] = float(words[1]) * float(words[3])
+    sizes = {name: width * height for name, (width, height) in lef_outlines(paths).items()}
     if not sizes:
         fail(f"no cell sizes in {' '.join(paths)}")
     return sizes
