@@ -174,15 +174,16 @@ trimmed), whose extra hold margin put three hold buffers on it::
                              -0.0180    0.9045   library setup time
                                         0.0283   slack (MET)
 
-The worst hold path at FF is a scan link inside lane 1's histogram update
-(``timing/func/FF/hold.rpt``)::
+The worst hold path at FF is a scan link from a halo output register to the
+frame control (``timing/func/FF/hold.rpt``, +4.8 ps)::
 
-    Startpoint: u_lane1.u_hist.write_pick[1]$_DFF_P_
-    Endpoint: u_lane1.u_hist.write_pick[5]$_DFF_P_
-                    0.0142    0.0001    0.1657 v u_lane1.u_hist.write_pick[5]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
-                    0.0203    0.0014    0.1603 ^ u_lane1.u_hist.write_pick[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-                              0.0080    0.1683   clock uncertainty
-                              0.0080    0.1608   library hold time
+    Startpoint: u_scan.halo_w_out_data[76]$_SDFF_PP0_
+    Endpoint: u_frame.live_pipe[3]$_SDFF_PP0_
+                    0.0114    0.0007    0.1364 ^ u_scan.halo_w_out_data[76]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_SL)
+                    0.0152    0.0001    0.1622 v u_frame.live_pipe[3]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)
+                    0.0175    0.0021    0.1583 ^ u_frame.live_pipe[3]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+                              0.0080    0.1663   clock uncertainty
+                              0.0071    0.1575   library hold time
 
 No ECO stage was needed, since sign-off found no violation on the routed
 database.

@@ -125,8 +125,10 @@ histogram loop             +52.19 ps    +4.94 ps
 pair ring and sequencer    +56.90 ps    +7.26 ps
 ports (outputs)            +66.99 ps
 clock-gate enables         +97.63 ps
+other                      +42.30 ps    +4.78 ps
 ========================== ============ ==============================
- Hold is +4.8 ps at FF (a scan link in lane 1), +9.2 ps at TT and
+
+Hold is +4.8 ps at FF (a scan link into the frame control), +9.2 ps at TT and
 +8.7 ps at SS. The tree reaches its latest register 286.0 ps after ``clk``
 at SS (limit 380 ps), with 30.6 ps of skew over the registers and 13.0 ps of
 port register skew. The register files' clock pins see at most 29.8 ps of
