@@ -27,35 +27,42 @@ An empty field was not measured in that run.
 Notes
 -----
 
-Continuous integration runs ``make ci`` from ``.ci/run``: the model tests,
-the case check, the veto revision's model tests, case check and bench on the
-patched RTL (every run of the ECO revision on 34-clock frames and the veto
-run), the same for the metal revision (with the metal run in place of the
-veto run), sign-off's lock, design, bench, coverage and mutant checks of the base,
-synthesis and layout of the base through detailed routing and GDS, the early
-and layout sign-off gates, the floorplan check and the equivalence of the
-final netlist with the RTL. On this machine it took 1,798 s (30.0 minutes)
-for the landing of commit d140fd8, and 1,860 s (31.0 minutes, exit 0) when
-``.ci/run`` was run from a clean clone of commit cc51186 with no ``HOME``
-set, after release 1.0. With the veto revision's part added, ``.ci/run``
-from a clean clone of commit 54cf2fe with no ``HOME`` set took 1,607 s
-(26.8 minutes, exit 0), of which the veto revision's part took under a
-minute. No other run was on the machine during it. With the metal
-revision's part added (``make metal-ci``, 23 s on its own), ``.ci/run`` from
-a clean clone of commit 8fd582a with no ``HOME`` set took 1,742 s
-(29.0 minutes, exit 0), after release 1.2 had ended. The lp revision's
-part (``make lp-ci``: its bench on the lp RTL, the gate checkers and the
-lockstep run against the metal revision) took 55 s from a clean clone of
-commit c53c7d2 with no ``HOME`` set. The landing's CI, the first whole
-``.ci/run`` with it, passed in 2,118 s (35.3 minutes). The fast revision's
-part (``make fast-ci``: its model tests, case check and the 15 bench runs on
-the fast RTL) took 35 s in a clean clone of commit 3dc108a with no ``HOME``
-set; a whole ``.ci/run`` with it has not been timed.
+Continuous integration runs ``make ci`` from ``.ci/run``. The case check and
+the veto revision's case check run first and alone, because the case
+generators rewrite ``tests/cases`` in place while every bench reads it. Three
+makes then run side by side. The first synthesizes and lays out the base
+through detailed routing and GDS, runs the early sign-off gate on the placed
+block beside the rest of the layout, and once the block is routed runs the
+floorplan check, the equivalence of the final netlist with the RTL and the
+layout sign-off gate, split into three runs with one constraint audit each.
+The second runs sign-off's lock, design, bench, coverage and mutant checks.
+The third runs the model tests and the RTL parts of the veto, metal, lp and
+fast revisions (their model tests, case checks and bench runs, and the lp
+revision's gate checks and lockstep run). Only the first make runs layout
+stages, and the layout keeps 8 threads. Each make's output is kept in
+``build/ci`` and printed when its group ends, and ``make ci`` fails if any
+part failed, which a broken flow hook showed once.
 
-CI leaves the layout of the ECO, veto, spare, metal, lp and fast revisions
-to ``make signoff``: the lp and fast revisions' synthesis, layout, spare
-stage, sign-off, own checks, proofs, mutants of their changed lines and
-standard-cell power bound, the fast revision's gate monitors and the lp
+The serial CI took 1,798 s for the landing of d140fd8 (release 1.0), 2,118 s
+with the lp part and 2,459 s with the fast part. With the parts side by side
+and the layout gate in one run, ``.ci/run`` from a clean clone of 490c68d
+with no ``HOME`` set took 2,159 s (36.0 minutes, exit 0) at a load average of
+10 to 34 from other runs. With the gate split, ``.ci/run`` from a clean
+clone of 0812c5e with no ``HOME`` set took 1,880 s (31.3 minutes, exit 0),
+beside the layouts of a release rehearsal (load average up to 17). Each of
+the three gate runs took 26 minutes, as long as the single run had, because
+a constraint audit runs on one core and takes about 25 minutes whether alone
+or not. Synthesis, layout and that audit together set CI's length, so it
+cannot come much below 30 minutes while the audits are in it. The split
+gains no time that these two runs can show, and it runs three sign-off
+processes where there was one (the largest process of either run held
+7.2 GB). The processes of the run with the single gate held 19.4 GB
+together at most; that sum was not taken for the split.
+
+CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
+revisions to ``make signoff``: the lp, fast and compact revisions'
+synthesis, layout, spare stage, sign-off, own checks, floorplan checks,
+proofs, mutants of their changed lines and standard-cell power bound, the fast revision's gate monitors and the lp
 revision's checks on its 34-clock build, the released benches with the kit's read behaviour, ECO round 1, the synthesis of the patched RTL of the veto
 and metal revisions, the veto round, the spare stage and the metal round,
 their sign-off configurations, every database's own checks (clock insertion,
@@ -63,7 +70,11 @@ SLVT share, scan shift, four-state outputs on the netlist), the spare
 revision's floorplan check and placement and wiring checks, the metal
 round's wiring check and used-spare table, the touched-cell counts, the
 equivalence proofs, the mutants of the metal revision's changed lines, the
-hand-off views with their check and the power split. ``make signoff`` took
+hand-off views with their check and the power split. The induction proof
+of the fast revision (``make fast-touch-proof``) and the compact measure
+targets are run by hand. ``make signoff`` took
 72.0 minutes for three revisions in signoff-09, 131.5 minutes for five in
 signoff-10, 184.3 minutes for six in signoff-11 and 243.9 minutes for seven
-in signoff-12.
+in signoff-12, each part after the other. It now builds every database first
+and signs off two configurations at a time (overlap-01); it has not yet run
+whole in that form.

@@ -50,10 +50,18 @@ Decision
 steppings), and then runs two groups side by side, each with four sign-offs
 at 6 cores (``SIGNOFF_JOBS``) followed by its share of the other parts. No
 more than two sign-offs run at once. From the trials, each group's four
-sign-offs should take about 150 minutes and the whole run about 200 minutes,
-under the four hours aimed at. That is an estimate: the release run has not
+sign-offs should take about 150 minutes, and with the 16 minutes of the
+databases and the other parts the whole run about 200 minutes, under the
+four hours aimed at. That is an estimate: the release run has not
 been made with this schedule yet, and its record will state the measured
 time.
+
+A rehearsal of the new ``make signoff`` in a clean clone of 08ef65a, with
+light stand-ins for the two groups' parts, made the patched sources and
+cases in 19 s and every database in 15.5 minutes, the released chain
+(base, ECO round, veto round, spare stage, metal round) beside the lp, fast
+and compact layouts with their spare stages, while CI ran on the same
+machine. Its power split failed as it must, since no sign-off had run.
 
 Not run here
 ------------
