@@ -62,6 +62,9 @@ cases in 19 s and every database in 15.5 minutes, the released chain
 (base, ECO round, veto round, spare stage, metal round) beside the lp, fast
 and compact layouts with their spare stages, while CI ran on the same
 machine. Its power split failed as it must, since no sign-off had run.
+The final DEF of each of the eight databases was equal to the one in the
+working build, on which the compact record run and the fast sign-off of the
+second trial ran (time stamps and comment lines aside).
 
 Not run here
 ------------
