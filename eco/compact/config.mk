@@ -6,6 +6,12 @@ include $(COMPACT_FLOW_DIR)/../fast/config.mk
 # is left to the wires that reach the pins.
 export MACRO_ROWS_HALO_X = 1.08
 
+# placement
+# The last gcell edges over capacity lay in the densest part of the pair ring.
+# A target density of 0.66 (0.70 released) left 5 of 10, with better setup;
+# 0.62 missed 712 ps in the flow.
+export PLACE_DENSITY = 0.66
+
 # timing repair
 # Hold is repaired 5 ps over the limit inside the block and 20 ps at the
 # inputs of clk. With 20 ps everywhere only inputs missed hold at sign-off,
