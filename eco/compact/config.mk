@@ -12,6 +12,11 @@ export MACRO_ROWS_HALO_X = 1.08
 # 0.62 missed 712 ps in the flow.
 export PLACE_DENSITY = 0.66
 
+# clock tree
+# The lp hook runs first, and then empty leaves are taken off the tree.
+export STEPPING_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(COMPACT_FLOW_DIR)/cts_post.tcl
+
 # timing repair
 # Hold is repaired 5 ps over the limit inside the block and 20 ps at the
 # inputs of clk. With 20 ps everywhere only inputs missed hold at sign-off,
