@@ -16,19 +16,19 @@ dtt_sector,timed_endpoints,63622
 dtt_sector,wire_length_um,558739
 dtt_sector_compact,bench_decision_latency,51
 dtt_sector_compact,bench_pair_tests_per_crossing,350
-dtt_sector_compact,cell_area_um2,12077.5
+dtt_sector_compact,cell_area_um2,12216
 dtt_sector_compact,core_area_um2,23583.9
 dtt_sector_compact,die_area_um2,24949.5
 dtt_sector_compact,excepted_endpoints,2368
 dtt_sector_compact,exceptions,16
-dtt_sector_compact,hold_slack_ns,0.004778
+dtt_sector_compact,hold_slack_ns,0.003534
 dtt_sector_compact,max_delays_ns,10.712
 dtt_sector_compact,period_ns,0.712
-dtt_sector_compact,power_mw,69.78
-dtt_sector_compact,setup_slack_ns,0.028321
+dtt_sector_compact,power_mw,70.3192
+dtt_sector_compact,setup_slack_ns,0.031484
 dtt_sector_compact,synth_cells,65796
 dtt_sector_compact,timed_endpoints,64588
-dtt_sector_compact,wire_length_um,518446
+dtt_sector_compact,wire_length_um,529483
 dtt_sector_eco,bench_decision_latency,50
 dtt_sector_eco,bench_pair_tests_per_crossing,340
 dtt_sector_eco,cell_area_um2,12675.2
