@@ -210,44 +210,44 @@ sectors abutted, ``halo_e_out_data[i]`` of sector s lies level with
 s+1 with ``halo_e_in_data[i]`` of sector s, so every junction wires
 straight across without the crossing of the two 113-wire bundles that the
 released pin order gives. The ring closure from sector 9 to sector 1 is
-chip wiring, as before. Figures from its sign-off run compact-01, against
+chip wiring, as before. Figures from its sign-off run compact-02, against
 the fast revision's:
 
 =================================== ============= ===============
 Figure                              fast, 712 ps  compact, 712 ps
 =================================== ============= ===============
-setup slack, func at SS             +16.5 ps      +28.3 ps
-hold slack, func at FF              +2.3 ps       +4.8 ps
-``clk`` mean arrival at SS          253.0 ps      249.1 ps
-clock insertion at SS               292.4 ps      286.0 ps
-clock skew at the registers         33.2 ps       30.6 ps
-port register skew, ``clk``         19.0 ps       13.0 ps
+setup slack, func at SS             +16.5 ps      +31.5 ps
+hold slack, func at FF              +2.3 ps       +3.5 ps
+``clk`` mean arrival at SS          253.0 ps      255.8 ps
+clock insertion at SS               292.4 ps      292.6 ps
+clock skew at the registers         33.2 ps       29.5 ps
+port register skew, ``clk``         19.0 ps       10.8 ps
 static drop, VDD and VSS            0.46%, 0.33%  0.39%, 0.40%
-power on the workload               70.5 mW       69.8 mW
-utilization                         61.91%        62.59%
+power on the workload               70.5 mW       70.3 mW
+utilization                         61.91%        63.17%
 scan registers, chains              15,208, 17    15,208, 17
 =================================== ============= ===============
 
 The halo links between two compact sectors, measured as in Halo link timing
-on the database and parasitics of compact-01 (``make compact-halo-link``):
+on the database and parasitics of compact-02 (``make compact-halo-link``):
 
 ================================================ ========= ========= =========
-Halo link of two compact sectors (compact-01)    FF        TT        SS
+Halo link of two compact sectors (compact-02)    FF        TT        SS
 ================================================ ========= ========= =========
-hold slack at the halo input registers, inputs   -2.3 ps   -5.2 ps   -11.8 ps
+hold slack at the halo input registers, inputs   -6.0 ps   -6.4 ps   -8.8 ps
 undriven
-earliest halo output change after the mean       44.8 ps   59.4 ps   84.8 ps
+earliest halo output change after the mean       50.5 ps   68.4 ps   95.7 ps
 clock arrival, 5 fF load
-hold margin of the link, before its wire         42.4 ps   54.2 ps   72.9 ps
-setup slack of the halo input paths              +126.5 ps +94.4 ps  +28.3 ps
-setup slack of the halo output paths             +136.4 ps +114.8 ps +67.0 ps
+hold margin of the link, before its wire         44.6 ps   62.0 ps   86.9 ps
+setup slack of the halo input paths              +126.6 ps +96.9 ps  +31.5 ps
+setup slack of the halo output paths             +134.4 ps +109.5 ps +63.6 ps
 ================================================ ========= ========= =========
 
 For two compact sectors whose ``clk`` ports switch together the fast corner
-binds hold: a sector's ``clk`` may arrive at most 42.4 ps after its
+binds hold: a sector's ``clk`` may arrive at most 44.6 ps after its
 neighbour's, plus the link wire's minimum delay. A compact ring must not mix
 in sectors of another revision, whose outline, pins and tree differ. The
-scan chains hold 15,208 registers, the ``clk`` chains 911 to 918 and the
+scan chains hold 15,208 registers, the ``clk`` chains 910 to 918 and the
 ``pclk`` chain 589 (``make compact-final-checks`` writes them to
 ``build/compact/checks/scan/chains.txt``).
 

@@ -120,7 +120,7 @@ at least 350 pair tests and at most 53 clocks, and until its sign-off run has
 measured them its row gives the figures that its schedule sets, ``T x S`` and
 16 + S at S = 35. The compact revision runs the fast revision's bench and is
 held to the same bounds, and its row gives the figures of its sign-off run
-compact-01. Latency counts clocks from the crossing's last track word
+compact-02. Latency counts clocks from the crossing's last track word
 to ``dec_valid``.
 
 Data flow

@@ -8,7 +8,10 @@ track stores at the west and east edges of the core, two stacked on each
 side with their pins facing the logic, and mirrors the east halo pins. Ten
 trial layouts at that outline chose the repair margins and the floorplan
 details, and the last one was built again by make, given its spare cells
-and signed off. The settings are those of commit 8f0da89 and ``eco/compact/config.mk``.
+and signed off. The settings are those of commit 8f0da89. The released
+compact database is that of compact-02 (``runs/compact-02.rst``), which
+lowered the placer's target density to 0.66 and takes empty clock leaves
+off the tree; this record keeps the trials and the first sign-off.
 
 Outline
 -------
@@ -112,8 +115,9 @@ Three changes were tried on the first of these:
   the narrowest, as in fast-01, against 9.47 um in t4): 10 edges, the least
   area and the best setup, taken.
 
-The remaining overflow of the final layout is listed in ``signoff/pending``
-with its cause. The router ends with no violation.
+A fourth change, the placer's target density, is in compact-02. The
+remaining overflow is listed in ``signoff/pending`` with its cause. The
+router ends with no violation.
 
 Results
 -------
@@ -131,7 +135,8 @@ ended::
     SIGNOFF PASS dtt_sector_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 An earlier whole run on the same database gave the same figures and failed
-only its record item, which then had no row. The own checks of the database
+only its record item, which then had no row. The record rows of this run
+were replaced by those of compact-02. The own checks of the database
 with spares pass (``make compact-floorplan-check``, ``compact-spare-report``,
 ``compact-final-checks``, ``compact-equiv``, ``compact-views-check``).
 
@@ -193,8 +198,7 @@ Not run here
 
 The spread of slack and overflow with the placer's seed was not measured;
 t9 and t10 only show that a rebuild from the same inputs repeats exactly.
-The trials were timed by sign-off's slack items alone. The global-route
-overflow of 10 edges stands in ``signoff/pending``. The layout tool's own
+The trials were timed by sign-off's slack items alone. The layout tool's own
 drop analysis warns that 5.3% of the VSS pin metal of track store 0 is not
 joined by a wire or via; sign-off's grid and drop checks pass, and the
 cause was not traced. The clock gates and tree cells were not resized.

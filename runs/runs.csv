@@ -43,3 +43,7 @@ compact-t6,2026-12-27,uncommitted,sign-off timing of a compact trial (t4 with ro
 compact-t7,2026-12-27,uncommitted,sign-off timing of a compact trial (t6 with 15 ps more at the inputs),22.8,,0.8,9,,14766,
 compact-t9,2026-12-27,8f0da89,sign-off timing of the compact trial that was taken (histogram channels of the released width),28.1,,5.6,10,,14698,
 compact-01,2026-12-27,83213f5,sign-off,28.3,0,4.8,10,0,14760,77130
+compact-t11,2026-12-27,8f0da89,sign-off timing of a compact trial (t9 at placement density 0.66),31.4,,6.1,5,,14830,
+compact-t12,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement density 0.62),-0.5,,,10,,14832,
+compact-t13,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement density 0.68),24.6,,,7,,14797,
+compact-02,2026-12-27,2b88e39,sign-off,31.5,0,3.5,4,0,14899,78458

@@ -10,14 +10,15 @@ released 48 groups and its own sign-off configuration
 (``signoff/dtt_sector_compact.toml``). Its bench, model and cases are the
 fast revision's, and ``ID`` reads 0x4454_0A04. The rules in
 ``eco/compact/compact.mk`` run the fast revision's rules with the compact
-folders, settings and floorplan options. Figures are from run compact-01
-(``runs/compact-01.rst``) unless another run is named.
+folders, settings and floorplan options. Figures are from run compact-02
+(``runs/compact-02.rst``, trials in ``runs/compact-01.rst``) unless another
+run is named.
 
 Outline and floorplan
 ---------------------
 
 ================================ ======================= =======================
-Figure                           fast (fast-01)          compact (compact-01)
+Figure                           fast (fast-01)          compact (compact-02)
 ================================ ======================= =======================
 die                              190.512 x 136.08 um     187.056 x 133.38 um
 die area                         25,925 um2              24,949.5 um2
@@ -25,7 +26,7 @@ core                             186.192 x 131.76 um     182.736 x 129.06 um
 track stores                     two facing pairs at 30% two stacked at each
                                  and 70% of the width    side edge, pins inward
 east halo pins, from the bottom  ``in``, then ``out``    ``out``, then ``in``
-utilization with spares          61.9%                   62.6%
+utilization with spares          61.9%                   63.2%
 ================================ ======================= =======================
 
 The floorplan script (``flow/floorplan.py``) takes the outline as options, and
@@ -54,31 +55,33 @@ Cell area
 ---------
 
 ======================== ============ ============== =========================
-kind                     fast-01      compact-01     made by
+kind                     fast-01      compact-02     made by
                          (um2)        (um2)
 ======================== ============ ============== =========================
-scan registers           5,537.1      5,546.8        the RTL's registers
-clock gates              178.5        171.1          synthesis (442 gates)
-clock tree buffers       99.6         86.6           the tree builder
-hold buffers             651.9        338.3          hold repair: 8,118 cells
-                                                     at 20 ps; 4,100 at 5 ps
+scan registers           5,537.1      5,552.5        the RTL's registers
+clock gates              178.5        175.4          synthesis (442 gates)
+clock tree buffers       99.6         100.1          the tree builder
+hold buffers             651.9        349.2          hold repair: 8,118 cells
+                                                     at 20 ps; 4,211 at 5 ps
                                                      and 20 ps at the inputs
-placement repair         391.2        294.4          timing-driven placement
-setup repair             123.0        157.5          setup repair, 40 and 25 ps
-port, tie, chain cells   117.4        116.9          the flow
-other logic              5,306.8      5,301.9        synthesis
+placement repair         391.2        376.4          timing-driven placement
+setup repair             123.0        168.5          setup repair, 40 and 25 ps
+port, tie, chain cells   117.4        117.8          the flow
+other logic              5,306.8      5,306.6        synthesis
 taps and end cells       141.5        112.2          the tap script
-reset synchronizers,     9.0          1.7            synthesis, repair
+reset synchronizers,     9.0          7.2            synthesis, repair
 resizing
 spare cells              62.3         62.3           48 groups
-standard cells           12,618.1     12,189.6
+standard cells           12,618.1     12,328.1
 register files           2,570.6      2,570.6
-floorplan check total    15,188.7     14,760.3
+floorplan check total    15,188.7     14,898.8
 ======================== ============ ============== =========================
 
 The areas come from ``make compact-area`` on each database with spares
-(``eco/compact/measure/area_by_kind.py``). 428 um2 of standard cells came
-off, three quarters of it hold buffers. No register, gate or spare was
+(``eco/compact/measure/area_by_kind.py``). 290 um2 of standard cells came
+off, all of it and more in hold buffers (303 um2), while the lower
+placement density of 0.66 added some repair. In compact-01, at 0.70, 428 um2
+came off and utilization was 62.6%. No register, gate or spare was
 removed, and nothing was added to fill the core. The clock gates and tree
 cells were left as synthesis and the tree builder sized them. No gate was
 resized, and the 40 register-file port gates keep their cells.
@@ -86,19 +89,22 @@ resized, and the 40 register-file port gates keep their cells.
 Timing and clocks
 -----------------
 
-The flow is the fast revision's with four settings changed
-(``eco/compact/config.mk``), each chosen by the trial layouts of
-compact-01:
+The flow is the fast revision's with five settings changed and one hook
+added (``eco/compact/config.mk``), each chosen by the trial layouts of
+compact-01 and compact-02:
 
 ================================ ============ ============ ==============================
 setting                          fast         compact      reason
 ================================ ============ ============ ==============================
-hold repair margin               20 ps        5 ps         most hold buffers padded ends
+hold repair margin               20 ps        5 ps         many hold buffers padded ends
                                                            far from the limit
 extra hold margin at the inputs  none         15 ps        the inputs' reference register
 of clk                                                     moves after routing
 setup repair margin              40 ps        25 ps        26 um2 on fast, no setup lost
 rows beside a register file      0.54 um      1.08 um      pin columns left to the wires
+placement target density         0.70         0.66         less overflow in the ring
+empty clock leaves               kept         removed      a leaf emptied by the moves
+                                                           of register-file gates
 ================================ ============ ============ ==============================
 
 The input budgets refer to the register nearest the mean clock arrival,
@@ -110,37 +116,37 @@ and clk scan inputs after the constraints are read on the built tree, and
 it stays in the flow's constraints through routing. Sign-off's constraints
 are unchanged.
 
-Setup at SS is +28.3 ps, on a halo input whose hold buffers came from that
+Setup at SS is +31.5 ps, on a halo input whose hold buffers came from that
 margin. ``make compact-measure-ends`` sorts the worst endpoints by class, and
 its worst setup and hold equal sign-off's to 0.01 ps:
 
 ========================== ============ ==============================
 class                      setup at SS  worst hold at FF in the class
 ========================== ============ ==============================
-window scan and halo       +28.32 ps    +6.57 ps
-pair products              +35.41 ps    +6.59 ps
-lane cuts and roots        +35.49 ps    +8.29 ps
-register-file pins         +44.71 ps    +12.37 ps
-histogram loop             +52.19 ps    +4.94 ps
-pair ring and sequencer    +56.90 ps    +7.26 ps
-ports (outputs)            +66.99 ps
-clock-gate enables         +97.63 ps
-other                      +42.30 ps    +4.78 ps
+window scan and halo       +31.48 ps    +3.53 ps
+lane cuts and roots        +33.32 ps    +7.16 ps
+pair products              +35.37 ps    +7.75 ps
+register-file pins         +45.24 ps    +13.10 ps
+ports (outputs)            +63.55 ps
+pair ring and sequencer    +64.62 ps    +7.24 ps
+histogram loop             +84.71 ps    +10.05 ps
+clock-gate enables         +97.28 ps
+other                      +102.98 ps   +6.32 ps
 ========================== ============ ==============================
 
-Hold is +4.8 ps at FF (a scan link into the frame control), +9.2 ps at TT and
-+8.7 ps at SS. The tree reaches its latest register 286.0 ps after ``clk``
-at SS (limit 380 ps), with 30.6 ps of skew over the registers and 13.0 ps of
-port register skew. The register files' clock pins see at most 29.8 ps of
-slew against their 227 ps limit (``make compact-clock-gates``). SLVT cells
-are 8.8% of the total.
+Hold is +3.5 ps at FF (a halo input), +10.3 ps at TT and +15.1 ps at SS.
+The tree reaches its latest register 292.6 ps after ``clk`` at SS (limit
+380 ps), with 29.5 ps of skew over the registers and 10.8 ps of port
+register skew. The register files' clock pins see at most 29.6 ps of slew
+against their 227 ps limit (``make compact-clock-gates``). SLVT cells are
+9.8% of the total.
 
 Power
 -----
 
-Sign-off reads 69.8 mW on the 35-clock workload, an estimate, since the
+Sign-off reads 70.3 mW on the 35-clock workload, an estimate, since the
 register files carry the kit's placeholder power. The standard cells without
-the register files draw 24.1 mW (``make compact-power-cells``, bound
+the register files draw 24.7 mW (``make compact-power-cells``, bound
 28.0 mW). Static drop is 0.39% on VDD and 0.40% on VSS.
 
 Equivalence
@@ -162,7 +168,7 @@ The proofs hold ``scan_en`` and ``test_mode`` at 0, and leave registers free.
 Sign-off
 --------
 
-``make signoff-compact`` (compact-01)::
+``make signoff-compact`` (compact-02)::
 
     PASS  slack        42 of 42 items passed
     PASS  ir           2 of 2 items passed
@@ -171,11 +177,11 @@ Sign-off
 The configuration has no frozen table, since outline, pins and placement
 are all new. The floorplan check holds the pin sides and order instead. The
 own checks on the database with spares pass: clock insertion at every corner
-and mode, SLVT share 8.8%, scan shift through all 17 chains (15,208
+and mode, SLVT share 9.8%, scan shift through all 17 chains (15,208
 flip-flops), the four-state outputs on RTL and netlist, the floorplan check
 (26 items), the spare report (528 spares in 48 groups, only fill replaced,
 every other net's wiring held) and the hand-off views, whose port arcs match
-the routed block within 2 ps at three corners. Global routing ends 10 tracks
+the routed block within 2 ps at three corners. Global routing ends 4 tracks
 over, which is listed with its cause in ``signoff/pending``.
 
 Make targets

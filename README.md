@@ -107,25 +107,26 @@ stand at the west and east edges of the core with their pins facing the
 logic, so no bundle crosses them, and the east halo pins mirror the west so
 that abutted sectors wire straight across. Hold is repaired 5 ps over the
 limit inside the block and 20 ps at the link inputs, whose budgets refer to
-a register that moves after routing, which took 428 um2 of cells off
+a register that moves after routing, which took 290 um2 of cells off
 against fast ([runs/area-01.rst](runs/area-01.rst),
-[runs/compact-01.rst](runs/compact-01.rst)). It meets 712 ps with 28.3 ps
-to spare at 62.6% utilization.
+[runs/compact-01.rst](runs/compact-01.rst),
+[runs/compact-02.rst](runs/compact-02.rst)). It meets 712 ps with 31.5 ps
+to spare at 63.2% utilization.
 
 ![compact revision, clock gates and spare cells enlarged](doc/layout_compact.png)
 
 The compact revision drawn by `make compact-picture` from the database of
-compact-01, with its 442 clock gates and its spare cells enlarged.
+compact-02, with its 442 clock gates and its spare cells enlarged.
 
 ## Status
 
-The compact revision gives **SIGNOFF PASS** in its record run compact-01
-(`make signoff-compact SIGNOFF_FLAGS="--record -j 6"` at commit `83213f5`,
-[runs/compact-01.rst](runs/compact-01.rst)), and its own checks pass: clock
+The compact revision gives **SIGNOFF PASS** in its record run compact-02
+(`make signoff-compact SIGNOFF_FLAGS=--record` at commit `2b88e39`,
+[runs/compact-02.rst](runs/compact-02.rst)), and its own checks pass: clock
 insertion, SLVT share, scan shift through every chain, the four-state run,
 the floorplan check with its outline and pin order, the spare report, the
 equivalence of the final netlist with spares and the fast RTL, and the views
-check. Its global routing ends 10 tracks over, listed in `signoff/pending`.
+check. Its global routing ends 4 tracks over, listed in `signoff/pending`.
 Release 1.5, one `make signoff SIGNOFF_FLAGS=--release` over the eight
 configurations from a clean checkout, has not been run yet, so the compact
 revision is not released. `make signoff` now runs two sign-offs side by side
@@ -172,24 +173,24 @@ clock it changes, so `make fast-mutants` fails; all three stand in
 
 | target | limit | base, 756 ps | ECO, 734 ps | veto, 734 ps | spare, 734 ps | metal, 734 ps | lp, 734 ps | fast, 712 ps | compact, 712 ps | state |
 |---|---|---|---|---|---|---|---|---| --- |---|
-| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | +16.5 ps | +28.3 ps | met |
-| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | +2.3 ps at FF | +4.8 ps at FF | met |
-| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | crossings pass, shift setup +852.3 ps | crossings pass, shift setup +931.1 ps | met |
+| setup, SS with 5% OCV | 3% uncertainty (22.7 ps) | +41.4 ps | +16.2 ps | +16.1 ps | +17.0 ps | +17.2 ps | +16.7 ps | +16.5 ps | +31.5 ps | met |
+| hold, every corner | 8 ps uncertainty | +7.6 ps at FF | +16.8 ps at FF | +16.5 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +4.7 ps at FF | +2.3 ps at FF | +3.5 ps at FF | met |
+| APB clock, scan shift | 10 ns, asynchronous; 100 MHz | crossings pass, shift setup +903.8 ps | crossings pass, shift setup +905.1 ps | crossings pass, shift setup +616.5 ps | crossings pass, shift setup +616.4 ps | crossings pass, shift setup +616.1 ps | crossings pass, shift setup +756.2 ps | crossings pass, shift setup +852.3 ps | crossings pass, shift setup +943.7 ps | met |
 | port budgets | 45% track in, 50% decision out, 65% halo, 40% APB | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | slack met in every mode | met |
-| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | 292.4 ps (own check) | 286.0 ps (own check) | met |
-| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | 19.0 ps | 13.0 ps | met |
-| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | 9.1% | 8.8% | met |
-| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | 61.9% with spares, below the band (pending) | 62.6% with spares, 1.402:1, own outline of 24,950 um2 (at most 25,000) | met; lp and fast missed |
-| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | 0, DRC and LVS pass; global route 28 tracks over (pending) | 0, DRC and LVS pass; global route 10 tracks over (pending) | met; lp, fast and compact missed |
+| clock insertion delay | at most 380 ps | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check) | 277.6 ps (own check) | 277.6 ps (own check) | 277.4 ps (own check) | 292.4 ps (own check) | 292.6 ps (own check) | met |
+| port register skew | 5% of the period | 9.2 ps | 9.2 ps | 9.2 ps | 10.0 ps | 10.0 ps | 14.4 ps | 19.0 ps | 10.8 ps | met |
+| SLVT share | at most 35% of cells | 7.1% | 7.0% | 7.0% | 6.9% | 6.9% | 8.4% | 9.1% | 9.8% | met |
+| utilization, aspect | 63%, 1.4:1, fixed outline | 62.5%, 1.400:1 | 62.7% | 62.7% | 63.0% | 63.0% | 61.9% with spares, below the band (pending) | 61.9% with spares, below the band (pending) | 63.2% with spares, 1.402:1, own outline of 24,950 um2 (at most 25,000) | met; lp and fast missed |
+| routing | signals on M1 to M7 | 0 router violations, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass | 0, DRC and LVS pass; global route 14 tracks over (pending) | 0, DRC and LVS pass; global route 28 tracks over (pending) | 0, DRC and LVS pass; global route 4 tracks over (pending) | met; lp, fast and compact missed |
 | static IR drop | at most 3% per rail | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS | 0.45% VDD, 0.48% VSS | 0.46% VDD, 0.33% VSS | 0.39% VDD, 0.40% VSS | met |
-| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | 70.5 mW (goal 135); cells 24.8 mW (goal 28.0) | 69.8 mW (goal 135); cells 24.1 mW (goal 28.0) | estimate |
+| power on the workload | reported | 205.1 mW | 210.3 mW | 210.3 mW | 210.4 mW | 210.4 mW | 70.9 mW (goal 135); cells 25.3 mW (goal 28.0) | 70.5 mW (goal 135); cells 24.8 mW (goal 28.0) | 70.3 mW (goal 135); cells 24.7 mW (goal 28.0) | estimate |
 | decision latency | at most 53 clocks | 50 | 50 | 50 | 50 | 50 | 50 | 51 | 51 | met |
 | pair tests per crossing | at least 330 (T = 10, C = 33) | 330 | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 340 (34 clocks) | 350 (35 clocks) | 350 (35 clocks) | met |
 | instances touched by ECO rounds | at most 6% | | 985 cells with 381 reconnected, 1.17% | round 306 cells with 16 reconnected, 0.36% (goal 0.5%); with round 1, 1,291, 1.53% | 528 spares added, nothing else moved or changed | 5 spares used, 4 cells reconnected, 17 nets rerouted; over all rounds 1,861, 2.21% | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | a new stepping: 528 spares placed, nothing else moved | met |
 | ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | with the fast RTL; fast RTL at 34 clocks with the lp RTL | with the fast RTL | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | 93.3%, 100%; 28 of 29 on the changed lines (pending) | 93.3%, 100% | met; one fast survivor of the changed lines |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | SIGNOFF PASS (compact-01, record run); release bars not yet run | met; compact not yet released |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | SIGNOFF PASS (compact-02, record run); release bars not yet run | met; compact not yet released |
 | hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop are estimates. The register files have only the kit's
@@ -241,11 +242,12 @@ revision's report uses the open timer and agrees with sign-off. The fast
 mutant that survives is proved to change nothing on any reachable state
 (`make fast-touch-proof`), but the bench still cannot see it.
 In the compact revision the extra hold margin at the link inputs costs setup
-there (its worst setup path, +28.3 ps, is a halo input with three hold
-buffers), no clock gate or tree cell was resized, the spread of its results
-with the placer's seed is unknown, and the layout tool's drop analysis warns
-that part of the supply pin metal of track store 0 is not joined, which
-sign-off's grid check does not report.
+there (its worst setup path, +31.5 ps, is a halo input with three hold
+buffers), while its worst hold, +3.5 ps at FF, is a halo input with no hold
+buffer, which was not traced. No clock gate or tree cell was resized, the
+spread of its results with the placer's seed is unknown, and the layout
+tool's drop analysis warns that part of the supply pin metal
+of track store 0 is not joined, which sign-off's grid check does not report.
 
 ## Releases
 
