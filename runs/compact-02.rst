@@ -102,7 +102,9 @@ before the port register (``timing/func/FF/hold.rpt``)::
                                         0.0035   slack (MET)
 
 No ECO stage was needed, since sign-off found no violation on the routed
-database.
+database. ``make compact-spare`` in a clean clone of fc87d20 with no
+``HOME`` set built the same database again, its final DEF equal to the
+signed-off one (comment lines aside).
 
 Not run here
 ------------
