@@ -211,5 +211,6 @@ include eco/fast/src.mk
 include eco/fast/verify.mk
 include eco/fast/fast.mk
 include eco/fast/release.mk
+include eco/fast/lockstep.mk
 include $(TOOLS_DIR)/fast_equiv.mk
 include eco/compact/compact.mk

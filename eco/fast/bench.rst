@@ -172,6 +172,37 @@ the bank selects, each proved with it, and fails at step 73 on a copy whose
 snapshot comes one clock earlier. The mutant stays a listed survivor of
 ``make fast-mutants``, because the bench alone cannot reach that clock.
 
+Lockstep with the lp revision
+-----------------------------
+
+``make fast-lockstep-lp`` runs the lp RTL beside the fast RTL on the inputs
+of every run of the fast list. The lp copy has its modules renamed ``lp_*``
+and keeps its own register-file models. Every output is compared at each
+falling edge of ``clk`` and ``pclk``, unknown bits included, except
+``apb_prdata`` during a read of ``ID``. Comparison ends at the first clock
+that is the 35th clock of an open frame and has no start (specification,
+Revisions), which the testbench finds from ``trk_bx_start`` and ``rst_n``.
+A run fails without a verdict, a summary or a bound, with no ``clk``
+compare, or with any difference. All 15 runs pass with no difference, and
+in every run the bound is the clock that the model's framing gives.
+
+==================================== ================= ================= =============
+Run                                  ``clk`` compares  ``pclk`` compares Bound (clock)
+==================================== ================= ================= =============
+fast_framing, fast_reset, workload35 1,621 each        115 each          34
+retimed runs (12)                    1,720 to 11,465   122 to 815        133 to 9,878
+==================================== ================= ================= =============
+
+The three runs that open with a 35-clock frame are compared only through
+their reset and configuration phase, so the framing cases of
+``fast_framing`` and the resets of ``fast_reset`` lie after the bound.
+About 670 decision words of the retimed runs come before it. The testbench
+takes the configuration as reloaded at the earliest clock that the reset
+synchronizers allow, which can only move the bound earlier. Shift mode is
+not compared, since both designs run with ``test_mode`` and ``scan_en`` low.
+``make fast-lockstep-lp-bad`` sets a spare bit of the lp ``dec_word`` in a
+copy and must fail. It does, with 19 differences in ``frame34``.
+
 Make targets
 ------------
 
@@ -187,6 +218,9 @@ Target               Action
                      another RTL copy)
 ``fast-gate-check``  the runs and the shift bench with the gate monitors
 ``fast-mutants``     each mutant through the runs, then through the monitors
-``fast-ci``          ``fast-model-test``, ``fast-cases-check`` and ``fast-sim``, about
-                     20 seconds from a built copy
+``fast-lockstep-lp``  the runs with the lp RTL in lockstep up to the bound
+``fast-lockstep-lp-  the lockstep on an lp copy with one edit, which must fail
+bad``
+``fast-ci``          ``fast-model-test``, ``fast-cases-check``, ``fast-sim`` and both
+                     lockstep targets, about 40 seconds from a built copy
 ==================== ==================================================================

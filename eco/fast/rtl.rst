@@ -203,5 +203,7 @@ Not run
 * The fast revision's own bench at 35 clocks, whose bench and model patches
   are written apart from this patch.
 * A comparison of the build at 35 with the lp RTL up to the first 35th clock
-  without a start, which the specification (Revisions) states.
+  without a start, which the specification (Revisions) states. It is now run
+  by ``make fast-lockstep-lp`` (fast testbench and cases, Lockstep with the
+  lp revision).
 * A check that synthesis now gives each bank of ``touched`` one clock gate.

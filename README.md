@@ -311,6 +311,7 @@ the tools listed in [tools/README.rst](tools/README.rst).
 | `make lp-sim`, `make lp-lockstep`, `make lp-gate-check`, `make lp-mutants` | the lp revision's bench on its RTL, lockstep against the metal revision, gate checkers and mutants of its changed lines |
 | `make lp-final`, `make lp-spare` | the lp revision from synthesis to GDS on the released floorplan, and its spare stage |
 | `make fast-sim`, `make fast-gate-check`, `make fast-mutants`, `make fast34-lp-checks` | the fast revision's bench on its RTL, with the gate monitors bound in, the mutants of its changed lines, and the lp revision's checks on the fast RTL built at 34 clocks |
+| `make fast-lockstep-lp`, `make fast-lockstep-lp-bad` | the fast RTL in lockstep with the lp RTL on the fast bench's inputs up to the first 35th clock without a start, and the same on an lp copy with one edit, which must fail |
 | `make fast-measure` | the lp database timed at 712 ps by sign-off's timing, with its endpoints by class |
 | `make fast-final`, `make fast-spare`, `make signoff-fast` | the fast revision from synthesis to GDS on the released floorplan, its spare stage and its sign-off |
 | `make fast-touch-proof` | the induction proof that no snapshot clear meets a write of the same bank |
