@@ -106,13 +106,57 @@ database. ``make compact-spare`` in a clean clone of fc87d20 with no
 ``HOME`` set built the same database again, its final DEF equal to the
 signed-off one (comment lines aside).
 
+Traced after the run
+--------------------
+
+The worst hold path was timed again on the flow's database after global
+route and its repair, with the FF libraries alone, the flow's own
+constraints and wire estimates from the global routes, in a session outside
+the make files. The flow's budget for ``halo_e_in_data[39]`` refers to
+``u_pair.g_tester[3].u_tester.c_lower_sum[14]``, the register nearest the
+mean arrival on the unrouted tree, and sign-off's to
+``u_scan.u_window.centre_odd[29]``, nearest after routing. With its 15 ps of
+extra input margin the flow read the path at +3.0 ps, inside its 5 ps hold
+margin, and its repair at global route stopped with hold endpoints still
+inside the margin, the worst at +1.1 ps. Why that repair left this one was
+not traced further. It is not its setup, which has 68.6 ps at SS.
+
+====================================== ================= ==========
+part of the path at FF (ps)            flow, global route sign-off
+====================================== ================= ==========
+clock at the reference register        150.3             136.2
+extra input margin                     -15.0             0
+port to register input                 47.4              40.1
+clock at the port register             171.5             163.9
+uncertainty and library hold time      8.2               8.9
+slack                                  +3.0              +3.5
+====================================== ================= ==========
+
+The estimates put the clock tree 8 to 14 ps later than extraction and the
+input wire 7 ps slower, so the extra margin was spent on the estimate of the
+reference's latency.
+
+The drop analysis warning was traced on the routed database. Each track
+store's VSS pin is 19 M4 strips, 1.536 um apart. The stores are stacked
+0.08 um apart, and the grid's M5 straps over store 1 end at y 29.952 um
+while those over store 0 begin at 30.596 um, above the lowest strip of store
+0 (30.288 to 30.384 um). That strip has no via, which is one strip in 19 or
+5.3% of the pin. Store 2 over store 3 at the east edge is the same, and is
+the warning's second pin. The strip is joined to the others only inside the
+register file's own layout, which the kit's abstract does not show. One
+grid over each stacked pair, or a wider gap, would join it; neither was
+tried, since it changes the floorplan of the signed-off database.
+
+The layout tool's power recovery was run on the signed-off netlist with
+sign-off's SS parasitics and the flow's constraints at a setup margin of
+25 ps, spares held. It resized no cell, and the standard-cell area stayed
+12,216.0 um2 without taps, so that command recovers no area here. Other
+downsizing was not tried.
+
 Not run here
 ------------
 
 The spread with the placer's seed was not measured, and no trial at 0.66
-was repeated. The 4 edges of overflow stand in ``signoff/pending``. Why the
-flow placed no hold buffer on ``halo_e_in_data[39]`` despite the 20 ps
-margin at the inputs was not traced; sign-off leaves it +3.5 ps. The
-layout tool's drop analysis still warns that 5.3% of the VSS pin metal of
-track store 0 is not joined by a wire or via, while sign-off's grid and
-drop checks pass; not traced.
+was repeated. The 4 edges of overflow stand in ``signoff/pending``. The
+traces above were made in sessions of their own, which are not make
+targets.

@@ -244,10 +244,16 @@ mutant that survives is proved to change nothing on any reachable state
 In the compact revision the extra hold margin at the link inputs costs setup
 there (its worst setup path, +31.5 ps, is a halo input with three hold
 buffers), while its worst hold, +3.5 ps at FF, is a halo input with no hold
-buffer, which was not traced. No clock gate or tree cell was resized, the
-spread of its results with the placer's seed is unknown, and the layout
-tool's drop analysis warns that part of the supply pin metal
-of track store 0 is not joined, which sign-off's grid check does not report.
+buffer. The flow read that path at +3.0 ps after global route, inside its
+5 ps margin, and its repair stopped there with other halo inputs inside the
+margin too; why it left them was not traced. No clock gate or tree cell was
+resized, and the layout tool's power recovery resized nothing. The spread of
+its results with the placer's seed is unknown. The lowest of the 19 VSS
+strips of track stores 0 and 2 has no via (5.3% of the pin), because the
+grid's straps over the upper store of each stacked pair start above it; the
+strip is joined only inside the register file, sign-off's grid and drop
+checks pass, and the floorplan was not changed
+([runs/compact-02.rst](runs/compact-02.rst)).
 
 ## Releases
 
