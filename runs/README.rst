@@ -76,5 +76,5 @@ targets are run by hand. ``make signoff`` took
 72.0 minutes for three revisions in signoff-09, 131.5 minutes for five in
 signoff-10, 184.3 minutes for six in signoff-11 and 243.9 minutes for seven
 in signoff-12, each part after the other. It now builds every database first
-and signs off two configurations at a time (overlap-01); it has not yet run
-whole in that form.
+and signs off two configurations at a time (overlap-01), and took 190.1
+minutes for eight in signoff-13.

@@ -52,9 +52,9 @@ at 6 cores (``SIGNOFF_JOBS``) followed by its share of the other parts. No
 more than two sign-offs run at once. From the trials, each group's four
 sign-offs should take about 150 minutes, and with the 16 minutes of the
 databases and the other parts the whole run about 200 minutes, under the
-four hours aimed at. That is an estimate: the release run has not
-been made with this schedule yet, and its record will state the measured
-time.
+four hours aimed at. That was an estimate. The release run signoff-13
+then took 190.1 minutes with this schedule (16.6 for the databases, 173.1
+for the two groups), with at most 39.1 GB in use.
 
 A rehearsal of the new ``make signoff`` in a clean clone of 08ef65a, with
 light stand-ins for the two groups' parts, made the patched sources and

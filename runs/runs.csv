@@ -47,3 +47,4 @@ compact-t11,2026-12-27,8f0da89,sign-off timing of a compact trial (t9 at placeme
 compact-t12,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement density 0.62),-0.5,,,10,,14832,
 compact-t13,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement density 0.68),24.6,,,7,,14797,
 compact-02,2026-12-27,2b88e39,sign-off,31.5,0,3.5,4,0,14899,78458
+signoff-13,2026-12-27,31b44d1,sign-off,31.5,0,3.5,4,0,14899,78458

@@ -184,6 +184,14 @@ every other net's wiring held) and the hand-off views, whose port arcs match
 the routed block within 2 ps at three corners. Global routing ends 4 tracks
 over, which is listed with its cause in ``signoff/pending``.
 
+Release 1.5 (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout,
+signoff-13) built the compact database again with the same final DEF and
+ended with the release bars::
+
+    SIGNOFF PASS dtt_sector_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check found the figures equal to compact-02.
+
 Make targets
 ------------
 

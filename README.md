@@ -120,22 +120,27 @@ compact-02, with its 442 clock gates and its spare cells enlarged.
 
 ## Status
 
-The compact revision gives **SIGNOFF PASS** in its record run compact-02
-(`make signoff-compact SIGNOFF_FLAGS=--record` at commit `2b88e39`,
-[runs/compact-02.rst](runs/compact-02.rst)), and its own checks pass: clock
-insertion, SLVT share, scan shift through every chain, the four-state run,
-the floorplan check with its outline and pin order, the spare report, the
-equivalence of the final netlist with spares and the fast RTL, and the views
-check. Its global routing ends 4 tracks over, listed in `signoff/pending`.
-Release 1.5, one `make signoff SIGNOFF_FLAGS=--release` over the eight
-configurations from a clean checkout, has not been run yet, so the compact
-revision is not released. `make signoff` now runs two sign-offs side by side
-(see [runs/overlap-01.rst](runs/overlap-01.rst)); its time is estimated at
-about 200 minutes and has not been measured.
+All eight revisions give **SIGNOFF PASS** with the release bars, and release
+1.5 is made (see Releases) with the three listed misses of release 1.4.
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of commit
+`31b44d1` (run signoff-13, [runs/signoff-13.rst](runs/signoff-13.rst)) gave
+SIGNOFF PASS for the seven revisions of release 1.4 and `dtt_sector_compact`
+in 190.1 minutes, and 68 of its 71 parts passed; the lp and fast floorplan
+checks (utilization) and the fast mutants of the changed lines failed, as
+listed. The record check found every revision's figures equal to its record
+run, compact-02 for the compact revision, and every final DEF equal to the
+working build's.
 
-All seven released revisions give **SIGNOFF PASS** with the release bars, and release
-1.4 is made (see Releases) with three listed misses of the lp and fast
-revisions. `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+The compact revision's figures below are from its record run compact-02
+(`make signoff-compact SIGNOFF_FLAGS=--record` at commit `2b88e39`,
+[runs/compact-02.rst](runs/compact-02.rst)), which signoff-13 repeated. Its
+own checks pass: clock insertion, SLVT share, scan shift through every
+chain, the four-state run, the floorplan check with its outline and pin
+order, the spare report, the equivalence of the final netlist with spares
+and the fast RTL, and the views check. Its global routing ends 4 tracks
+over, listed in `signoff/pending`.
+
+In release 1.4, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
 commit `08314a9` (run signoff-12, [runs/signoff-12.rst](runs/signoff-12.rst))
 gave SIGNOFF PASS for the six revisions of release 1.3 and `dtt_sector_fast`,
 and 60 of its 63 parts passed; the lp and fast floorplan checks and the fast
@@ -190,7 +195,7 @@ clock it changes, so `make fast-mutants` fails; all three stand in
 | ECO equivalence | proved | | with the frozen netlist, strict | with the patched RTL and its synthesis; with VETO held at 0, with the frozen RTL but the `ID` read | with the veto RTL, and with the veto netlist | with the patched RTL; with VETO held at 0, with the veto revision but the `ID` read | with the lp RTL; lp RTL with the metal RTL, gates as enables, wrappers proved after reads | with the fast RTL; fast RTL at 34 clocks with the lp RTL | with the fast RTL | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100%; 25 of 25 on the changed lines | 93.3%, 100%; 20 of 20 on the changed lines | 93.3%, 100%; 28 of 29 on the changed lines (pending) | 93.3%, 100% | met; one fast survivor of the changed lines |
 | coverage | 90% lines and branches | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | 100%, 99.8% | met |
-| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | SIGNOFF PASS (compact-02, record run); release bars not yet run | met; compact not yet released |
+| whole sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (fast-01, record run) | SIGNOFF PASS | met |
 | hand-off views | port arcs of the models as the block's | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | within 2 ps at 3 corners | met |
 
 Power and drop are estimates. The register files have only the kit's
@@ -264,18 +269,24 @@ checks pass, and the floorplan was not changed
 | 1.2 | `fe727dc` | signoff-10, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 131.5 minutes | SIGNOFF PASS for `dtt_sector`, `dtt_sector_eco`, `dtt_sector_veto`, `dtt_sector_spare` (spare cells) and `dtt_sector_metal` (metal-only fix), own checks on all five, counts, spare and metal checks, equivalence proofs, mutants of the metal fix, views, power split |
 | 1.3 | `b932432` | signoff-11, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 184.3 minutes | SIGNOFF PASS for the five revisions of 1.2 and `dtt_sector_lp` (clock gates, a later stepping), own checks on all six, counts, spare, metal and lp checks, equivalence proofs, mutants of the metal and lp changes, views, power bound and split; the lp floorplan check fails on its utilization, a listed miss |
 | 1.4 | `08314a9` | signoff-12, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 243.9 minutes | SIGNOFF PASS for the six revisions of 1.3 and `dtt_sector_fast` (712 ps, 35 clocks per crossing), own checks on all seven, counts, spare, metal, lp and fast checks, equivalence proofs, mutants of the metal, lp and fast changes, lp checks on the fast RTL at 34 clocks, views, power bounds and split; the lp and fast floorplan checks (utilization) and one fast mutant fail, listed misses |
+| 1.5 | `31b44d1` | signoff-13, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout, 190.1 minutes, two sign-offs side by side | SIGNOFF PASS for the seven revisions of 1.4 and `dtt_sector_compact` (the fast revision in its own outline of 24,950 um2 at 63.2%), own checks on all eight, counts, spare, metal, lp, fast and compact checks, equivalence proofs, mutants of the metal, lp and fast changes, lp checks on the fast RTL at 34 clocks, views, power bounds and split; the lp and fast floorplan checks (utilization) and one fast mutant fail, listed misses |
 
 Release 1.0 is commit `4d79018`, release 1.1 is commit `43174c7`,
-release 1.2 is commit `fe727dc`, release 1.3 is commit `b932432` and release
-1.4 is commit `08314a9`. Release 1.1 rebuilds the base and ECO
+release 1.2 is commit `fe727dc`, release 1.3 is commit `b932432`, release
+1.4 is commit `08314a9` and release 1.5 is commit `31b44d1`. Release 1.1 rebuilds the base and ECO
 databases of release 1.0 with the same figures, and adds the veto revision.
 Release 1.2 rebuilds the three databases of release 1.1 with the same
 figures, and adds the spare and metal revisions. Release 1.3 rebuilds the
 five databases of release 1.2 with the same figures, and adds the lp
 revision. Release 1.4 rebuilds the six databases of release 1.3 with the
-same figures, and adds the fast revision. The commits after it change
-documents, run records and the pending list, and one report recipe that
-`make signoff` does not run (`fast-clock-gates`).
+same figures, and adds the fast revision. The commits between it and
+release 1.5 change documents, run records and the pending list, and one
+report recipe that `make signoff` does not run (`fast-clock-gates`), besides
+the compact revision's files. Release 1.5 rebuilds the seven
+databases of release 1.4 with the same figures, and adds the compact
+revision. The commits after `31b44d1` change documents and run records, and
+add the fast lockstep with the lp RTL (`make fast-lockstep-lp`, in CI), which
+`make signoff` does not run.
 
 ## Documents
 
