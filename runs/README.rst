@@ -57,7 +57,10 @@ cannot come much below 30 minutes while the audits are in it. The split
 gains no time that these two runs can show, and it runs three sign-off
 processes where there was one (the largest process of either run held
 7.2 GB). The processes of the run with the single gate held 19.4 GB
-together at most; that sum was not taken for the split.
+together at most; that sum was not taken for the split. With the fast
+lockstep added to the revisions' make, ``.ci/run`` from a clean clone of
+4611e30 with no ``HOME`` set took 1,729 s (28.8 minutes, exit 0) with no
+other run on the machine, and the revisions' make ended after 3.4 minutes.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
 revisions to ``make signoff``: the lp, fast and compact revisions'
