@@ -156,7 +156,7 @@ downsizing was not tried.
 Not run here
 ------------
 
-The spread with the placer's seed was not measured, and no trial at 0.66
-was repeated. The 4 edges of overflow stand in ``signoff/pending``. The
+The spread with the router's seed was measured afterwards (seed-01, within
+1.0 ps); the placer takes no seed, and no trial at 0.66 was repeated. The 4 edges of overflow stand in ``signoff/pending``. The
 traces above were made in sessions of their own, which are not make
 targets.

@@ -48,3 +48,5 @@ compact-t12,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement d
 compact-t13,2026-12-27,8f0da89,flow timing of a compact trial (t9 at placement density 0.68),24.6,,,7,,14797,
 compact-02,2026-12-27,2b88e39,sign-off,31.5,0,3.5,4,0,14899,78458
 signoff-13,2026-12-27,31b44d1,sign-off,31.5,0,3.5,4,0,14899,78458
+seed-01-s2,2026-12-27,a384b85,sign-off timing of the compact database before spares routed with router seed 2,30.7,,6.1,4,0,,
+seed-01-s3,2026-12-27,a384b85,sign-off timing of the compact database before spares routed with router seed 3,31.7,,5.5,4,0,,

@@ -252,8 +252,10 @@ buffers), while its worst hold, +3.5 ps at FF, is a halo input with no hold
 buffer. The flow read that path at +3.0 ps after global route, inside its
 5 ps margin, and its repair stopped there with other halo inputs inside the
 margin too; why it left them was not traced. No clock gate or tree cell was
-resized, and the layout tool's power recovery resized nothing. The spread of
-its results with the placer's seed is unknown. The lowest of the 19 VSS
+resized, and the layout tool's power recovery resized nothing. The router's
+seed moves its setup at SS by 1.0 ps and hold at FF by 0.8 ps
+([runs/seed-01.rst](runs/seed-01.rst)); the placer takes no seed, so the
+spread with placement is unknown. The lowest of the 19 VSS
 strips of track stores 0 and 2 has no via (5.3% of the pin), because the
 grid's straps over the upper store of each stacked pair start above it; the
 strip is joined only inside the register file, sign-off's grid and drop
