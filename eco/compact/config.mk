@@ -5,6 +5,8 @@ include $(COMPACT_FLOW_DIR)/../fast/config.mk
 # Rows stop 1.08 um short of a register file's sides, so that its pin column
 # is left to the wires that reach the pins.
 export MACRO_ROWS_HALO_X = 1.08
+# Each track store gets a grid of its own, since they are stacked in pairs.
+export PDN_TCL = $(COMPACT_FLOW_DIR)/pdn.tcl
 
 # placement
 # The last gcell edges over capacity lay in the densest part of the pair ring.
