@@ -124,7 +124,8 @@ $(RESET_REGISTERS): $(LAYOUT_KEYS)/outline.key
 # Scripts of each stage, as flow/config.mk names them. A change of
 # config.mk or of the constraints redoes every stage.
 OUTLINE_FILES = flow/floorplan.py flow/reset_registers.py
-FLOORPLAN_FILES = flow/config.mk $(FUNC_SDC) flow/parasitics.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+FLOORPLAN_FILES = flow/config.mk $(FUNC_SDC) flow/parasitics.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+	flow/pdn_core.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/place_post.tcl
 CTS_FILES = flow/cts_pre.tcl flow/cts_post.tcl
 ROUTE_FILES =

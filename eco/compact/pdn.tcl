@@ -1,36 +1,5 @@
-# supplies
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# core grid
-# The same straps as the other revisions' grid (flow/pdn.tcl), up to the M8
-# and M9 mesh.
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-# histogram register files
-define_pdn_grid -name histogram -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo 0.2
-add_pdn_stripe -grid histogram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid histogram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_stripe -grid histogram -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid histogram -layers {M4 M5}
-add_pdn_connect -grid histogram -layers {M5 M6}
-add_pdn_connect -grid histogram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid histogram -layers {M7 M8}
+# supplies, core grid and histogram register files
+source [file join [file dirname [info script]] .. .. flow pdn_core.tcl]
 
 # track stores
 # The stores stand in stacked pairs 0.08 um apart. With the full halo on both,
