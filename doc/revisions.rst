@@ -198,7 +198,8 @@ proofs, the sign-off and the make targets.
    :alt: compact revision, clock gates and spare cells enlarged
 
    The compact revision drawn by ``make compact-picture`` from the database
-   of compact-02, with its 442 clock gates and its spare cells enlarged.
+   of compact-03 (the same picture as compact-02's), with its 442 clock
+   gates and its spare cells enlarged.
 
 Status
 ------
@@ -465,7 +466,7 @@ that sign-off accepts as listed:
 | ``fast-mutants``         | fast     | mutants of the changed lines   | 28 of 29  | signoff-12,  |
 |                          |          | caught                         |           | signoff-13   |
 +--------------------------+----------+--------------------------------+-----------+--------------+
-| ``compact-global-route`` | compact  | global route overflow          | 4 tracks  | compact-02   |
+| ``compact-global-route`` | compact  | global route overflow          | 4 tracks  | compact-03   |
 +--------------------------+----------+--------------------------------+-----------+--------------+
 
 Two targets of the lp revision are missed. Its utilization with spares is
@@ -478,7 +479,7 @@ two targets (61.9% with spares, and 28 tracks of overflow over track stores 1
 and 2 after three attempts to clear them), and one of the 29 mutants of its
 changed lines survives because no stimulus reaches the clock it changes, so
 ``make fast-mutants`` fails. The compact revision's global routing ends with
-4 tracks of overflow (compact-02).
+4 tracks of overflow (compact-02 and compact-03).
 
 Every revision
 ~~~~~~~~~~~~~~
@@ -551,19 +552,23 @@ compact
 - The extra hold margin at the link inputs costs setup there. Its worst setup
   path, +31.5 ps, is a halo input with three hold buffers, while its worst
   hold, +3.5 ps at FF, is a halo input with no hold buffer.
-- The flow read that hold path at +3.0 ps after global route, inside its 5 ps
-  margin, and its repair stopped there with other halo inputs inside the
-  margin too. Why it left them was not traced.
+- The flow's hold repair after global route leaves 24 east halo inputs
+  inside its 5 ps margin (+1.1 to +5.0 ps in the flow), because it keeps
+  setup 25 ps over the limit and one hold buffer costs about 30 ps at SS
+  there. A pass that let hold take setup to the limit put 7 buffers on them,
+  gained 0.4 ps of hold at FF and lost 12.7 ps of setup at SS, and was not
+  taken (``runs/compact-03.rst``).
 - No clock gate or tree cell was resized, and the layout tool's power
   recovery resized nothing.
 - The router's seed moves its setup at SS by 1.0 ps and hold at FF by 0.8 ps
   (``runs/seed-01.rst``). The placer takes no seed, so the spread with
   placement is unknown.
-- The lowest of the 19 VSS strips of track stores 0 and 2 has no via (5.3% of
-  the pin), because the grid's straps over the upper store of each stacked
-  pair start above it. The strip is joined only inside the register file,
-  sign-off's grid and drop checks pass, and the floorplan was not changed
-  (``runs/compact-02.rst``).
+- Up to compact-02 the lowest of the 19 VSS strips of track stores 0 and 2
+  had no via (5.3% of the pin), because the grid's straps over the upper
+  store of each stacked pair started above it. Since compact-03 each store
+  has a grid of its own and every strip has a via. The same analysis of the
+  other revisions' databases in signoff-13 found no block pin with unjoined
+  metal (``runs/compact-03.rst``).
 
 Releases
 --------

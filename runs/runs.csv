@@ -50,3 +50,7 @@ compact-02,2026-12-27,2b88e39,sign-off,31.5,0,3.5,4,0,14899,78458
 signoff-13,2026-12-27,31b44d1,sign-off,31.5,0,3.5,4,0,14899,78458
 seed-01-s2,2026-12-27,a384b85,sign-off timing of the compact database before spares routed with router seed 2,30.7,,6.1,4,0,,
 seed-01-s3,2026-12-27,a384b85,sign-off timing of the compact database before spares routed with router seed 3,31.7,,5.5,4,0,,
+compact-03-tA,2026-12-27,uncommitted,sign-off timing of the compact layout before spares with a grid for each track store,30.8,,5.3,4,0,14836,
+compact-03-tB,2026-12-27,uncommitted,sign-off timing of the compact layout before spares with the stacked gap widened to 0.62 um,16.6,,6.2,9,0,14788,
+compact-03-tC,2026-12-27,uncommitted,sign-off timing of tA with a second hold pass after global route,18.1,,5.7,4,0,14837,
+compact-03,2026-12-27,9b7434e,sign-off,31.5,0,3.5,4,0,14899,78458

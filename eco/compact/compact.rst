@@ -12,7 +12,8 @@ fast revision's, and ``ID`` reads 0x4454_0A04. The rules in
 ``eco/compact/compact.mk`` run the fast revision's rules with the compact
 folders, settings and floorplan options. Figures are from run compact-02
 (``runs/compact-02.rst``, trials in ``runs/compact-01.rst``) unless another
-run is named.
+run is named. Run compact-03 (``runs/compact-03.rst``) gave each track store
+a grid of its own and repeated every recorded figure of compact-02.
 
 Outline and floorplan
 ---------------------
@@ -42,9 +43,14 @@ their pin edges facing the logic. No wire crosses them there, and the halo
 pins lie above them, between 60.3 and 90.8 um. The east edge mirrors the
 west: ``halo_e_out_data`` and ``halo_e_out_valid`` take the low slots and
 ``halo_e_in_*`` the upper ones, so each output is level with the east
-neighbour's input of the same bit. The power grid is the released script's,
-fitted by the tools to the new core, with each register file's straps found
-by its cell name.
+neighbour's input of the same bit. The power grid
+(``eco/compact/pdn.tcl``) has the released straps, fitted to the new core.
+The histogram register files share one macro grid found by cell name. Each
+track store has a grid of its own, whose halo on the side that faces the
+other store of its pair is cut to 0.03 um, less than half the 0.08 um gap,
+so that its M5 straps reach every M4 supply strip of its pins. With one
+grid for all four stores, as up to compact-02, the overlapping halos left
+the lowest VSS strip of each upper store without a via (compact-03).
 
 The floorplan check (``make compact-floorplan-check``) holds the compact
 outline, the stores at the side edges, every bundle in bit order along its
@@ -191,6 +197,17 @@ ended with the release bars::
     SIGNOFF PASS dtt_sector_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its record check found the figures equal to compact-02.
+
+``make signoff-compact SIGNOFF_FLAGS=--record`` at commit 9b7434e
+(compact-03), with a grid for each track store, gave the same 15 figures::
+
+    SIGNOFF PASS dtt_sector_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The hold repair after global routing leaves some east halo inputs inside
+its 5 ps margin, since it keeps setup 25 ps over the limit and a hold buffer
+costs about 30 ps at SS there. A second pass that let hold take setup down
+to the limit gained 0.4 ps of hold at FF for 12.7 ps of setup at SS and was
+not taken (compact-03).
 
 Make targets
 ------------

@@ -47,8 +47,11 @@ The record check found every figure equal to its record run and every final
 DEF equal to the working build's. The figures below are from signoff-11
 (commit `b932432`) for the first six revisions, from fast-01 (commit
 `08314a9`, repeated by signoff-12) for fast and from compact-02 (commit
-`2b88e39`, repeated by signoff-13) for compact. Open now are the six listed
-misses of `signoff/pending`.
+`2b88e39`, repeated by signoff-13) for compact. Run compact-03 (commit
+`9b7434e`) gave each track store of the compact revision a power grid of its
+own, so that every supply strip of the stores has a via, and repeated every
+recorded figure of compact-02. Open now are the six listed misses of
+`signoff/pending`.
 
 | revision, clk | setup at SS | hold at FF | clock insertion | SLVT share | utilization | static IR drop VDD, VSS (estimate) | latency | power (estimate) | router violations, listed overflow | state |
 |---|---|---|---|---|---|---|---|---|---|---|
