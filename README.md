@@ -2,11 +2,11 @@
 
 `dtt_sector` is the displaced-track trigger sector processor of a Level-1
 track-trigger ASIC, on ASAP7. Each clock it takes four fitted track words of
-one azimuth sector, cuts and bins them into per-lane histograms, sums
+one azimuth sector, cuts and bins them into per-lane histograms, and sums
 five-bin windows across the sector edges with its two neighbours over halo
-links, tests pairs of displaced tracks for a common vertex in an array of ten
-pair testers, and once per bunch crossing emits a 64-bit decision word. Nine
-sectors form a ring on the chip.
+links. An array of ten pair testers tests pairs of displaced tracks for a
+common vertex, and once per bunch crossing the block emits a 64-bit decision
+word. Nine sectors form a ring on the chip.
 
 <img src="doc/layout.png" alt="Routed layout of the base revision" width="480">
 
@@ -31,27 +31,28 @@ The base is built from the RTL frozen at `cc50404`. ECO rounds on its routed
 database give the ECO revision at 734 ps, and the veto revision adds the error
 veto of the trigger bits by a functional ECO on that database. The spare
 revision adds spare cells, and the metal revision narrows the veto with five
-of them in the metal and via layers alone. The lp revision is a later full-mask stepping with
-the metal revision's function and clock gates, placed and routed again on the
-same floorplan, and fast is its speed grade for 35 clocks per crossing. The
-compact revision is the fast RTL, unchanged, in a die of 187.056 x 133.38 um,
-3.8% smaller, with the east halo pins mirrored.
+of them in the metal and via layers alone. The lp revision is a later
+full-mask stepping with the metal revision's function and clock gates, placed
+and routed again on the same floorplan, and fast is its speed grade for 35
+clocks per crossing. The compact revision is the fast RTL, unchanged, in a
+die of 187.056 x 133.38 um, 3.8% smaller, with the east halo pins mirrored.
 
 ## Status
 
-Release 1.5 is commit `31b44d1`. Run signoff-13, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout, gave **SIGNOFF PASS** for all
+Release 1.5 is commit `31b44d1`. Its run signoff-13 (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) gave **SIGNOFF PASS** for all
 eight revisions in 190.1 minutes, and 68 of its 71 parts passed. The three
-failures are the listed lp and fast floorplan checks and the fast mutants.
-The record check found every figure equal to its record run and every final
-DEF equal to the working build's. The figures below are from signoff-11
-(commit `b932432`) for the first six revisions, from fast-01 (commit
-`08314a9`, repeated by signoff-12) for fast and from compact-02 (commit
-`2b88e39`, repeated by signoff-13) for compact. Run compact-03 (commit
-`9b7434e`) gave each track store of the compact revision a power grid of its
-own, so that every supply strip of the stores has a via, and repeated every
-recorded figure of compact-02. Open now are the six listed misses of
-`signoff/pending`.
+parts that failed are the listed lp and fast floorplan checks and the fast
+mutants. The record check found every figure equal to its record run and
+every final DEF equal to the working build's.
+
+The figures below are from signoff-11 (commit `b932432`) for the first six
+revisions, from fast-01 (commit `08314a9`, repeated by signoff-12) for fast
+and from compact-02 (commit `2b88e39`, repeated by signoff-13) for compact.
+Run compact-03 (commit `9b7434e`) later gave each track store of the compact
+revision a power grid of its own, so that every supply strip of the stores
+has a via, and it repeated every recorded figure of compact-02. The six
+listed misses of `signoff/pending` remain open.
 
 | revision, clk | setup at SS | hold at FF | clock insertion | SLVT share | utilization | static IR drop VDD, VSS (estimate) | latency | power (estimate) | router violations, listed overflow | state |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -61,13 +62,13 @@ recorded figure of compact-02. Open now are the six listed misses of
 | veto, 734 ps | +16.1 ps | +16.5 ps | 277.5 ps | 7.0% | 62.7% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
 | spare, 734 ps | +17.0 ps | +14.6 ps | 277.6 ps | 6.9% | 63.0% | 1.77%, 1.32% | 50 | 210.4 mW | 0 | signed off |
 | metal, 734 ps | +17.2 ps | +14.6 ps | 277.6 ps | 6.9% | 63.0% | 1.77%, 1.32% | 50 | 210.4 mW | 0 | signed off |
-| lp, 734 ps | +16.7 ps | +4.7 ps | 277.4 ps | 8.4% | 61.9%, miss | 0.45%, 0.48% | 50 | 70.9 mW | 0; 14 tracks over, miss | signed off, listed misses |
-| fast, 712 ps | +16.5 ps | +2.3 ps | 292.4 ps | 9.1% | 61.9%, miss | 0.46%, 0.33% | 51 | 70.5 mW | 0; 28 tracks over, miss | signed off, listed misses |
-| compact, 712 ps | +31.5 ps | +3.5 ps | 292.6 ps | 9.8% | 63.2% | 0.39%, 0.40% | 51 | 70.3 mW | 0; 4 tracks over, miss | signed off, listed miss |
+| lp, 734 ps | +16.7 ps | +4.7 ps | 277.4 ps | 8.4% | 61.9% (miss) | 0.45%, 0.48% | 50 | 70.9 mW | 0, 14 tracks over (miss) | signed off, listed misses |
+| fast, 712 ps | +16.5 ps | +2.3 ps | 292.4 ps | 9.1% | 61.9% (miss) | 0.46%, 0.33% | 51 | 70.5 mW | 0, 28 tracks over (miss) | signed off, listed misses |
+| compact, 712 ps | +31.5 ps | +3.5 ps | 292.6 ps | 9.8% | 63.2% | 0.39%, 0.40% | 51 | 70.3 mW | 0, 4 tracks over (miss) | signed off, listed miss |
 
-Power and drop are estimates because the register files have only the kit's
-placeholder power, and paths through them are timed on their typical-only
-view, so those slacks are estimates too.
+Power and drop are estimates, because the register files have only the
+kit's placeholder power. Paths through the register files are timed on their
+typical-only view, so those slacks are estimates too.
 
 The listed misses are `lp-floorplan-check` and `fast-floorplan-check`
 (utilization with spares below the floorplan band), `lp-global-route`,
@@ -97,7 +98,7 @@ Each release rebuilds the databases of the one before with the same figures.
 | [doc/interface.rst](doc/interface.rst) | ports, APB registers, resets, requests that meet |
 | [doc/integration.rst](doc/integration.rst) | sector ring, veto, spare, metal, lp and fast revisions, halo link timing, port budgets, scan, power, views |
 | [doc/revisions.rst](doc/revisions.rst) | each revision, status, all targets and results, known weaknesses, releases |
-| [doc/building.rst](doc/building.rst) | every make target |
+| [doc/building.rst](doc/building.rst) | the make targets of every revision |
 | [doc/design_review.rst](doc/design_review.rst) | review findings and the runs that cover them |
 | `eco/` | the record of each revision, listed in Revisions |
 | [runs/](runs/README.rst) | table and records of the layout and sign-off runs |
@@ -114,11 +115,12 @@ the tools listed in [tools/README.rst](tools/README.rst).
 | command | what it does |
 |---|---|
 | `make ci` | the test command, run by CI from `.ci/run` |
-| `make sim` | the bench on the RTL, every run |
+| `make sim` | the bench on the RTL, with all of its runs |
 | `make final` | synthesis and layout of the base to GDS in `build/` |
 | `make picture` | the base layout picture, `doc/layout.png` |
 | `make signoff` | all eight revisions built and signed off |
 | `make signoff-full`, `make signoff-eco`, `make signoff-veto`, `make signoff-spare`, `make signoff-metal`, `make signoff-lp`, `make signoff-fast`, `make signoff-compact` | one revision's sign-off (`signoff-full` is the base) |
 
 A release is signed off with `make signoff SIGNOFF_FLAGS=--release` from a
-clean checkout. Every target is listed in [doc/building.rst](doc/building.rst).
+clean checkout. The targets of every revision are described in Building
+([doc/building.rst](doc/building.rst)).
