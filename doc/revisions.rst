@@ -207,20 +207,23 @@ proofs, the sign-off and the make targets.
 Status
 ------
 
-All eight revisions give SIGNOFF PASS with the release bars. Release 1.5 is
+All eight revisions give SIGNOFF PASS with the release bars. Release 1.6 is
 made (see Releases) with the three listed misses of release 1.4.
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``31b44d1`` (run signoff-13, ``runs/signoff-13.rst``) gave SIGNOFF PASS for
-the seven revisions of release 1.4 and ``dtt_sector_compact`` in 190.1
-minutes, and 68 of its 71 parts passed. The parts that failed are the lp and
-fast floorplan checks (utilization) and the fast mutants of the changed
-lines, as listed. The record check found every revision's figures equal to
-its record run, compact-02 for the compact revision, and every final DEF
-equal to the working build's.
+``dbc34b2`` (run signoff-14, ``runs/signoff-14.rst``) gave SIGNOFF PASS for
+the eight revisions in 124.7 minutes, and 68 of its 71 parts passed. The
+parts that failed are the lp and fast floorplan checks (utilization) and the
+fast mutants of the changed lines, as listed. The record check found every
+revision's figures equal to its record run, compact-03 for the compact
+revision, and every final DEF equal to the working build's.
+
+Release 1.5 (commit ``31b44d1``, run signoff-13, ``runs/signoff-13.rst``)
+gave the same verdicts in 190.1 minutes, with the figures of compact-02 for
+the compact revision.
 
 The tables of Targets and results are from signoff-11 for the first six
 revisions, from fast-01 for the fast revision and from compact-02 for the
-compact revision.
+compact revision, whose figures compact-03 and signoff-14 repeated.
 
 The compact revision's record run is compact-02
 (``make signoff-compact SIGNOFF_FLAGS=--record`` at commit ``2b88e39``,
@@ -642,18 +645,25 @@ a clean checkout of its commit.
 |         |             |                           | power bounds and split. The lp and fast floorplan checks    |
 |         |             |                           | (utilization) and one fast mutant fail, as listed misses.   |
 +---------+-------------+---------------------------+-------------------------------------------------------------+
+| 1.6     | ``dbc34b2`` | signoff-14,               | SIGNOFF PASS for the eight revisions of 1.5, the compact    |
+|         |             | 124.7 minutes, two        | revision with a power grid for each track store             |
+|         |             | sign-offs side by side    | (compact-03), with the checks of 1.5. The lp and fast       |
+|         |             |                           | floorplan checks (utilization) and one fast mutant fail, as |
+|         |             |                           | listed misses.                                              |
++---------+-------------+---------------------------+-------------------------------------------------------------+
 
 Each release rebuilds every database of the release before it with the same
 figures and adds new revisions: release 1.1 adds the veto revision, 1.2 the
 spare and metal revisions, 1.3 the lp revision, 1.4 the fast revision and
-1.5 the compact revision.
+1.5 the compact revision. Release 1.6 changes only the compact revision's
+power grid.
 
 The commits between releases 1.4 and 1.5 change documents, run records and
 the pending list, and one report recipe that ``make signoff`` does not run
 (``fast-clock-gates``), besides the compact revision's files.
 
-The commits after ``31b44d1`` change documents, run records and the pending
-list. They add the fast lockstep with the lp RTL (``make fast-lockstep-lp``,
+The commits between releases 1.5 and 1.6 change documents, run records and
+the pending list. They add the fast lockstep with the lp RTL (``make fast-lockstep-lp``,
 in CI), which ``make signoff`` does not run. They also give the compact
 revision a power grid for each track store (commit ``9b7434e``, run
 compact-03), and then move the grid commands that every revision uses into

@@ -54,3 +54,4 @@ compact-03-tA,2026-12-27,uncommitted,sign-off timing of the compact layout befor
 compact-03-tB,2026-12-27,uncommitted,sign-off timing of the compact layout before spares with the stacked gap widened to 0.62 um,16.6,,6.2,9,0,14788,
 compact-03-tC,2026-12-27,uncommitted,sign-off timing of tA with a second hold pass after global route,18.1,,5.7,4,0,14837,
 compact-03,2026-12-27,9b7434e,sign-off,31.5,0,3.5,4,0,14899,78458
+signoff-14,2026-12-27,dbc34b2,sign-off,31.5,0,3.5,4,0,14899,78458

@@ -203,6 +203,10 @@ Its record check found the figures equal to compact-02.
 
     SIGNOFF PASS dtt_sector_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release 1.6 (signoff-14, commit ``dbc34b2``) built this database again from
+a clean checkout, with the same final DEFs, and its record check found the
+figures equal to compact-03.
+
 The hold repair after global routing leaves some east halo inputs inside
 its 5 ps margin, since it keeps setup 25 ps over the limit and a hold buffer
 costs about 30 ps at SS there. A second pass that let hold take setup down

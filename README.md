@@ -39,20 +39,20 @@ die of 187.056 x 133.38 um, 3.8% smaller, with the east halo pins mirrored.
 
 ## Status
 
-Release 1.5 is commit `31b44d1`. Its run signoff-13 (`make signoff
+Release 1.6 is commit `dbc34b2`. Its run signoff-14 (`make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout) gave **SIGNOFF PASS** for all
-eight revisions in 190.1 minutes, and 68 of its 71 parts passed. The three
+eight revisions in 124.7 minutes, and 68 of its 71 parts passed. The three
 parts that failed are the listed lp and fast floorplan checks and the fast
 mutants. The record check found every figure equal to its record run and
 every final DEF equal to the working build's.
 
 The figures below are from signoff-11 (commit `b932432`) for the first six
 revisions, from fast-01 (commit `08314a9`, repeated by signoff-12) for fast
-and from compact-02 (commit `2b88e39`, repeated by signoff-13) for compact.
-Run compact-03 (commit `9b7434e`) later gave each track store of the compact
-revision a power grid of its own, so that every supply strip of the stores
-has a via, and it repeated every recorded figure of compact-02. The six
-listed misses of `signoff/pending` remain open.
+and from compact-03 (commit `9b7434e`, repeated by signoff-14) for compact.
+compact-03 gave each track store of the compact revision a power grid of its
+own, so that every supply strip of the stores has a via, and it repeated
+every recorded figure of compact-02. The six listed misses of
+`signoff/pending` remain open.
 
 | revision, clk | setup at SS | hold at FF | clock insertion | SLVT share | utilization | static IR drop VDD, VSS (estimate) | latency | power (estimate) | router violations, listed overflow | state |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -87,6 +87,7 @@ Revisions ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 | 1.3 | `b932432` | signoff-11 | lp |
 | 1.4 | `08314a9` | signoff-12 | fast |
 | 1.5 | `31b44d1` | signoff-13 | compact |
+| 1.6 | `dbc34b2` | signoff-14 | a power grid for each track store of compact |
 
 Each release rebuilds the databases of the one before with the same figures.
 
