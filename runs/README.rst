@@ -61,6 +61,9 @@ together at most; that sum was not taken for the split. With the fast
 lockstep added to the revisions' make, ``.ci/run`` from a clean clone of
 4611e30 with no ``HOME`` set took 1,729 s (28.8 minutes, exit 0) with no
 other run on the machine, and the revisions' make ended after 3.4 minutes.
+After release 1.6, ``.ci/run`` from a clean clone of 8b31dee with no ``HOME``
+set took 1,217 s (20.3 minutes, exit 0) with no other run on the machine.
+Why it took 8.5 minutes less than the run from 4611e30 was not traced.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
 revisions to ``make signoff``: the lp, fast and compact revisions'
