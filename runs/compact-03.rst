@@ -26,7 +26,7 @@ then has a via from M5 (19 of 19 VSS and 18 of 18 VDD each).
 Trials
 ------
 
-The issue could also be removed by widening the stacked gap, so that each
+The unjoined strip could also be removed by widening the stacked gap, so that each
 store's halo stays clear of the other's. Both were laid out at 8 threads
 from the compact-02 netlist and timed by ``signoff run --only slack -j 4``
 on a copy of ``signoff/dtt_sector_compact.toml`` that names the database
