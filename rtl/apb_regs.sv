@@ -4,6 +4,8 @@ module apb_regs
   input  logic        pclk,
   input  logic        prst_sync_n,
   input  logic        clk_rst_sync_n,
+  input  logic        prst_sampled_n,
+  input  logic        clk_rst_sampled_n,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -54,11 +56,17 @@ module apb_regs
   logic       ready;
   logic       reload_due;
   logic       busy;
+  logic       hold_writes;
   logic       start_commit;
+  logic       commit_load;
 
   assign ready = clk_rst_sync_n && loaded_sync;
   assign reload_due = clk_rst_sync_n && !loaded_sync;
   assign busy = state != HS_IDLE || reload_due || ack_sync || clk_busy_sync;
+
+  // Writes wait on the sampled view of rst_n, because the working registers
+  // keep their value through rst_n and must not see its assertion mid-edge.
+  assign hold_writes = state != HS_IDLE || (clk_rst_sampled_n && !loaded_sync) || ack_sync || clk_busy_sync;
 
   // address decode
   logic [9:0] word_index;
@@ -83,10 +91,10 @@ module apb_regs
   assign commit_bit = apb_pwdata[0];
 
   // configuration writes and commits wait for the handshake, while errors and a commit before ready answer at once
-  assign must_wait = apb_pwrite && busy && (is_config || (is_commit && commit_bit && ready));
+  assign must_wait = apb_pwrite && hold_writes && (is_config || (is_commit && commit_bit && ready));
   assign error = !mapped || (apb_pwrite && is_status) || (apb_pwrite && is_commit && commit_bit && !ready);
 
-  assign apb_pready = prst_sync_n && access && !must_wait;
+  assign apb_pready = prst_sync_n && prst_sampled_n && access && !must_wait;
   assign apb_pslverr = apb_pready && error;
   assign write_done = apb_pready && apb_pwrite && !error;
   assign start_commit = write_done && is_commit && commit_bit;
@@ -99,8 +107,10 @@ module apb_regs
   assign config_index = 5'(word_index - ADDR_CFG_FIRST);
   assign thr_index = 3'(config_index - 5'd12);
 
+  // The working registers clear on the sampled view of presetn, so that a
+  // commit decided at its assertion still copies them whole.
   always_ff @(posedge pclk) begin
-    if (!prst_sync_n) begin
+    if (!prst_sampled_n) begin
       working.d0_max <= 13'h1000;
       working.rinv_max <= 15'h4000;
       working.mva_min <= 3'h0;
@@ -141,9 +151,16 @@ module apb_regs
     end
   end
 
-  // committed copy, cleared only while both domains are in reset
+  // The commit is decided in one flip-flop and applied in the next cycle, so
+  // that a reset asserted at the completing edge leaves every bit of the
+  // committed copy on the same side.
   always_ff @(posedge pclk) begin
-    if (!prst_sync_n && !clk_rst_sync_n) begin
+    commit_load <= start_commit;
+  end
+
+  // committed copy, cleared only while both reset pins are sampled low
+  always_ff @(posedge pclk) begin
+    if (!prst_sampled_n && !clk_rst_sampled_n) begin
       committed.d0_max <= 13'h1000;
       committed.rinv_max <= 15'h4000;
       committed.mva_min <= 3'h0;
@@ -160,7 +177,7 @@ module apb_regs
       committed.z_window <= 12'h040;
       committed.vtx_count <= 8'h01;
       committed.thr <= {FIELDS{10'h020}};
-    end else if (start_commit) begin
+    end else if (commit_load) begin
       committed <= working;
     end
   end
@@ -176,7 +193,7 @@ module apb_regs
     end else begin
       case (state)
         HS_IDLE: begin
-          if (start_commit || (reload_due && !ack_sync)) begin
+          if (commit_load || (reload_due && !ack_sync)) begin
             commit_req <= 1'b1;
             state <= HS_REQUEST;
           end

@@ -82,6 +82,17 @@ module dtt_sector
     .rst_sync_n (apb_rst_in_clk_n)
   );
 
+  // both reset pins sampled in pclk, for the committed copy that only both clear
+  logic prst_sampled_n;
+  logic clk_rst_sampled_n;
+
+  sync_2ff #(.WIDTH(2)) u_rst_sample_pclk (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     ({presetn, rst_n}),
+    .q     ({prst_sampled_n, clk_rst_sampled_n})
+  );
+
   // configuration
   cfg_t        committed;
   logic        commit_req;
@@ -96,23 +107,25 @@ module dtt_sector
   logic        cfg_changed;
 
   apb_regs u_apb (
-    .pclk           (pclk),
-    .prst_sync_n    (prst_sync_n),
-    .clk_rst_sync_n (clk_rst_in_pclk_n),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
-    .commit_req     (commit_req),
-    .committed      (committed),
-    .commit_ack     (commit_ack),
-    .cfg_loaded     (cfg_loaded),
-    .cfg_busy       (cfg_busy),
-    .stat_snapshot  (stat_snapshot)
+    .pclk              (pclk),
+    .prst_sync_n       (prst_sync_n),
+    .clk_rst_sync_n    (clk_rst_in_pclk_n),
+    .prst_sampled_n    (prst_sampled_n),
+    .clk_rst_sampled_n (clk_rst_sampled_n),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .commit_req        (commit_req),
+    .committed         (committed),
+    .commit_ack        (commit_ack),
+    .cfg_loaded        (cfg_loaded),
+    .cfg_busy          (cfg_busy),
+    .stat_snapshot     (stat_snapshot)
   );
 
   logic frame_open;

@@ -1,6 +1,6 @@
 --- rtl/apb_regs.sv
 +++ rtl/apb_regs.sv
-@@ -29,7 +29,7 @@
+@@ -31,7 +31,7 @@
    localparam logic [9:0] ADDR_STAT_ERRORS = 10'h003;
    localparam logic [9:0] ADDR_CFG_FIRST = 10'h004;
    localparam logic [9:0] ADDR_CFG_LAST = 10'h017;

@@ -10,7 +10,7 @@
      logic [2:0]  mva_min;
 --- rtl/apb_regs.sv
 +++ rtl/apb_regs.sv
-@@ -29,7 +29,7 @@
+@@ -31,7 +31,7 @@
    localparam logic [9:0] ADDR_STAT_ERRORS = 10'h003;
    localparam logic [9:0] ADDR_CFG_FIRST = 10'h004;
    localparam logic [9:0] ADDR_CFG_LAST = 10'h017;
@@ -19,7 +19,7 @@
  
    typedef enum logic [1:0] {
      HS_IDLE,
-@@ -116,6 +116,7 @@
+@@ -126,6 +126,7 @@
        working.s_min <= 10'h010;
        working.z_window <= 12'h040;
        working.vtx_count <= 8'h01;
@@ -27,7 +27,7 @@
        working.thr <= {FIELDS{10'h020}};
      end else if (write_done && is_config) begin
        case (config_index)
-@@ -135,7 +136,10 @@
+@@ -145,7 +146,10 @@
          5'd8: working.rmax_sq <= apb_pwdata[21:0];
          5'd9: working.s_min <= apb_pwdata[9:0];
          5'd10: working.z_window <= apb_pwdata[11:0];
@@ -39,15 +39,15 @@
          default: working.thr[thr_index] <= apb_pwdata[9:0];
        endcase
      end
-@@ -159,6 +163,7 @@
+@@ -176,6 +180,7 @@
        committed.s_min <= 10'h010;
        committed.z_window <= 12'h040;
        committed.vtx_count <= 8'h01;
 +      committed.veto <= 1'b0;
        committed.thr <= {FIELDS{10'h020}};
-     end else if (start_commit) begin
+     end else if (commit_load) begin
        committed <= working;
-@@ -234,7 +239,7 @@
+@@ -251,7 +256,7 @@
          5'd8: read_data[21:0] = working.rmax_sq;
          5'd9: read_data[9:0] = working.s_min;
          5'd10: read_data[11:0] = working.z_window;
