@@ -80,6 +80,7 @@ module apb_regs
   logic       must_wait;
   logic       error;
   logic       write_done;
+  logic       config_write;
 
   assign word_index = apb_paddr[11:2];
   assign access = apb_psel && apb_penable;
@@ -98,6 +99,9 @@ module apb_regs
   assign apb_pslverr = apb_pready && error;
   assign write_done = apb_pready && apb_pwrite && !error;
   assign start_commit = write_done && is_commit && commit_bit;
+
+  // the same write as write_done, with no term of the rst_n view that asserts at once
+  assign config_write = prst_sync_n && prst_sampled_n && access && apb_pwrite && is_config && !hold_writes;
 
   // working registers
   cfg_t       working;
@@ -127,7 +131,7 @@ module apb_regs
       working.z_window <= 12'h040;
       working.vtx_count <= 8'h01;
       working.thr <= {FIELDS{10'h020}};
-    end else if (write_done && is_config) begin
+    end else if (config_write) begin
       case (config_index)
         5'd0: working.d0_max <= apb_pwdata[12:0];
         5'd1: working.rinv_max <= apb_pwdata[14:0];

@@ -105,10 +105,10 @@ module cfg_sync
     end
   end
 
+  // The snapshot has no reset, so that rst_n never changes it while the pclk
+  // side may be loading it.
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      stat_snapshot <= '0;
-    end else if (ack_pending && drained && req_sync) begin
+    if (ack_pending && drained && req_sync) begin
       stat_snapshot <= stat_counters;
     end
   end

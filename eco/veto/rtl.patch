@@ -19,15 +19,15 @@
  
    typedef enum logic [1:0] {
      HS_IDLE,
-@@ -126,6 +126,7 @@
+@@ -130,6 +130,7 @@
        working.s_min <= 10'h010;
        working.z_window <= 12'h040;
        working.vtx_count <= 8'h01;
 +      working.veto <= 1'b0;
        working.thr <= {FIELDS{10'h020}};
-     end else if (write_done && is_config) begin
+     end else if (config_write) begin
        case (config_index)
-@@ -145,7 +146,10 @@
+@@ -149,7 +150,10 @@
          5'd8: working.rmax_sq <= apb_pwdata[21:0];
          5'd9: working.s_min <= apb_pwdata[9:0];
          5'd10: working.z_window <= apb_pwdata[11:0];
@@ -39,7 +39,7 @@
          default: working.thr[thr_index] <= apb_pwdata[9:0];
        endcase
      end
-@@ -176,6 +180,7 @@
+@@ -180,6 +184,7 @@
        committed.s_min <= 10'h010;
        committed.z_window <= 12'h040;
        committed.vtx_count <= 8'h01;
@@ -47,7 +47,7 @@
        committed.thr <= {FIELDS{10'h020}};
      end else if (commit_load) begin
        committed <= working;
-@@ -251,7 +256,7 @@
+@@ -255,7 +260,7 @@
          5'd8: read_data[21:0] = working.rmax_sq;
          5'd9: read_data[9:0] = working.s_min;
          5'd10: read_data[11:0] = working.z_window;
