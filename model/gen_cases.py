@@ -231,8 +231,12 @@ class Run:
             words.append(word if word is not None else candidate_track(rng, cfg))
         words += [prompt_track(rng, cfg) for _ in range(rng.randint(*prompt))]
         words += [failing_track(rng, cfg) for _ in range(rng.randint(*failing))]
+        words += self.marker_tracks()
         rng.shuffle(words)
         return self.frame(length, self.spread(words, length, last_clock=min(length - 1, 32)))
+
+    def marker_tracks(self):
+        return []
 
     # apb events
 
@@ -943,6 +947,173 @@ def run_reset_both():
     return run
 
 
+# one reset released just before the other is asserted
+
+# Clock periods of the benches, and the gap between the pins that each order must keep at every one of them
+# that runs a case. A case serves the periods whose pclk cycle rounds up to PCLK clocks.
+BENCH_PERIODS = (0.756, 0.734, 0.712)
+PCLK_NS = 10.0
+PRESET_EDGE_NS = 0.5
+ORDER_GAP_NS = (1.0, 13.0)
+ORDER_REPEATS = 6
+
+
+def order_offsets():
+    """Clocks from the release of rst_n to the presetn event, and from the presetn event to rst_n.
+
+    rst_n moves a quarter period after its clock edge. presetn falls 0.5 ns after the first pclk edge that
+    follows the clock edge of its event, so anywhere up to one pclk cycle later, and rises PRESET_LENGTH pclk
+    cycles after it falls. Each offset is the smallest that keeps the gap inside ORDER_GAP_NS at every phase.
+    """
+    periods = [period for period in BENCH_PERIODS if math.ceil(PCLK_NS / period) == PCLK]
+    assert periods, "no bench period for %d clocks per pclk cycle" % PCLK
+    low, high = ORDER_GAP_NS
+
+    def fits(earliest):
+        return all(low <= earliest(period) and earliest(period) + PCLK_NS <= high for period in periods)
+
+    after_release = next(k for k in range(1, 4 * PCLK)
+                         if fits(lambda period: k * period - period / 4 + PRESET_EDGE_NS))
+    rise = (PRESET_LENGTH + 1) * PCLK_NS + PRESET_EDGE_NS
+    after_preset = next(k for k in range(1, 8 * PCLK) if fits(lambda period: k * period + period / 4 - rise))
+    return periods, after_release, after_preset
+
+
+class ResetOrderRun(Run):
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.periods, self.after_release, self.after_preset = order_offsets()
+        self.phases = {"release": [], "preset": []}
+        self.orders = []
+
+    def marker_tracks(self):
+        """Two tracks with d0 between D0_DISP of each set and of the reset values. Set B's lie below the reset
+        value and set A's above it, so every frame has a different candidate count under A, B and the reset
+        values."""
+        reset = model.reset_config()["D0_DISP"]
+        assert self.configs[1]["D0_DISP"] < reset < self.configs[0]["D0_DISP"]
+        words = []
+        for cfg in self.configs:
+            low, high = sorted((cfg["D0_DISP"], reset))
+            for _ in range(2):
+                d0 = self.rng.randint(low, high - 1) * self.rng.choice((1, -1))
+                words.append(track(self.rng, cfg, self.rng.randrange(4096), d0))
+        return words
+
+    def order_point(self, kind, offset):
+        """Idle clocks, less than a pclk cycle, that keep a reset in the next clock safe and put the clock of
+        the anchor (the reset's clock plus offset) at the pclk phase farthest from those used before."""
+        used = self.phases[kind]
+        best = None
+        for pad in range(PCLK + 1):
+            self.idle(pad)
+            safe = self.safe_for_reset(self.now)
+            del self.stimulus[len(self.stimulus) - pad:]
+            if not safe:
+                continue
+            anchor = self.now + pad + offset
+            distance = PCLK_NS
+            for period in self.periods:
+                for other in used:
+                    gap = ((anchor - other) * period) % PCLK_NS
+                    distance = min(distance, gap, PCLK_NS - gap)
+            if best is None or distance > best[0] + 1e-9:
+                best = (distance, pad)
+        assert best is not None, (self.name, "no safe clock for the reset")
+        self.idle(best[1])
+        used.append(self.now + offset)
+        return self.now
+
+    def reset_event(self, cycle, end, cfg):
+        self.event(KIND_RESET, RESET_LENGTH, 0, cycle)
+        self.switches.append((cycle, "reset"))
+        self.rst_windows.append((cycle, end))
+        self.handshake_end = max(self.handshake_end, end)
+        self.reset_window_stimulus(RESET_LENGTH, cfg)
+
+    def preset_event(self, cycle):
+        assert self.apb_free + PCLK <= cycle, (self.name, "presetn while an access may be in flight")
+        self.event(KIND_PRESET, PRESET_LENGTH, 0, cycle)
+        self.apb_free = max(self.apb_free, cycle + (PRESET_LENGTH + 2) * PCLK)
+        self.handshake_end = max(self.handshake_end, self.apb_free)
+        self.working = model.reset_config()
+
+    def release_then_preset(self, cfg):
+        """rst_n alone in mid-traffic, and presetn asserted 1 to 13 ns after rst_n rises, in most phases in the
+        next pclk cycle. The reload waits for the pclk domain, which leaves reset about seven pclk cycles after
+        rst_n."""
+        self.reach_safe_reset(cfg)
+        cycle = self.order_point("release", RESET_LENGTH)
+        end = cycle + RESET_LENGTH + READY_AFTER_RESET + (PRESET_LENGTH + 4) * PCLK
+        self.reset_event(cycle, end, cfg)
+        self.preset_event(cycle + RESET_LENGTH + self.after_release)
+        self.orders.append((cycle, end))
+
+    def preset_then_assert(self, cfg):
+        """presetn alone in mid-traffic, and rst_n asserted 1 to 13 ns after presetn rises."""
+        self.wait_apb(PCLK)
+        earliest = self.now
+        while self.now < earliest + self.after_preset:
+            self.traffic(cfg)
+        self.reach_safe_reset(cfg)
+        cycle = self.order_point("preset", -self.after_preset)
+        assert cycle - self.after_preset >= earliest
+        self.preset_event(cycle - self.after_preset)
+        end = cycle + RESET_LENGTH + READY_AFTER_RESET
+        self.reset_event(cycle, end, cfg)
+        self.orders.append((cycle, end))
+
+    def finish(self, tail=70):
+        """Every decision word after each pair of resets must differ from the word under the reset values, so
+        a committed copy cleared by the pair shows in every crossing until the next commit."""
+        crossings = super().finish(tail)
+        cleared = model.run_block(self.stimulus, [model.reset_config()] * 2, self.halo_source, self.rst_windows,
+                                  testers)
+        assert [c.first for c in cleared] == [c.first for c in crossings]
+        for cycle, end in self.orders:
+            following = min([start for start in self.commit_starts if start > cycle] + [self.now])
+            checked = [index for index, c in enumerate(crossings)
+                       if end <= c.first and c.decision_cycle < following and not c.decision_lost]
+            assert len(checked) >= 3, (self.name, "too few crossings after the resets at", cycle)
+            for index in checked:
+                words = [result.word for result in crossings[index].results]
+                assert cleared[index].results[0].word not in words, (self.name, "crossing", index)
+        return crossings
+
+
+def run_reset_order():
+    # both sets differ from the reset values in the selection, the eta rings, the pair test and the
+    # thresholds, so every decision word shows which set cut it
+    cfg_a = config(D0_DISP=0x0C0, ETA_B0=0x0C00, ETA_B1=0x1C00, S_MIN=0x030, VTX_COUNT=0x02,
+                   THR0=5, THR2=5, THR4=5, THR6=5)
+    cfg_b = config(D0_DISP=0x060, ETA_B2=0x2800, RMIN_SQ=(3 * MM) ** 2, Z_WINDOW=0x080, VTX_COUNT=0x04,
+                   THR1=3, THR3=3, THR5=3, THR7=3)
+    run = ResetOrderRun("reset_order", 114, cfg_a, cfg_b)
+
+    for _ in range(3):
+        run.traffic(cfg_a)
+
+    # each set committed in turn, and both orders with each set
+    for repeat in range(2 * ORDER_REPEATS):
+        if repeat:
+            run.wait_apb()
+            run.write_set(run.target ^ 1)
+            run.commit()
+            run.settle(run.configs[run.target])
+        cfg = run.configs[run.target]
+        run.read_status(model.ADDR_COMMIT, 0x2)
+        if repeat // 2 % 2 == 0:
+            run.release_then_preset(cfg)
+        else:
+            run.preset_then_assert(cfg)
+        run.read("THR0")
+        run.read_status(model.ADDR_COMMIT, 0x2)
+        run.wait_ready()
+        for _ in range(4):
+            run.traffic(cfg)
+    return run
+
+
 # vertex cases: pass or fail decided by the geometry
 
 def vertex_pair_geometry(radius, azimuth, phi_codes, z_values, cfg):
@@ -1189,7 +1360,7 @@ def run_random():
 
 
 RUNS = [run_workload, run_frame34, run_counts, run_hist, run_framing, run_commit, run_reset_clk,
-        run_reset_apb, run_reset_both, run_vertex, run_bounds, run_random]
+        run_reset_apb, run_reset_both, run_reset_order, run_vertex, run_bounds, run_random]
 
 
 def main():

@@ -2,7 +2,7 @@ SIGNOFF_CONFIG = signoff/dtt_sector.toml
 comma = ,
 SIGNOFF_OUT = build/signoff
 SIM_DIR = $(BUILD_DIR)/sim
-BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both vertex bounds random
+BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both reset_order vertex bounds random
 BENCH_FILES = tb/apb_master.sv tb/dtt_sector_tb.sv
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -123,7 +123,7 @@ ci-routed:
 
 # The veto cases were checked before the others started.
 ci-revisions:
-	$(MAKE) --no-print-directory -o veto-cases-check model-test veto-ci metal-ci lp-ci fast-ci
+	$(MAKE) --no-print-directory -o veto-cases-check model-test sim veto-ci metal-ci lp-ci fast-ci
 
 # full sign-off from a clean checkout
 # Every revision is built and signed off, with the hand-off views. The
@@ -146,7 +146,7 @@ SIGNOFF_FIRST = signoff-full signoff-eco signoff-veto signoff-spare \
 	veto-count veto-equiv veto-equiv-off veto-checks veto-views veto-views-check \
 	spare-report spare-floorplan spare-equiv spare-equiv-netlist spare-checks spare-views spare-views-check \
 	metal-report metal-count metal-used-check metal-equiv metal-equiv-off metal-mutants metal-checks \
-	metal-views metal-views-check kitmodel-sim
+	metal-views metal-views-check kitmodel-sim sim
 SIGNOFF_SECOND = signoff-metal signoff-lp signoff-fast signoff-compact \
 	lp-spare-report lp-floorplan-check lp-equiv lp-equiv-metal lp-equiv-wrappers lp-final-checks \
 	lp-lockstep lp-gate-check lp-mutants lp-views lp-views-check lp-power-cells \
