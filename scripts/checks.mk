@@ -6,7 +6,7 @@ SIM_THREADS = $(CHECK_THREADS)
 FINAL_NETLIST = $(RESULTS)/6_final.v
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
 MACRO_MODELS = $(MACROS:%=$(RTL_DIR)/models/%.v)
-CHECKS = check-insertion check-vt check-scan check-xprop
+CHECKS = check-insertion check-vt check-scan check-xprop check-reset-cones
 
 # the specification's limits
 INSERTION_LIMIT_PS = 380
@@ -47,6 +47,12 @@ check-insertion:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL clock insertion: $$failed of 6 corner and mode runs"; exit 1; fi; \
 	echo "PASS clock insertion: 6 corner and mode runs, limit $(INSERTION_LIMIT_PS) ps at the slow corner"
+
+# Registers that a reset keeps must not depend on its view that asserts with
+# the pin. The allowed groups are read only behind valid bits that rst_n clears.
+check-reset-cones:
+	@$(PYTHON) scripts/check_reset_cones.py --netlist $(FINAL_NETLIST) --lib $(FUNCTION_LIBS) \
+		--allow scripts/reset_cones_allowed.txt
 
 # threshold voltage mix
 check-vt:

@@ -37,6 +37,13 @@ reason = "bits 63:58 of the decision word are zero by specification"
 
 # clock-domain crossings
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+to = ["u_rst_sample_pclk.meta"]
+modes = ["func"]
+reason = "both reset pins are sampled in pclk, asserted and released on its edges, so that the committed copy clears only when both are low at one pclk edge and never on a reset view that asserts inside an edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_clk.stage", "u_rst_clk_to_pclk.stage"]
