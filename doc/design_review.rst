@@ -50,8 +50,9 @@ their ``+test`` argument (see the top-level testbench description, Runs).
      - A reset of one side during the handshake let reset values or a later
        write through, or left a stray acknowledge.
      - high
-     - Capture within three clocks; writes wait during a commit; each reset
-       returns its side of the handshake to idle in the other domain.
+     - Capture within four clocks of the request; writes wait during a
+       commit; each reset returns its side of the handshake to idle in the
+       other domain.
      - bench ``reset_both``, ``reset_clk``, ``reset_apb``
    * - DR-6
      - ``rst_n`` alone left the domains disagreeing, and a commit during
@@ -675,3 +676,27 @@ reviewed before its first layout. DR-60 to DR-63 were found there.
      - A measured trial of two sign-offs side by side decides the overlap,
        and the release run states its measured time.
      - the trial's record; the release run's record
+   * - DR-64
+     - ``rst_n`` released, then ``presetn`` asserted 3 ns later: the
+       committed copy cleared on the ``pclk`` views of both resets, whose
+       release lags the pin by two ``pclk`` edges, so the two views were
+       low together and the reload after ``rst_n`` carried the reset values.
+       The mirror order failed the same way.
+     - high
+     - The committed copy clears only when a two-stage synchronizer in
+       ``pclk`` samples both pins low at one edge.
+     - bench ``reset_order`` in every revision's bench, which fails on the
+       RTL before the fix, and the interface, Resets
+   * - DR-65
+     - A reset asserted at the ``pclk`` edge that completes a commit: its
+       view asserts with the pin and reached the load enable of the 257
+       committed flip-flops through the APB response, so each could load or
+       keep its bit. The working registers kept through ``rst_n`` had the
+       same path, and the status registers could load a snapshot that
+       ``rst_n`` was clearing.
+     - high
+     - The commit is decided in one flip-flop and copied a cycle later. The
+       working registers clear on the sampled ``presetn``, and writes wait
+       on the sampled ``rst_n``. The status snapshot has no reset.
+     - the reset-cone check of every revision's final netlist, which fails
+       on the netlist before the fix, and the interface, Requests that meet

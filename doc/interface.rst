@@ -127,7 +127,8 @@ Address Name              Access Fields                             Reset
 Configuration registers (0x010 to 0x05C) read back the working value last
 written, which the block uses only after a commit. ``STAT_XINGS`` and
 ``STAT_ERRORS`` show the ``clk`` domain's counters as they were at the last
-acknowledge of a commit or reload.
+acknowledge of a commit or reload. ``presetn`` clears them to 0 until the
+next acknowledge.
 
 ``apb_pslverr`` is set with ``apb_pready`` for an access to an address not in
 the table (unaligned addresses included), a write to a read-only register, and a commit while ``rst_n`` is
@@ -140,7 +141,10 @@ included.
 
 ``COMMIT`` ready (bit 1) is 1 when the ``clk`` domain is out of reset and has
 loaded the committed set. In progress (bit 0) is 1 from a commit or reload
-until its handshake has returned to idle.
+until its handshake has returned to idle. It is also 1 after ``presetn`` has
+cut a captured commit, as given in Resets. Bit 0 returns to 0 at most 10
+``pclk`` cycles after the decision word of the last crossing that uses the old
+set, or after the capture where no crossing uses it.
 
 Resets
 ------
@@ -156,23 +160,46 @@ Reset        Minimum     Effect
 ``presetn``  4 ``pclk``  ``pclk`` domain: working registers return to their reset values,
                          a handshake in progress returns to idle on the APB side. The
                          ``clk`` domain keeps running on its configuration, and the
-                         committed copy is kept.
-both         as above    everything, and the committed copy returns to its reset values.
+                         committed copy is kept. After ``presetn`` has cut a commit that
+                         the ``clk`` domain had captured, ``COMMIT`` bit 0 reads 1, and
+                         configuration writes and commits wait, until no crossing that
+                         uses the set from before it is left in the pipeline.
+both         as above    everything, and the committed copy returns to its reset values
+                         when the two resets overlap for longer than one ``pclk`` period.
+                         A shorter overlap either clears it or keeps it whole, never a
+                         mix of old and reset values.
+in sequence  as above    each reset as above, one after the other without overlap, and
+                         the committed copy is kept.
 ============ =========== ================================================================
+
+Both reset pins are sampled by a two-stage synchronizer in the ``pclk``
+domain, and the committed copy is cleared two ``pclk`` edges after a rising
+edge of ``pclk`` at which both are low, and at no other time. Resets that
+follow each other without overlap therefore keep it, however closely. A pin
+that changes within the setup and hold window of the sampling flip-flops can
+be seen at either level at that edge, so an overlap must exceed one ``pclk``
+period by that window to be sure of a clear, and a gap shorter than the
+window counts as a short overlap. ``pclk`` must run during the overlap.
 
 First accepting clock after each reset:
 
 * ``trk_bx_start``: the first clock in which ready is 1 in the ``clk`` domain,
-  at most 80 ``clk`` cycles plus 5 ``pclk`` cycles after ``rst_n`` rises
-  (``presetn`` high). A start before that is ignored without a flag. Track
-  words before the first accepted start are discarded.
+  at most 80 ``clk`` cycles plus 5 ``pclk`` cycles after the later of the
+  rises of ``rst_n`` and ``presetn``. A start before that is ignored without a
+  flag. Track words before the first accepted start are discarded.
 * Halo inputs: only in the halo clocks of an accepted crossing.
 * APB after ``presetn``: an access may start in the first ``pclk`` cycle after
-  ``presetn`` rises; ``apb_pready`` stays low until the two-stage synchronizer
-  has released the domain, then the access completes normally.
-* APB after ``rst_n`` alone: accesses complete at once; a commit gets
-  ``apb_pslverr`` until ready is 1, and configuration writes wait while the
-  reload is in progress.
+  ``presetn`` rises; ``apb_pready`` stays low until both two-stage
+  synchronizers of ``presetn`` in the ``pclk`` domain have released it, then
+  the access completes normally.
+* APB after ``rst_n`` alone: while ``rst_n`` is low, ready reads 0 and a
+  commit gets ``apb_pslverr`` at once, and bit 0 of ``COMMIT`` reads 0 from
+  the next ``pclk`` edge. Other accesses complete at once, except that a
+  configuration write can wait up to the second ``pclk`` edge after the first
+  one at which ``rst_n`` is low, whether or not it was waiting on a commit or
+  reload in progress. From its release in the ``pclk`` domain, two ``pclk``
+  edges after it rises, until the reload's handshake is idle, configuration
+  writes and commits wait, and a commit gets ``apb_pslverr`` while ready is 0.
 
 Requests that meet
 ------------------
@@ -199,6 +226,14 @@ configuration write during a commit         waits until the handshake is idle, t
                                             next commit or ``rst_n`` reload
 ``rst_n`` during a commit                   the ``pclk`` side drops the request and after
                                             the reset resends the committed set
+a reset asserted at the ``pclk`` edge that  the commit takes effect or not, and the
+completes a commit write                    committed copy holds the old or the new set,
+                                            whole, unless an overlap of both resets
+                                            clears it. After ``rst_n`` the reload sends
+                                            the set it holds. After ``presetn`` alone the
+                                            request is not raised, so the ``clk`` domain
+                                            keeps its set until the next commit or
+                                            ``rst_n`` reload.
 a commit that changes VETO while frames     the first crossing whose decision word has
 run (veto revision)                         the configuration changed flag set and
                                             every later one use the new VETO; every

@@ -30,6 +30,10 @@ revisions and 35 in the fast revision, at a crossing rate of 40.079 MHz.
 (712.88 ps) in the fast revision, and each revision is timed at the period
 given in the Revisions table.
 
+``pclk`` may stop outside a reset, whose effects in the ``pclk`` domain need
+its edges. The ``clk`` domain keeps running on its configuration, and a
+commit or reload completes once ``pclk`` runs again.
+
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
 
@@ -189,7 +193,8 @@ of an open frame has no start, the frame is closed at the largest frame
 length with its frame error flag set, and the state becomes idle in that
 clock. Track words in idle clocks are discarded. An accepted start opens a
 frame whose first clock is the clock of the start, and the crossing number
-counts accepted starts modulo 256 from 0 after ``rst_n``.
+counts accepted starts modulo 256. The first crossing after ``rst_n`` is
+number 0.
 
 A frame closed by an accepted start has the frame error flag only when a
 start in it was ignored. In the fast revision a 35-clock frame closed by a
@@ -411,7 +416,8 @@ Decision word
 ====== ======================== ============================================
 Bits   Field                    Content
 ====== ======================== ============================================
-7:0    crossing number          accepted starts since ``rst_n``, modulo 256
+7:0    crossing number          0 for the first crossing after ``rst_n``,
+                                then one more per crossing, modulo 256
 15:8   fire                     fire bit of each field, 0 when vetoed
                                 (veto to fast revisions, see Veto and
                                 Metal fix)
@@ -459,8 +465,8 @@ first crossing whose decision word has the configuration changed flag (bit 40)
 set and every later crossing use the new VETO. Every earlier crossing, including
 one whose decision word is being assembled when the capture comes, uses the
 old VETO. VETO resets to 0 with the working registers and with the committed
-copy, so a reload after ``rst_n`` alone carries the committed VETO, and a
-reset of both domains clears it.
+copy, so a reload after ``rst_n`` alone carries the committed VETO, and
+overlapping resets of both domains clear it.
 
 In ``func`` mode, while VETO is 0 in the working register, in the committed
 copy and in both ``clk``-side copies, every output of the veto revision equals
@@ -512,17 +518,20 @@ Configuration
 -------------
 
 Cuts, thresholds and pair-test constants are APB registers in the ``pclk``
-domain (register map in the interface description). A commit copies the
-working registers into the committed copy, which stays in the ``pclk`` domain
-and is kept through ``presetn`` alone, and starts a four-phase handshake to
-the ``clk`` domain. The ``clk`` domain holds two configuration copies. Within
-three clocks of seeing the request it captures the committed copy into the
-copy that no crossing uses, and every crossing whose frame opens after that
-uses the new copy in every unit and every pipeline stage, from its cuts to
-its decision word. The acknowledge returns once no crossing that uses the old
-copy is left in the pipeline, which is at once when the block is idle.
+domain (register map in the interface description). A commit is decided at the
+``pclk`` edge that completes its write. At the next ``pclk`` edge the working
+registers are copied into the committed copy, which stays in the ``pclk``
+domain and is kept through ``presetn`` alone, and the request of a four-phase
+handshake to the ``clk`` domain is raised. The ``clk`` domain holds two
+configuration copies. It captures the committed copy into the copy that no
+crossing uses at most four ``clk`` cycles after the request rises. This covers
+two ``clk`` cycles for the request's synchronizer, one to load the copy and
+one for a metastable first stage. Every frame accepted after the capture uses
+the new set in every unit and every pipeline stage, from its cuts to its
+decision word. The acknowledge returns once no crossing that uses the old copy
+is left in the pipeline, which is at once when the block is idle.
 Configuration writes and a second commit wait (``apb_pready`` low) while a
-commit is in progress.
+commit or reload is in progress.
 
 After ``rst_n`` the ``pclk`` side sends the committed copy again, and the
 ``clk`` domain accepts no frame until it has it. Status counters travel the
@@ -552,11 +561,29 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Every other register resets synchronously.
-Each reset is also synchronized into the other domain, where it returns that
-side of the handshake to idle. The committed copy returns to its reset values
-only while both resets are asserted. ``rst_n`` must last at least 64 ``clk``
-cycles and ``presetn`` at least 4 ``pclk`` cycles, with both clocks running.
+synchronizer in their own domain. Every other register that has a reset
+resets synchronously. Each reset is also synchronized into the other domain, where it returns that
+side of the handshake to idle.
+
+The ``pclk`` domain also samples both pins with a two-stage synchronizer,
+whose outputs follow each pin two ``pclk`` edges later as it falls and as it
+rises. The working registers return to their reset values on the sampled
+``presetn``, two ``pclk`` edges after it falls and so within its minimum
+length, so that a commit decided at the edge where ``presetn`` is asserted
+still copies them whole. Configuration writes wait on the sampled ``rst_n``,
+so that a write at the edge where ``rst_n`` is asserted, which the working
+registers keep, is made whole or not at all. ``apb_pready`` stays low until
+both views of ``presetn`` in the ``pclk`` domain are released.
+
+The committed copy is cleared only by a rising edge of ``pclk`` that samples
+both pins low, and the clear takes effect two edges after it. An overlap of
+the two resets longer than one ``pclk`` period therefore clears it, a shorter
+overlap clears it or keeps it whole, and resets that follow each other without
+overlap keep it. The margins are given under Resets in the interface
+description.
+
+``rst_n`` must last at least 64 ``clk`` cycles and ``presetn`` at least 4
+``pclk`` cycles, with both clocks running.
 
 Test
 ----
@@ -572,7 +599,8 @@ In the spare and metal revisions each spare flip-flop is stitched into a
 ``clk`` chain between two registers of its own clock leaf, never at a chain's
 end, so those chains are longer (see Spare cells). Clock gates take
 ``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
-inactive, so that scan controls every register.
+inactive, so that scan controls every register. The two stages that sample the
+reset pins in the ``pclk`` domain are scan flops like the others.
 
 Clock gating
 ------------
