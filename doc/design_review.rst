@@ -677,26 +677,27 @@ reviewed before its first layout. DR-60 to DR-63 were found there.
        and the release run states its measured time.
      - the trial's record; the release run's record
    * - DR-64
-     - ``rst_n`` released, then ``presetn`` asserted 3 ns later: the
-       committed copy cleared on the ``pclk`` views of both resets, whose
-       release lags the pin by two ``pclk`` edges, so the two views were
-       low together and the reload after ``rst_n`` carried the reset values.
-       The mirror order failed the same way.
+     - ``presetn`` asserted 3 ns after ``rst_n`` was released. The
+       committed copy cleared on the ``pclk`` views of both resets, and
+       because each view is released two ``pclk`` edges after its pin, the
+       two were low together. The reload after ``rst_n`` then carried the
+       reset values. The reverse order failed the same way.
      - high
      - The committed copy clears only when a two-stage synchronizer in
        ``pclk`` samples both pins low at one edge.
-     - bench ``reset_order`` in every revision's bench, which fails on the
-       RTL before the fix, and the interface, Resets
+     - bench ``reset_order`` in every revision, which fails on the RTL
+       before the fix, and the interface description, Resets
    * - DR-65
-     - A reset asserted at the ``pclk`` edge that completes a commit: its
-       view asserts with the pin and reached the load enable of the 257
-       committed flip-flops through the APB response, so each could load or
-       keep its bit. The working registers kept through ``rst_n`` had the
-       same path, and the status registers could load a snapshot that
-       ``rst_n`` was clearing.
+     - A reset asserted at the ``pclk`` edge that completes a commit. Its
+       view, which asserts with the pin, reached the load enable of the 257
+       committed flip-flops through the APB response, so each could either
+       load or keep its bit. The working registers, which ``rst_n`` does
+       not clear, had the same path. The status registers could load a
+       snapshot that ``rst_n`` was clearing.
      - high
      - The commit is decided in one flip-flop and copied a cycle later. The
        working registers clear on the sampled ``presetn``, and writes wait
        on the sampled ``rst_n``. The status snapshot has no reset.
      - the reset-cone check of every revision's final netlist, which fails
-       on the netlist before the fix, and the interface, Requests that meet
+       on the netlist before the fix, and the interface description,
+       Requests that meet

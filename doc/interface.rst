@@ -142,7 +142,7 @@ included.
 ``COMMIT`` ready (bit 1) is 1 when the ``clk`` domain is out of reset and has
 loaded the committed set. In progress (bit 0) is 1 from a commit or reload
 until its handshake has returned to idle. It is also 1 after ``presetn`` has
-cut a captured commit, as given in Resets. Bit 0 returns to 0 at most 10
+cut a captured commit (see Resets). Bit 0 returns to 0 at most 10
 ``pclk`` cycles after the decision word of the last crossing that uses the old
 set, or after the capture where no crossing uses it.
 
@@ -153,17 +153,17 @@ Resets
 Reset        Minimum     Effect
 ============ =========== ================================================================
 ``rst_n``    64 ``clk``  ``clk`` domain: frames, histograms, stores, pair array, decision
-                         and status counters return to idle; the crossing number restarts
-                         at 0; crossings in flight are lost and emit no decision word. The
-                         ``pclk`` side drops a commit in progress, then resends the
-                         committed set.
+                         and status counters return to idle, and the crossing number
+                         restarts at 0. Crossings in flight are lost and emit no decision
+                         word. The ``pclk`` side drops a commit in progress, then resends
+                         the committed set.
 ``presetn``  4 ``pclk``  ``pclk`` domain: working registers return to their reset values,
-                         a handshake in progress returns to idle on the APB side. The
+                         and a handshake in progress returns to idle on the APB side. The
                          ``clk`` domain keeps running on its configuration, and the
                          committed copy is kept. After ``presetn`` has cut a commit that
-                         the ``clk`` domain had captured, ``COMMIT`` bit 0 reads 1, and
-                         configuration writes and commits wait, until no crossing that
-                         uses the set from before it is left in the pipeline.
+                         the ``clk`` domain had captured, ``COMMIT`` bit 0 reads 1 and
+                         configuration writes and commits wait until no crossing that
+                         uses the previous set is left in the pipeline.
 both         as above    everything, and the committed copy returns to its reset values
                          when the two resets overlap for longer than one ``pclk`` period.
                          A shorter overlap either clears it or keeps it whole, never a
@@ -173,13 +173,14 @@ in sequence  as above    each reset as above, one after the other without overla
 ============ =========== ================================================================
 
 Both reset pins are sampled by a two-stage synchronizer in the ``pclk``
-domain, and the committed copy is cleared two ``pclk`` edges after a rising
-edge of ``pclk`` at which both are low, and at no other time. Resets that
-follow each other without overlap therefore keep it, however closely. A pin
-that changes within the setup and hold window of the sampling flip-flops can
-be seen at either level at that edge, so an overlap must exceed one ``pclk``
-period by that window to be sure of a clear, and a gap shorter than the
-window counts as a short overlap. ``pclk`` must run during the overlap.
+domain. The committed copy is cleared two ``pclk`` edges after a rising edge
+of ``pclk`` at which both are low, and at no other time. Resets that follow
+each other without overlap therefore keep it, however close together they
+are. A pin that changes within the setup and hold window of the sampling
+flip-flops can be seen at either level at that edge. To be sure of a clear,
+an overlap must exceed one ``pclk`` period by that window, and a gap shorter
+than the window counts as a short overlap. ``pclk`` must run during the
+overlap.
 
 First accepting clock after each reset:
 
@@ -189,17 +190,18 @@ First accepting clock after each reset:
   flag. Track words before the first accepted start are discarded.
 * Halo inputs: only in the halo clocks of an accepted crossing.
 * APB after ``presetn``: an access may start in the first ``pclk`` cycle after
-  ``presetn`` rises; ``apb_pready`` stays low until both two-stage
-  synchronizers of ``presetn`` in the ``pclk`` domain have released it, then
-  the access completes normally.
-* APB after ``rst_n`` alone: while ``rst_n`` is low, ready reads 0 and a
-  commit gets ``apb_pslverr`` at once, and bit 0 of ``COMMIT`` reads 0 from
-  the next ``pclk`` edge. Other accesses complete at once, except that a
-  configuration write can wait up to the second ``pclk`` edge after the first
-  one at which ``rst_n`` is low, whether or not it was waiting on a commit or
-  reload in progress. From its release in the ``pclk`` domain, two ``pclk``
-  edges after it rises, until the reload's handshake is idle, configuration
-  writes and commits wait, and a commit gets ``apb_pslverr`` while ready is 0.
+  ``presetn`` rises. ``apb_pready`` stays low until both two-stage
+  synchronizers of ``presetn`` in the ``pclk`` domain have released it, and
+  the access then completes normally.
+* APB after ``rst_n`` alone: while ``rst_n`` is low, ready reads 0, a commit
+  gets ``apb_pslverr`` at once, and bit 0 of ``COMMIT`` reads 0 from the next
+  ``pclk`` edge. Other accesses complete at once. The exception is a
+  configuration write, which can wait up to the second ``pclk`` edge after
+  the first edge at which ``rst_n`` is low, whether or not it was waiting on a
+  commit or reload in progress. ``rst_n`` is released in the ``pclk`` domain
+  two ``pclk`` edges after it rises. From then until the reload's handshake is
+  idle, configuration writes and commits wait, and a commit gets
+  ``apb_pslverr`` while ready is 0.
 
 Requests that meet
 ------------------
@@ -220,20 +222,21 @@ a commit while idle                         captured and acknowledged without tr
 configuration write during a commit         waits until the handshake is idle, then
                                             completes
 ``presetn`` during a commit                 the committed copy already holds the new
-                                            set; the ``clk`` domain switches if it
+                                            set. The ``clk`` domain switches if it
                                             captured the set before the request fell,
-                                            otherwise it keeps the old set until the
+                                            and otherwise keeps the old set until the
                                             next commit or ``rst_n`` reload
 ``rst_n`` during a commit                   the ``pclk`` side drops the request and after
                                             the reset resends the committed set
 a reset asserted at the ``pclk`` edge that  the commit takes effect or not, and the
-completes a commit write                    committed copy holds the old or the new set,
-                                            whole, unless an overlap of both resets
-                                            clears it. After ``rst_n`` the reload sends
-                                            the set it holds. After ``presetn`` alone the
-                                            request is not raised, so the ``clk`` domain
-                                            keeps its set until the next commit or
-                                            ``rst_n`` reload.
+completes a commit write                    committed copy holds either the old or the
+                                            new set whole, unless an overlap of both
+                                            resets clears it. After ``rst_n`` the
+                                            reload sends the set it holds. After
+                                            ``presetn`` alone the request is not
+                                            raised, so the ``clk`` domain keeps its
+                                            set until the next commit or ``rst_n``
+                                            reload.
 a commit that changes VETO while frames     the first crossing whose decision word has
 run (veto revision)                         the configuration changed flag set and
                                             every later one use the new VETO; every

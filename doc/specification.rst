@@ -30,9 +30,10 @@ revisions and 35 in the fast revision, at a crossing rate of 40.079 MHz.
 (712.88 ps) in the fast revision, and each revision is timed at the period
 given in the Revisions table.
 
-``pclk`` may stop outside a reset, whose effects in the ``pclk`` domain need
-its edges. The ``clk`` domain keeps running on its configuration, and a
-commit or reload completes once ``pclk`` runs again.
+``pclk`` may stop outside a reset but not during one, because the effects of
+a reset in the ``pclk`` domain need its edges. While it is stopped the
+``clk`` domain keeps running on its configuration, and a commit or reload
+completes once ``pclk`` runs again.
 
 The block has two modes. In ``func`` the scan enable and ``test_mode`` are
 low. In ``shift`` both are high and both clocks run at 100 MHz.
@@ -520,16 +521,17 @@ Configuration
 Cuts, thresholds and pair-test constants are APB registers in the ``pclk``
 domain (register map in the interface description). A commit is decided at the
 ``pclk`` edge that completes its write. At the next ``pclk`` edge the working
-registers are copied into the committed copy, which stays in the ``pclk``
-domain and is kept through ``presetn`` alone, and the request of a four-phase
-handshake to the ``clk`` domain is raised. The ``clk`` domain holds two
-configuration copies. It captures the committed copy into the copy that no
-crossing uses at most four ``clk`` cycles after the request rises. This covers
-two ``clk`` cycles for the request's synchronizer, one to load the copy and
-one for a metastable first stage. Every frame accepted after the capture uses
-the new set in every unit and every pipeline stage, from its cuts to its
-decision word. The acknowledge returns once no crossing that uses the old copy
-is left in the pipeline, which is at once when the block is idle.
+registers are copied into the committed copy, and the request of a four-phase
+handshake to the ``clk`` domain is raised. The committed copy stays in the
+``pclk`` domain and is kept through ``presetn`` alone.
+
+The ``clk`` domain holds two configuration copies. At most four ``clk`` cycles
+after the request rises, it captures the committed copy into the copy that no
+crossing uses. The four cycles are two for the request's synchronizer, one to
+load the copy and one for a metastable first stage. Every frame accepted after
+the capture uses the new set in every unit and every pipeline stage, from its
+cuts to its decision word. The acknowledge returns once no crossing that uses
+the old copy is left in the pipeline, which is at once when the block is idle.
 Configuration writes and a second commit wait (``apb_pready`` low) while a
 commit or reload is in progress.
 
@@ -562,25 +564,26 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
 are active low, asserted asynchronously and released through a two-stage
 synchronizer in their own domain. Every other register that has a reset
-resets synchronously. Each reset is also synchronized into the other domain, where it returns that
-side of the handshake to idle.
+resets synchronously. Each reset is also synchronized into the other domain,
+where it returns that side of the handshake to idle.
 
 The ``pclk`` domain also samples both pins with a two-stage synchronizer,
-whose outputs follow each pin two ``pclk`` edges later as it falls and as it
-rises. The working registers return to their reset values on the sampled
-``presetn``, two ``pclk`` edges after it falls and so within its minimum
-length, so that a commit decided at the edge where ``presetn`` is asserted
-still copies them whole. Configuration writes wait on the sampled ``rst_n``,
-so that a write at the edge where ``rst_n`` is asserted, which the working
-registers keep, is made whole or not at all. ``apb_pready`` stays low until
-both views of ``presetn`` in the ``pclk`` domain are released.
+whose outputs follow each pin two ``pclk`` edges later, both as it falls and
+as it rises. The working registers return to their reset values on the
+sampled ``presetn``, two ``pclk`` edges after it falls and so within its
+minimum length. A commit decided at the edge where ``presetn`` is asserted
+therefore still copies them whole. The working registers are kept through
+``rst_n``, and configuration writes wait on the sampled ``rst_n`` so that a
+write at the edge where ``rst_n`` is asserted is made whole or not at all.
+``apb_pready`` stays low until both views of ``presetn`` in the ``pclk``
+domain are released.
 
 The committed copy is cleared only by a rising edge of ``pclk`` that samples
 both pins low, and the clear takes effect two edges after it. An overlap of
-the two resets longer than one ``pclk`` period therefore clears it, a shorter
-overlap clears it or keeps it whole, and resets that follow each other without
-overlap keep it. The margins are given under Resets in the interface
-description.
+the two resets longer than one ``pclk`` period therefore clears it. A shorter
+overlap either clears it or keeps it whole, and resets that follow each other
+without overlap keep it. The margins are given in the interface description,
+Resets.
 
 ``rst_n`` must last at least 64 ``clk`` cycles and ``presetn`` at least 4
 ``pclk`` cycles, with both clocks running.
@@ -589,18 +592,18 @@ Test
 ----
 
 Every register but the reset synchronizers is a scan flop, stitched into 16
-chains in the ``clk`` domain and one in the ``pclk`` domain. In the veto
-revision the working and committed VETO registers join the ``pclk`` chain and
-the two ``clk``-side copies join a ``clk`` chain, neither at its end, because
-every chain ends on a register with a reset. Each of these chains is two
-registers longer, and its output inversion is unchanged. The chains, their
-lengths and inversions in each revision are given in the integration notes.
-In the spare and metal revisions each spare flip-flop is stitched into a
-``clk`` chain between two registers of its own clock leaf, never at a chain's
-end, so those chains are longer (see Spare cells). Clock gates take
-``scan_en`` as their test enable. ``test_mode`` holds the synchronized resets
-inactive, so that scan controls every register. The two stages that sample the
-reset pins in the ``pclk`` domain are scan flops like the others.
+chains in the ``clk`` domain and one in the ``pclk`` domain. The two stages
+that sample the reset pins in the ``pclk`` domain are scan flops like the
+others. In the veto revision the working and committed VETO registers join the
+``pclk`` chain and the two ``clk``-side copies join a ``clk`` chain, neither
+at its end, because every chain ends on a register with a reset. Each of these
+chains is two registers longer, and its output inversion is unchanged. The
+chains, their lengths and inversions in each revision are given in the
+integration notes. In the spare and metal revisions each spare flip-flop is
+stitched into a ``clk`` chain between two registers of its own clock leaf,
+never at a chain's end, so those chains are longer (see Spare cells). Clock
+gates take ``scan_en`` as their test enable. ``test_mode`` holds the
+synchronized resets inactive, so that scan controls every register.
 
 Clock gating
 ------------

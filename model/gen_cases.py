@@ -949,8 +949,8 @@ def run_reset_both():
 
 # one reset released just before the other is asserted
 
-# Clock periods of the benches, and the gap between the pins that each order must keep at every one of them
-# that runs a case. A case serves the periods whose pclk cycle rounds up to PCLK clocks.
+# bench clock periods, pclk period, presetn delay after its pclk edge and the window for the pin gap, in ns.
+# A case serves the bench periods whose pclk cycle rounds up to PCLK clocks.
 BENCH_PERIODS = (0.756, 0.734, 0.712)
 PCLK_NS = 10.0
 PRESET_EDGE_NS = 0.5
@@ -959,16 +959,14 @@ ORDER_REPEATS = 6
 
 
 def order_offsets():
-    """Clocks from the release of rst_n to the presetn event, and from the presetn event to rst_n.
-
-    rst_n moves a quarter period after its clock edge. presetn falls 0.5 ns after the first pclk edge that
-    follows the clock edge of its event, so anywhere up to one pclk cycle later, and rises PRESET_LENGTH pclk
-    cycles after it falls. Each offset is the smallest that keeps the gap inside ORDER_GAP_NS at every phase.
-    """
+    """Periods served, clocks from rst_n release to the presetn event, and from that event to rst_n."""
     periods = [period for period in BENCH_PERIODS if math.ceil(PCLK_NS / period) == PCLK]
     assert periods, "no bench period for %d clocks per pclk cycle" % PCLK
     low, high = ORDER_GAP_NS
 
+    # rst_n moves a quarter period after its clock edge, but presetn falls PRESET_EDGE_NS after the first pclk
+    # edge after its event, up to a pclk cycle late, and rises PRESET_LENGTH cycles later. Each offset is the
+    # smallest that keeps the gap inside the window at every pclk phase.
     def fits(earliest):
         return all(low <= earliest(period) and earliest(period) + PCLK_NS <= high for period in periods)
 
@@ -987,9 +985,7 @@ class ResetOrderRun(Run):
         self.orders = []
 
     def marker_tracks(self):
-        """Two tracks with d0 between D0_DISP of each set and of the reset values. Set B's lie below the reset
-        value and set A's above it, so every frame has a different candidate count under A, B and the reset
-        values."""
+        """Tracks that give every frame a different candidate count under A, B and the reset values."""
         reset = model.reset_config()["D0_DISP"]
         assert self.configs[1]["D0_DISP"] < reset < self.configs[0]["D0_DISP"]
         words = []
@@ -1001,8 +997,7 @@ class ResetOrderRun(Run):
         return words
 
     def order_point(self, kind, offset):
-        """Idle clocks, less than a pclk cycle, that keep a reset in the next clock safe and put the clock of
-        the anchor (the reset's clock plus offset) at the pclk phase farthest from those used before."""
+        """Idle up to PCLK clocks to a safe reset clock whose anchor lands farthest from used pclk phases."""
         used = self.phases[kind]
         best = None
         for pad in range(PCLK + 1):
@@ -1039,18 +1034,18 @@ class ResetOrderRun(Run):
         self.working = model.reset_config()
 
     def release_then_preset(self, cfg):
-        """rst_n alone in mid-traffic, and presetn asserted 1 to 13 ns after rst_n rises, in most phases in the
-        next pclk cycle. The reload waits for the pclk domain, which leaves reset about seven pclk cycles after
-        rst_n."""
+        """rst_n alone in mid-traffic, then presetn asserted inside the gap window after rst_n rises."""
         self.reach_safe_reset(cfg)
         cycle = self.order_point("release", RESET_LENGTH)
+
+        # the reload waits until the pclk domain leaves reset, about seven pclk cycles after rst_n rises
         end = cycle + RESET_LENGTH + READY_AFTER_RESET + (PRESET_LENGTH + 4) * PCLK
         self.reset_event(cycle, end, cfg)
         self.preset_event(cycle + RESET_LENGTH + self.after_release)
         self.orders.append((cycle, end))
 
     def preset_then_assert(self, cfg):
-        """presetn alone in mid-traffic, and rst_n asserted 1 to 13 ns after presetn rises."""
+        """presetn alone in mid-traffic, then rst_n asserted inside the gap window after presetn rises."""
         self.wait_apb(PCLK)
         earliest = self.now
         while self.now < earliest + self.after_preset:
@@ -1064,8 +1059,7 @@ class ResetOrderRun(Run):
         self.orders.append((cycle, end))
 
     def finish(self, tail=70):
-        """Every decision word after each pair of resets must differ from the word under the reset values, so
-        a committed copy cleared by the pair shows in every crossing until the next commit."""
+        """After a pair of resets, no decision word before the next commit may match the reset values."""
         crossings = super().finish(tail)
         cleared = model.run_block(self.stimulus, [model.reset_config()] * 2, self.halo_source, self.rst_windows,
                                   testers)

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Find registers that keep their value through a reset but whose next state or clock enable
-depends on a view of that reset that asserts with its pin.
+"""Find registers that a reset does not clear but whose next state or clock enable depends on
+a view of that reset that asserts with its pin.
 
-Such a view can change inside the setup and hold window of an edge, so the bits of the
-register can split and the mix outlasts the reset. A register counts as cleared by a reset
-when, with the reset pin and its synchronizers held asserted, its next state is known and its
-clock runs.
+Such a view can change within the setup and hold window of an edge and split the bits of the
+register, and the mix outlasts the reset. A register is cleared by a reset when its next state
+is known and its clock runs while the pin and its synchronizers are held asserted.
 """
 import argparse
 import fnmatch
