@@ -161,42 +161,63 @@ def main():
     term = min(vetoes, key=lambda net: vertex_cone[net] + max(cone[net] for cone in fire_cones))
 
     # the flags behind the term, each selected by the crossing's parity
-    flags = {}
+    def flags_behind(net):
+        flags = {}
+        for source in sorted(set(netlist.inputs(netlist.driver[net][0]).values())):
+            if source not in netlist.driver:
+                continue
+            found = {}
+            for flag_net in sorted(set(netlist.inputs(netlist.driver[source][0]).values())):
+                families = {family for register in netlist.registers_behind(flag_net, 2)
+                            for family in FLAGS if f".{family}" in register}
+                if len(families) == 1:
+                    found[FLAGS[families.pop()]] = flag_net
+            if len(found) == 4:
+                flags = found
+        return flags
+
+    # A term driven by an inverter is the complement of VETO and the flags.
+    # Both nets then feed the ends, and the loads of each take the narrowed
+    # term of the same polarity.
+    flags = flags_behind(term)
+    terms = {"": term}
     term_cell = netlist.driver[term][0]
-    for source in sorted(set(netlist.inputs(term_cell).values())):
-        if source not in netlist.driver:
-            continue
-        cell = netlist.driver[source][0]
-        found = {}
-        for flag_net in sorted(set(netlist.inputs(cell).values())):
-            families = {family for register in netlist.registers_behind(flag_net, 2)
-                        for family in FLAGS if f".{family}" in register}
-            if len(families) == 1:
-                found[FLAGS[families.pop()]] = flag_net
-        if len(found) == 4:
-            flags = found
+    if len(flags) != 4 and netlist.master(term_cell).startswith("INV"):
+        veto = next(iter(netlist.inputs(term_cell).values()))
+        flags = flags_behind(veto)
+        terms = {"": veto, "_complement": term}
     if len(flags) != 4:
         sys.exit(f"the flags behind {term} were not found: {flags}")
 
-    # loads of the term on the fire and on the vertex side
-    fire_loads, vertex_loads = [], []
-    for cell, pin in netlist.loads[term]:
-        output = next(net for name, net in netlist.cells[cell][1].items()
-                      if name in functions.get(netlist.master(cell), {}).get("outputs", ()))
-        if output in vertex_cone and vertex_cone[output] < vertex_cone[term]:
-            vertex_loads.append((cell, pin))
-        elif any(output in cone and cone[output] < cone[term] for cone in fire_cones):
-            fire_loads.append((cell, pin))
-    if not fire_loads or not vertex_loads or len(fire_loads) + len(vertex_loads) != len(netlist.loads[term]):
-        sys.exit(f"the loads of {term} split badly: fire {fire_loads}, vertex {vertex_loads}")
+    # loads of each term on the fire and on the vertex side
+    loads = {}
+    for suffix, net in terms.items():
+        for cell, pin in netlist.loads[net]:
+            if cell == term_cell and net != term:
+                continue
+            output = next(name for pin_name, name in netlist.cells[cell][1].items()
+                          if pin_name in functions.get(netlist.master(cell), {}).get("outputs", ()))
+            if output in vertex_cone and vertex_cone[output] < vertex_cone[net]:
+                side = "vertex"
+            elif any(output in cone and cone[output] < cone[net] for cone in fire_cones):
+                side = "fire"
+            else:
+                sys.exit(f"the load {cell} {pin} of {net} is on neither side")
+            loads.setdefault((side, suffix), []).append((cell, pin))
+    if not any(side == "fire" for side, _ in loads) or not any(side == "vertex" for side, _ in loads):
+        sys.exit(f"the loads of {term} split badly: {loads}")
 
     plan.append(["spare", "halo_flags", "OR2x2", [["A", flags["west"]], ["B", flags["east"]]], "metal_net_halo_flags"])
-    plan.append(["spare", "fire_veto", "OA21x2", [["A1", "metal_net_halo_flags"], ["A2", flags["frame_error"]],
-                                                  ["B", term]], "metal_net_fire_veto"])
-    plan.append(["spare", "vertex_veto", "OA21x2", [["A1", flags["frame_error"]], ["A2", flags["overflow"]],
-                                                    ["B", term]], "metal_net_vertex_veto"])
-    plan += [["move", cell, pin, "metal_net_fire_veto"] for cell, pin in fire_loads]
-    plan += [["move", cell, pin, "metal_net_vertex_veto"] for cell, pin in vertex_loads]
+    narrowed = {"fire": ("metal_net_halo_flags", flags["frame_error"]), "vertex": (flags["frame_error"], flags["overflow"])}
+    for (side, suffix), moved in sorted(loads.items()):
+        first, second = narrowed[side]
+        output = f"metal_net_{side}_veto{suffix}"
+        if suffix:
+            plan.append(["spare", f"{side}_veto{suffix}", "OAI22x1", [["A1", first], ["A2", second],
+                                                                     ["B1", terms[""]], ["B2", terms[""]]], output])
+        else:
+            plan.append(["spare", f"{side}_veto", "OA21x2", [["A1", first], ["A2", second], ["B", terms[""]]], output])
+        plan += [["move", cell, pin, output] for cell, pin in moved]
 
     # ID read: read data bit 0 also set in a read of address 0
     # The ports themselves are the variables, because a repair may have put
@@ -286,7 +307,7 @@ def main():
                 handle.write(f"  {{move {quote(cell)} {pin} {quote(net)}}}\n")
         handle.write("}\n")
     print(f"veto term {term}; flags {dict(sorted(flags.items()))}")
-    print(f"fire loads {fire_loads}; vertex loads {vertex_loads}")
+    print(f"loads moved {dict(sorted(loads.items()))}")
     print(f"read of ID: {master} of {nets}; bit 0 was {bit0}")
     print(f"{sum(1 for item in plan if item[0] == 'spare')} spares, "
           f"{sum(1 for item in plan if item[0] == 'move')} pins moved")

@@ -35,8 +35,9 @@ SPARE_LAUNCH_SLACK_PS = 30
 SPARE_UTILIZATION = 0.630
 SPARE_CLEARANCE = 2.0
 SPARE_CHANNEL = 12.0
-# empty: sized from SPARE_UTILIZATION
-SPARE_GROUPS =
+# The count is fixed, because the veto database can fill the core beyond
+# SPARE_UTILIZATION by itself. Empty: sized from SPARE_UTILIZATION.
+SPARE_GROUPS = 48
 
 # stage
 SPARE_THREADS ?= 4
