@@ -679,8 +679,8 @@ every control unit too small for a share of its own (``u_apb``, ``u_cfg``,
 ``u_decision``, ``u_frame``) has a group at the centre of its cells. Groups
 stay outside the macros' keep-outs and channels, in sites that held fill.
 Spare gate inputs are tied low and their outputs are open, so no spare drives
-anything that the function reads. The set is sized so that the core's
-utilization stays at 63%, within the floorplan band (62% to 64%).
+anything that the function reads. The set is 48 groups (528 cells), and the
+core's utilization with them stays within the floorplan band (62% to 64%).
 
 Each spare flip-flop has D tied low, is clocked from an ungated ``clk`` leaf
 and is stitched into a chain ahead of a register of the same leaf. The scan

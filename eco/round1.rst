@@ -22,6 +22,10 @@ base's clk limit binds the same clock.
 ``eco-equiv``, ``eco-views`` and ``eco-checks`` follow from that database, and ``make signoff`` runs them all with
 the ECO revision's sign-off (``signoff/dtt_sector_eco.toml``).
 
+The figures of this record come from the runs that it names, on the database of the RTL before the mend of the
+configuration handshake around resets (``runs/reset-01.rst``). The same round made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Paths
 -----
 

@@ -15,6 +15,11 @@ folders, settings and floorplan options. Figures are from run compact-02
 run is named. Run compact-03 (``runs/compact-03.rst``) gave each track store
 a grid of its own and repeated every recorded figure of compact-02.
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same flow made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Outline and floorplan
 ---------------------
 

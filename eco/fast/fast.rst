@@ -12,6 +12,11 @@ it through synthesis, the released floorplan at 712 ps with the base's
 configuration (``signoff/dtt_sector_fast.toml``). Figures below are from run
 fast-01 unless another run is named.
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same flow made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Timing classes and fixes
 ------------------------
 

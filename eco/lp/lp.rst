@@ -10,6 +10,11 @@ the base's 22.7 ps of setup uncertainty, the spare stage and its own
 sign-off configuration (``signoff/dtt_sector_lp.toml``). Figures below are
 from run lp-01 unless another run is named.
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same flow made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 What is gated
 -------------
 

@@ -11,6 +11,11 @@ cell, fill included. The RTL change is ``eco/metal/rtl.patch``, applied after
 round runs on a copy of the spare revision's final database
 (``build/metal/start``).
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same round made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Plan
 ----
 
@@ -54,6 +59,36 @@ Role                Spare      Function                           Drives
 Because T is VETO and any of the four flags, T and (frame error or overflow)
 is VETO and (frame error or overflow), and likewise for the fire side. The
 vertex compare path (``first_xnum[0]``, the copy select) gets no new load.
+
+Where an inverter drives the net found as the term, that net is the
+complement of T, and T is the inverter's input. The loads of both nets are
+sorted into the fire and vertex sides, and each load takes the narrowed term
+of its own polarity: an ``OA21x2`` as above for a load of T, and an
+``OAI22x1`` with both B inputs on T for a load of the complement.
+
+On the spare database of the mended RTL (signoff-15) the term found is
+``veto_net_199``, the complement of T (``veto_net_198``, the output of an
+``AO33x2``), and the flags are ``veto_net_189`` to ``veto_net_192``. The
+fire bits take T through an ``OR2x2`` with the crossing's parity and the
+complement through a ``NAND2x1``, and the vertex bit takes the complement on
+pins A1 and B1 of an ``AO32x1``. ``ID`` is decoded by one ``AND2x2`` of
+``veto_net_112`` and ``veto_net_104``:
+
+========================== ============ ====================== =============
+Role                       Spare        Spare cell             Distance to
+                                                               its cells
+========================== ============ ====================== =============
+``halo_flags``             ``OR2x2``    ``spare_2_OR2x2_0``    5.6 um
+``fire_veto``              ``OA21x2``   ``spare_2_OA21x2_0``   13.2 um
+``fire_veto_complement``   ``OAI22x1``  ``spare_2_OAI22x1_0``  14.5 um
+``vertex_veto_complement`` ``OAI22x1``  ``spare_15_OAI22x1_0`` 10.5 um
+``id_select``              ``AND2x2``   ``spare_14_AND2x2_0``  18.2 um
+``id_bit``                 ``OR2x2``    ``spare_15_OR2x2_0``   17.0 um
+========================== ============ ====================== =============
+
+Five pins are moved, and 18 nets are routed with every other net held.
+``make metal-equiv`` proves the round's netlist equal to the metal RTL
+(EQUIVALENT). The tables below are those of metal-01.
 
 Round
 -----

@@ -9,12 +9,18 @@ Spare cells). It runs on a copy of the veto revision's final database
 changes no function: the spare revision's RTL, bench and model are the veto
 revision's.
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same stage made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Steps
 -----
 
 ``eco/spare/place.tcl`` finds every object by query and works in this order:
 
-#. The number of groups is derived from the free area (below).
+#. The number of groups is 48 (``SPARE_GROUPS``), the count that the free
+   area below 63% gave on the database of spare-01 (below).
 #. The core is cut into a grid of 8 x 6 tiles. Each tile gets groups in
    proportion to its standard cells, and each group aims at the centre of the
    cells of its share of the tile. ``u_apb``, ``u_cfg``, ``u_decision`` and

@@ -9,6 +9,11 @@ frozen RTL in ``build/veto/src``. The round runs on a copy of the ECO
 revision's final database (``build/veto/start``, made before the round and
 never written by it).
 
+The figures of this record come from the runs that it names, on the database
+of the RTL before the mend of the configuration handshake around resets
+(``runs/reset-01.rst``). The same round made the current database from the
+mended RTL, and run signoff-15 signed it off (``runs/signoff-15.rst``).
+
 Logic changed
 -------------
 

@@ -27,11 +27,15 @@ edge, and the decision word and APB leave the block in the south half.
 | `dtt_sector_fast` | 712 ps | 35 | 350 | 51 clocks | 0x4454_0A04 | new stepping, speed grade of lp |
 | `dtt_sector_compact` | 712 ps | 35 | 350 | 51 clocks | 0x4454_0A04 | fast RTL in its own outline |
 
-The base is built from the RTL frozen at `cc50404`. ECO rounds on its routed
+The base is built from the RTL frozen at `cc50404` with the mend of the
+configuration handshake around resets (commits `2279fd7` and `d7f0b67`,
+`runs/reset-01.rst`), which every revision carries. ECO rounds on its routed
 database give the ECO revision at 734 ps, and the veto revision adds the error
 veto of the trigger bits by a functional ECO on that database. The spare
-revision adds spare cells, and the metal revision narrows the veto with five
-of them in the metal and via layers alone. The lp revision is a later
+revision adds spare cells, and the metal revision narrows the veto with six
+of them in the metal and via layers alone. Every round and stage runs on the
+chain from the base laid out again with the mended RTL, so no ECO script or
+patch is left out of the build. The lp revision is a later
 full-mask stepping with the metal revision's function and clock gates, placed
 and routed again on the same floorplan, and fast is its speed grade for 35
 clocks per crossing. The compact revision is the fast RTL, unchanged, in a
