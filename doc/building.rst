@@ -22,9 +22,10 @@ runs three groups side by side:
 - the base's synthesis and layout to GDS, with the early and layout sign-off
   gates, the floorplan check and equivalence,
 - sign-off's lock, design, bench, coverage and mutant checks,
-- the model tests and the RTL parts of the veto, metal, lp and fast
-  revisions (model tests, case checks, benches, the lp gate checkers and
-  lockstep run, and the fast lockstep with the lp RTL and its failing copy).
+- the model tests, the base bench with all of its runs, and the RTL parts
+  of the veto, metal, lp and fast revisions (model tests, case checks,
+  benches, the lp gate checkers and lockstep run, and the fast lockstep with
+  the lp RTL and its failing copy).
 
 +----------------------------------------------+----------------------------------------------------------+
 | command                                      | what it does                                             |
@@ -54,7 +55,7 @@ Base revision
 | ``make check-floorplan``                     | the floorplan check on the base's final layout           |
 +----------------------------------------------+----------------------------------------------------------+
 | ``make checks``                              | the base's own checks: clock insertion, SLVT share, scan |
-|                                              | shift and four-state outputs                             |
+|                                              | shift, four-state outputs and reset cones                |
 +----------------------------------------------+----------------------------------------------------------+
 | ``make equiv``                               | equivalence of the base's routed netlist with the RTL,   |
 |                                              | with scan held off                                       |
@@ -190,7 +191,7 @@ clean checkout.
 | ``make signoff``                             | all eight revisions from synthesis to GDS, then the      |
 |                                              | eight sign-off configurations in two groups side by      |
 |                                              | side, with the own checks, the ECO counts, the spare and |
-|                                              | metal checks, the lp and fast benches, equivalence       |
+|                                              | metal checks, the base, lp and fast benches, equivalence |
 |                                              | proofs and power bounds, the views and the power split   |
 +----------------------------------------------+----------------------------------------------------------+
 | ``make signoff-full``, ``make signoff-eco``, | the sign-off of one revision (``signoff-full`` is the    |
