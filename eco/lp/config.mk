@@ -21,3 +21,10 @@ export MACRO_ROWS_HALO_Y = 3.24
 # routability target makes the placer swell the cells around the stores
 # sooner, which spreads the logic at both ends of those wires.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.6
+
+# extra hold margin at the link inputs
+# Their budgets refer to the register nearest the mean arrival, which moves
+# after routing, and without the margin sign-off read a track input 3 ps
+# short of hold.
+export INPUT_HOLD_MARGIN_PS = 10
+export INPUT_HOLD_PORTS = trk_* halo_w_in_* halo_e_in_* $(foreach chain,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,scan_in[$(chain)])

@@ -48,3 +48,33 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 22 "$register_gates clock gates moved to their registers, $macro_gates beside register files"
+
+# reset port buffers
+# Each reset pin also feeds the data input of the pclk synchronizer that
+# samples it, and a port that meets logic needs a buffer. The flow's port
+# buffering can leave the resets without one, so a buffer is added inside the
+# core beside the pin wherever the pin's net has other loads than one buffer.
+set reset_buffers 0
+set core [$block getCoreArea]
+foreach name {rst_n presetn} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+
+  set buffer [odb::dbInst_create $block $port_buffer "reset_port_buffer_$name"]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [$port_buffer getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - [$port_buffer getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "reset_port_net_$name"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  incr reset_buffers
+}
+utl::info FLW 24 "$reset_buffers reset ports given a buffer"
