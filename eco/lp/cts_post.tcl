@@ -39,4 +39,19 @@ dict for {macro entries} $::macro_gates {
 }
 utl::info FLW 23 "$joined register file gates moved to the leaf of their partner"
 
+# clock buffers left without a load
+# A leaf whose only sinks were moved gates would stay on the tree, unrouted.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+utl::info FLW 25 "$removed clock buffers without a load removed"
+
 source $::env(RELEASED_FLOW_DIR)/cts_post.tcl
