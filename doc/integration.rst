@@ -15,36 +15,42 @@ placed and routed again on the same floorplan (see lp revision below), and
 the fast revision is its speed grade for 35 clocks per crossing at 712 ps (see
 fast revision below). The compact revision has the fast revision's function
 in a smaller outline of its own, with the east halo pins mirrored, for a ring
-that is laid out again (see compact revision below). Figures below come
-from sign-off run signoff-06, ``make signoff`` from a clean checkout of commit
-05521bc, which signed off the base and ECO databases. Its base is the layout
-of congestion-01, and its ECO database was made from that base by ECO round 1
-(``eco/round1.tcl``). The veto revision's own figures are given in Veto
-revision below.
+that is laid out again (see compact revision below). Every revision
+carries the RTL with the mended configuration handshake (run reset-01), and
+every database was made again from its synthesis. Figures below come from
+sign-off run signoff-15, ``make signoff SIGNOFF_FLAGS=--record``, and from
+measurements on its databases, each named where it is given. Most figures of
+the spare, lp and compact revisions are those of earlier runs on databases
+made before the mended RTL, and are marked where they are given. The base of
+signoff-15 is laid out by the flow of congestion-01, and its ECO database is
+made from that base by ECO round 1 (``eco/round1.tcl``). The veto revision's
+own figures are given in Veto revision below.
 
 Veto revision
 -------------
 
 The veto database is the ECO database with the veto round
 (``eco/veto/round.tcl``, record in ``eco/veto/round.rst``). The round adds
-four registers and 223 cells of logic, removes 63 cells, and changes the
-routing of the nets on their pins alone. No other cell moves, and the clock
-tree's buffers, the grid, the pins and the outline stay. At the chip the veto
-revision is therefore timed and supplied as the ECO revision, and every ECO
-figure of these notes holds for it within the differences below, from its
-sign-off run signoff-08:
+four registers and 226 cells of logic, removes 69 cells, resizes one cell and
+gives one a faster threshold voltage, and changes the routing of the nets on
+their pins alone (``make veto-count`` in signoff-15). No other cell moves, and
+the clock tree's buffers, the grid, the pins and the outline stay. At the chip
+the veto revision is therefore timed and supplied as the ECO revision, and
+every ECO figure of these notes holds for it within the differences below,
+from signoff-15. Clock insertion and the scan registers come from its own
+checks (``make eco-checks`` and ``make veto-checks``).
 
 =================================== ================ ================
 Figure at 734 ps                    ECO revision     veto revision
 =================================== ================ ================
-setup slack, func at SS             +16.2 ps         +16.1 ps
-hold slack, func at FF              +16.8 ps         +16.5 ps
-``clk`` mean arrival at SS          232.6 ps         232.8 ps
-port register skew, ``clk``         9.2 ps           9.2 ps
-clock insertion at SS               277.4 ps         277.5 ps
+setup slack, func at SS             +20.5 ps         +20.9 ps
+hold slack, func at FF              +8.2 ps          +8.2 ps
+``clk`` mean arrival at SS          241.9 ps         242.1 ps
+port register skew, ``clk``         9.8 ps           9.7 ps
+clock insertion at SS               285.7 ps         285.7 ps
 static drop, VDD and VSS            1.77%, 1.32%     1.77%, 1.32%
 power on the workload               210.3 mW         210.3 mW
-scan registers, longest chain       15,156, 911      15,160, 913
+scan registers, longest chain       15,161, 911      15,165, 913
 =================================== ================ ================
 
 A chip that mixes revisions must not do so within one ring, because the
@@ -60,24 +66,31 @@ fill sites (``eco/spare/place.tcl``, record in ``eco/spare/stage.rst``). No
 other cell moves, the clock tree's buffers stay, and only the nets of the
 spares were routed, with every other net's wiring held. The metal database is
 the spare database with the metal fix (``eco/metal/round.tcl``, record in
-``eco/metal/round.rst``), made from five spare cells in the metal and via
+``eco/metal/round.rst``), made from six spare cells in the metal and via
 layers alone: every cell and every fill cell keeps its master and place, and
-M8, M9, V7 and V8 are unchanged. Figures from their sign-off runs (spare-01
-and metal-01), against the veto revision's signoff-09:
+M8, M9, V7 and V8 are unchanged (the frozen check of the metal sign-off in
+signoff-15). The veto and metal figures come from signoff-15. The spare
+column comes from spare-01, on the spare database made before the mended
+RTL, and does not describe the present spare database.
 
 =================================== ============= ============= =============
 Figure at 734 ps                    veto          spare         metal
+                                    (signoff-15)  (spare-01)    (signoff-15)
 =================================== ============= ============= =============
-setup slack, func at SS             +16.1 ps      +17.0 ps      +17.2 ps
-hold slack, func at FF              +16.5 ps      +14.6 ps      +14.6 ps
-``clk`` mean arrival at SS          232.8 ps      233.1 ps      233.1 ps
-clock skew at the registers         19.7 ps       20.8 ps       20.8 ps
-port register skew, ``clk``         9.2 ps        10.0 ps       10.0 ps
+setup slack, func at SS             +20.9 ps      +17.0 ps      +11.2 ps
+hold slack, func at FF              +8.2 ps       +14.6 ps      +8.3 ps
+``clk`` mean arrival at SS          242.1 ps      233.1 ps      242.3 ps
+clock skew at the registers         20.1 ps       20.8 ps       20.9 ps
+port register skew, ``clk``         9.7 ps        10.0 ps       11.8 ps
 static drop, VDD                    1.77%         1.77%         1.77%
-power on the workload               210.3 mW      210.4 mW      210.4 mW
-utilization                         62.74%        63.00%        63.00%
-scan registers                      15,160        15,208        15,208
+power on the workload               210.3 mW      210.4 mW      210.5 mW
+utilization                         63.16%        63.00%        63.41%
+scan registers                      15,165        15,208        15,213
 =================================== ============= ============= =============
+
+The metal revision keeps 9.7 ps less setup slack at SS than the veto
+revision. Its worst setup end is ``u_decision.second_word[15]``, from
+``u_decision.first_xnum[0]``, while the veto revision's is in a pair tester.
 
 Each group holds one ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
 ``AND2x2``, ``OR2x2``, ``OAI22x1``, ``OA21x2`` and ``XOR2x1`` (LVT), one
@@ -85,7 +98,8 @@ Each group holds one ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
 gate inputs are tied low and their outputs open. Each spare flip-flop has D
 tied low and shifts in a ``clk`` chain, so the chains are longer in these
 revisions (see Scan). ``eco/spare/used.txt`` lists the spares that fixes have
-used: the metal fix took two ``OA21x2``, two ``OR2x2`` and one ``AND2x2``.
+used: the metal fix took two ``OR2x2``, two ``OAI22x1``, one ``OA21x2`` and
+one ``AND2x2``.
 
 lp revision
 -----------
@@ -98,11 +112,16 @@ power grid, channels and blockages are those of the other revisions, while
 every cell, the clock tree and the wiring are new. Its registers, register
 map and ``ID`` (0x4454_0A03) are the metal revision's, so software cannot tell
 the two apart, and in ``func`` mode every output equals the metal
-revision's in every clock. Its scan chains are its own. Figures from its
-sign-off run lp-01, against the metal revision's in signoff-10:
+revision's in every clock. Its scan chains are its own.
+
+The lp database of the mended RTL is signed off by run lp-02, whose figures
+are given in Revisions. The figures below come from sign-off run lp-01 and,
+for the metal revision, signoff-10, both on databases made before the
+mended RTL, and they do not describe the present lp database:
 
 =================================== ============= =============
-Figure at 734 ps                    metal         lp
+Figure at 734 ps, before the        metal         lp
+mended RTL                          (signoff-10)  (lp-01)
 =================================== ============= =============
 setup slack, func at SS             +17.2 ps      +16.7 ps
 hold slack, func at FF              +14.6 ps      +4.7 ps
@@ -117,17 +136,18 @@ clock gates                         15            400
 scan registers, chains              15,208, 17    15,208, 17
 =================================== ============= =============
 
-The mean ``clk`` arrival is 10.3 ps later than in the metal revision, which
-moves the port budgets and the halo transfer by that much. A ring must not
-mix lp sectors with sectors of another revision: the halo link's hold margin
-between two sectors assumes neighbours with equal insertion (see Halo link
-timing), and lp's later arrival and its hold slack of +4.7 ps at FF are not
-covered by that analysis. The lp database carries the spare revision's 48
-spare groups, placed by the same stage, so that a later fix can again be
-made in the metal and via layers. Its utilization lies below the floorplan
-band, because the clock gates took the place of the load-enable
-multiplexers, and global routing ends with 14 tracks of overflow at the
-track stores (both in the pending list).
+In lp-01 the mean ``clk`` arrival was 10.3 ps later than in the metal
+revision, which moves the port budgets and the halo transfer by that much.
+A ring must not mix lp sectors with sectors of another revision: the halo
+link's hold margin between two sectors assumes neighbours with equal
+insertion (see Halo link timing), and lp's later arrival and its thin hold
+slack at FF (+4.7 ps in lp-01) are not covered by that analysis. The lp
+database carries the spare revision's 48 spare groups, placed by the same
+stage, so that a later fix can again be made in the metal and via layers.
+On the database of the mended RTL (lp-02) the floorplan check gives 62.7%
+with spares, inside the floorplan band, and global routing of the lp layout
+ends with 35 tracks of overflow on 35 gcell edges, which stands in the
+pending list.
 
 fast revision
 -------------
@@ -138,43 +158,51 @@ crossing and ``dec_valid`` at E+51 in a 35-clock schedule (see the
 specification, Framing and Revisions). It is built again from its RTL through
 synthesis and layout on the released floorplan, like the lp revision, and
 carries the same 48 spare groups. ``ID`` reads 0x4454_0A04. Its scan chains
-are its own. Figures from its sign-off run fast-01, against the lp
-revision's in lp-01:
+are its own. The figures below come from its sign-off in signoff-15, against
+the lp revision's of lp-01, which were taken on the lp database made before
+the mended RTL (see lp revision). The fast revision's clock insertion and scan
+registers come from ``make fast-final-checks``, its standard-cell power from
+``make fast-power-cells`` and its clock gates from ``make fast-gates``, all in
+signoff-15.
 
 =================================== ============= =============
 Figure                              lp, 734 ps    fast, 712 ps
+                                    (lp-01)       (signoff-15)
 =================================== ============= =============
-setup slack, func at SS             +16.7 ps      +16.5 ps
-hold slack, func at FF              +4.7 ps       +2.3 ps
-``clk`` mean arrival at SS          243.4 ps      253.0 ps
-clock insertion at SS               277.4 ps      292.4 ps
-clock skew at the registers         35.1 ps       33.2 ps
-port register skew, ``clk``         14.4 ps       19.0 ps
-static drop, VDD and VSS            0.45%, 0.48%  0.46%, 0.33%
-power on the workload               70.9 mW       70.5 mW
-standard cells without register     25.3 mW       24.8 mW
+setup slack, func at SS             +16.7 ps      +3.9 ps
+hold slack, func at FF              +4.7 ps       +3.0 ps
+``clk`` mean arrival at SS          243.4 ps      260.6 ps
+clock insertion at SS               277.4 ps      303.3 ps
+clock skew at the registers         35.1 ps       39.3 ps
+port register skew, ``clk``         14.4 ps       15.8 ps
+static drop, VDD and VSS            0.45%, 0.48%  0.51%, 0.50%
+power on the workload               70.9 mW       70.2 mW
+standard cells without register     25.3 mW       24.5 mW
 files
-utilization                         61.94%        61.91%
-clock gates                         400           442
-scan registers, chains              15,208, 17    15,208, 17
+utilization                         61.94%        62.02%
+clock gates                         400           440
+scan registers, chains              15,208, 17    15,213, 17
 =================================== ============= =============
 
-The mean ``clk`` arrival is 9.6 ps later than in the lp revision, which moves
-the port budgets and the halo transfer by that much, and the hold margin at
-the halo inputs at FF is 2.3 ps. A ring of fast sectors runs one 35-clock
-schedule. Every sector must receive
-``trk_bx_start`` in the same clock, as in every revision, and must have the
-same largest frame length, because each sector expects its neighbours' halo
-words at E+9 and E+10 of its own frame. At starts 35 clocks apart an earlier
-revision times out every frame at 34 clocks, one clock before a fast
-sector, so a ring must not mix fast sectors with sectors of another
-revision. The halo link's margins of two fast sectors, measured as in Halo
-link timing on the database and parasitics of fast-01
-(``eco/compact/measure/halo_link.tcl``, run after the release of the fast
-revision), are 42.9 ps at FF, 59.2 ps at TT and 80.2 ps at SS before the
-link's wire, and the halo input and output paths keep +37.3 ps and
-+66.4 ps of setup at SS. The link must be timed as a single-cycle path at
-712 ps with the fast views.
+The mean ``clk`` arrival at SS is 18.3 ps later than in the metal revision of
+signoff-15, which moves the port budgets and the halo transfer by that much.
+The hold slack at the halo inputs at FF is +4.0 ps with sign-off's drivers,
+measured as in Halo link timing. A ring of fast sectors runs one 35-clock
+schedule. Every sector must receive ``trk_bx_start`` in the same clock, as in
+every revision, and must have the same largest frame length, because each
+sector expects its neighbours' halo words at E+9 and E+10 of its own frame. At
+starts 35 clocks apart an earlier revision times out every frame at 34 clocks,
+one clock before a fast sector, so a ring must not mix fast sectors with
+sectors of another revision. The halo link's margins of two fast sectors,
+measured as in Halo link timing on the database and parasitics of signoff-15
+(``eco/compact/measure/halo_link.tcl``), are 42.9 ps at FF, 55.8 ps at TT and
+71.0 ps at SS before the link's wire, and the halo input and output paths keep
++34.1 ps and +66.3 ps of setup at SS. The link must be timed as a single-cycle
+path at 712 ps with the fast views. Their check in signoff-15 (``make
+fast-views-check``) failed on the hold arcs of ``apb_paddr[2]`` and
+``apb_paddr[3]``, where the model differs from the block by 2.5 ps at FF to
+5.7 ps at SS, beyond the 2 ps bound. Every other arc, the halo arcs among
+them, was within the bound.
 
 At 712 ps the clock runs slightly faster than 35 times the crossing rate
 (712.88 ps), so a crossing lasts 35.04 clocks. The system's clock is expected
@@ -210,11 +238,17 @@ sectors abutted, ``halo_e_out_data[i]`` of sector s lies level with
 s+1 with ``halo_e_in_data[i]`` of sector s, so every junction wires
 straight across without the crossing of the two 113-wire bundles that the
 released pin order gives. The ring closure from sector 9 to sector 1 is
-chip wiring, as before. Figures from its sign-off run compact-02, against
-the fast revision's:
+chip wiring, as before.
+
+These notes hold no sign-off figures of the present compact database. The
+figures below come from sign-off run compact-02, against the fast revision's
+of fast-01. Both are on databases made before the mended RTL and do not
+describe the present databases (see fast revision for the fast figures of
+signoff-15):
 
 =================================== ============= ===============
-Figure                              fast, 712 ps  compact, 712 ps
+Figure, before the mended RTL       fast, 712 ps  compact, 712 ps
+                                    (fast-01)     (compact-02)
 =================================== ============= ===============
 setup slack, func at SS             +16.5 ps      +31.5 ps
 hold slack, func at FF              +2.3 ps       +3.5 ps
@@ -229,7 +263,8 @@ scan registers, chains              15,208, 17    15,208, 17
 =================================== ============= ===============
 
 The halo links between two compact sectors, measured as in Halo link timing
-on the database and parasitics of compact-02 (``make compact-halo-link``):
+on the database and parasitics of compact-02, before the mended RTL
+(``make compact-halo-link``):
 
 ================================================ ========= ========= =========
 Halo link of two compact sectors (compact-02)    FF        TT        SS
@@ -244,12 +279,12 @@ setup slack of the halo output paths             +134.4 ps +109.5 ps +63.6 ps
 ================================================ ========= ========= =========
 
 For two compact sectors whose ``clk`` ports switch together the fast corner
-binds hold: a sector's ``clk`` may arrive at most 44.6 ps after its
-neighbour's, plus the link wire's minimum delay. A compact ring must not mix
-in sectors of another revision, whose outline, pins and tree differ. The
-scan chains hold 15,208 registers, the ``clk`` chains 910 to 918 and the
-``pclk`` chain 589 (``make compact-final-checks`` writes them to
-``build/compact/checks/scan/chains.txt``).
+bound hold in compact-02: a sector's ``clk`` could arrive at most 44.6 ps
+after its neighbour's, plus the link wire's minimum delay. The bound of the
+present compact database must be taken from its own measurement with
+``make compact-halo-link``. A compact ring must not mix in sectors of another
+revision, whose outline, pins and tree differ. ``make compact-final-checks``
+writes the scan chains to ``build/compact/checks/scan/chains.txt``.
 
 Sector ring
 -----------
@@ -288,9 +323,10 @@ port budgets of every sector count from the mean clock arrival at its own
 registers, so the insertion delays of two sectors of the same revision cancel
 on a halo link. The ECO rounds keep the clock tree as built, so both revisions
 have the same insertion delay. The latest clock pin of a register or register
-file, the read clock of ``u_lane3.u_hist.u_ram_b1_odd``, is reached 277.3 ps
-after the ``clk`` port at the slow corner in the base of signoff-06, and
-277.4 ps in its ECO revision.
+file, the write clock of ``u_lane2.u_hist.u_ram_b0_odd``, is reached 285.7 ps
+after the ``clk`` port at the slow corner in both revisions, by the clock
+insertion check among the own checks of signoff-15 (``make checks`` and
+``make eco-checks``).
 
 The mean clock arrival and skew of both revisions at each corner are listed
 below. The skew over all registers is the spread of their clock arrivals,
@@ -299,28 +335,28 @@ register's clock arrival from the mean, held to 5% of the period for ``clk``
 (37.8 ps in the base, 36.7 ps in the ECO revision).
 
 ============================================ ========= ========= =========
-Figure (signoff-06)                          SS        TT        FF
+Figure (signoff-15)                          SS        TT        FF
 ============================================ ========= ========= =========
-``clk`` mean arrival, base                   232.5 ps  168.5 ps  133.0 ps
-``clk`` mean arrival, ECO                    232.6 ps  168.5 ps  133.0 ps
-``clk`` skew, all registers, base            19.9 ps   18.5 ps   18.1 ps
-``clk`` skew, all registers, ECO             20.0 ps   18.7 ps   18.2 ps
-``clk`` port register skew, base             9.2 ps    8.9 ps    9.1 ps
-``clk`` port register skew, ECO              9.2 ps    9.1 ps    9.2 ps
-``pclk`` mean arrival, base                  143.8 ps  108.7 ps  88.6 ps
-``pclk`` mean arrival, ECO                   143.8 ps  108.7 ps  88.5 ps
-``pclk`` skew, all registers, base           3.6 ps    3.4 ps    4.0 ps
-``pclk`` skew, all registers, ECO            3.6 ps    3.4 ps    4.0 ps
-``pclk`` port register skew, base            2.2 ps    2.0 ps    2.5 ps
-``pclk`` port register skew, ECO             2.2 ps    2.0 ps    2.5 ps
+``clk`` mean arrival, base                   241.9 ps  176.0 ps  140.0 ps
+``clk`` mean arrival, ECO                    241.9 ps  176.0 ps  140.0 ps
+``clk`` skew, all registers, base            17.3 ps   19.1 ps   20.2 ps
+``clk`` skew, all registers, ECO             17.3 ps   19.1 ps   20.2 ps
+``clk`` port register skew, base             8.9 ps    8.9 ps    9.8 ps
+``clk`` port register skew, ECO              8.9 ps    8.9 ps    9.8 ps
+``pclk`` mean arrival, base                  127.0 ps  91.2 ps   71.4 ps
+``pclk`` mean arrival, ECO                   126.8 ps  91.1 ps   71.4 ps
+``pclk`` skew, all registers, base           2.9 ps    3.4 ps    3.8 ps
+``pclk`` skew, all registers, ECO            2.9 ps    3.4 ps    3.8 ps
+``pclk`` port register skew, base            1.6 ps    2.1 ps    2.3 ps
+``pclk`` port register skew, ECO             1.6 ps    2.1 ps    2.3 ps
 ============================================ ========= ========= =========
 
-signoff-06 reports the skew over all ``clk`` registers only at the slow corner
-(19.9 ps in the base, 20.0 ps in the ECO revision). The other skew figures are
-the spread of the register clock arrivals that its timing of each corner
-recorded. A separate measurement on the databases and parasitics of
-signoff-06, with the functional constraints and the same midpoint of early and
-late arrival, gives the same skews at every corner of both revisions.
+The skews come from the register clock arrivals that the timing of
+signoff-15 recorded at each corner. Sign-off's own clock
+skew figure is the largest of the three spreads, 20.2 ps at the fast corner
+in both revisions, and the tables of the later revisions give that figure as
+the clock skew at the registers. Their port register skew is likewise the
+largest of the three corners.
 
 Halo link timing
 ----------------
@@ -342,19 +378,20 @@ wire, skew between sectors, chip            226.8 ps      220.2 ps
 uncertainty
 =========================================== ============= ============
 
-At 756 ps, signoff-06 leaves further setup slack of +84.1 ps on the halo
-output paths and +41.4 ps on the halo input paths at the slow corner. At
-734 ps it leaves +74.8 ps and +16.2 ps, the latter at a halo west input
-register (``halo_w_in_data[74]``).
+At 756 ps, the halo paths of signoff-15 keep further setup slack of
++75.4 ps on the outputs and +44.9 ps on the inputs at the slow corner
+(measured as described below). At 734 ps they keep +68.4 ps and +20.5 ps,
+the latter at a halo east input register (``halo_e_in_data[77]``) and the
+ECO revision's worst setup end.
 
 For hold, the receiving sector's analysis takes its halo inputs with a
 minimum input delay of 0, as if they changed right at its mean clock arrival.
 The sending sector's halo outputs in fact change later, by the clock to
 output of the port register, its inverter and its output buffer. The
 receiving sector's constraints also place a ``BUFx4_ASAP7_75t_R`` driver at
-every input and count its delay, 12 to 14 ps at FF, in the data path. On the
-chip the sender's output buffer drives the link instead, and its delay is
-already part of the sender's output change. The hold margin of a link is
+every input and count its delay in the data path. On the chip the sender's
+output buffer drives the link instead, and its delay is already part of the
+sender's output change. The hold margin of a link is
 therefore the receiving sector's hold slack with its inputs undriven, plus
 the sending sector's earliest output change, for two sectors of the same
 revision whose ``clk`` ports switch together. It includes the receiving
@@ -362,38 +399,40 @@ sector's 8 ps hold uncertainty once, and the link wire adds its own minimum
 delay to it.
 
 ================================================ ================ ================
-Hold of a halo link at FF (signoff-06)           base             ECO
+Hold of a halo link at FF (signoff-15)           base             ECO
 ================================================ ================ ================
-hold slack at the halo input registers, inputs   +8.9 ps          +16.8 ps
+hold slack at the halo input registers, inputs   +7.3 ps          +13.2 ps
 driven by ``BUFx4_ASAP7_75t_R``
-hold slack at the halo input registers, inputs   -3.0 ps          +3.2 ps
+hold slack at the halo input registers, inputs   -1.4 ps          +3.5 ps
 undriven
-earliest halo output change after the sending    51.7 ps          52.5 ps
+earliest halo output change after the sending    47.8 ps          47.7 ps
 sector's mean clock arrival, 5 fF load
-hold margin of the link, before its wire         48.7 ps          55.7 ps
+hold margin of the link, before its wire         46.4 ps          51.2 ps
 ================================================ ================ ================
 
 The output change is sign-off's output hold slack at the halo outputs with
-the 8 ps hold uncertainty added back. The slacks at the halo inputs were
-measured on the databases and parasitics of signoff-06 with the functional
-constraints, in read-only sessions of the layout tool, once with the inputs
-undriven and once with the drivers of sign-off. The ``clk`` and ``pclk`` ports
-were driven in both. With the drivers, the sessions give sign-off's worst
-setup and hold slacks of both revisions at every corner to 0.01 ps. The worst
-ends are ``halo_e_in_data[32]`` (base) and ``halo_e_in_data[37]`` (ECO), and
-``halo_w_out_data[89]`` on the output side. The track inputs, which the chip
-drives from elsewhere, are at -0.41 ps undriven in the base at FF and
--3.55 ps at SS (``trk_l0_word[51]``), and at +18.7 ps or more in the ECO
-revision.
+the 8 ps hold uncertainty added back. The figures were measured on the
+databases and parasitics of signoff-15 with sign-off's functional constraints
+of each corner, by ``eco/compact/measure/halo_link.tcl`` (the script of
+``make compact-halo-link``) in sessions of the open timer, once with the halo
+inputs undriven and once with the drivers of sign-off. The ``clk`` and
+``pclk`` ports were driven in both. With the drivers, the halo output slacks
+and every halo input slack that is also sign-off's worst of its corner equal
+sign-off's to 0.01 ps. The worst undriven ends are ``halo_e_in_data[89]``
+(base) and ``halo_e_in_data[2]`` (ECO), and ``halo_e_out_data[28]`` on the
+output side. The track inputs, which the chip drives from elsewhere, were
+measured in the same way with their own drivers held back. Undriven, they are
+at -1.5 ps at FF and +6.6 ps at SS in the base (``trk_l3_word[40]``), and at
++0.7 ps at FF and +15.0 ps at SS in the ECO revision (``trk_l3_word[28]``).
 
-The fast corner binds. The same measurement gives link margins of 64.1 ps at
-TT and 83.8 ps at SS in the base, and 73.7 ps and 95.1 ps in the ECO
+The fast corner binds. The same measurement gives link margins of 63.3 ps at
+TT and 80.2 ps at SS in the base, and 67.8 ps and 88.6 ps in the ECO
 revision, since the outputs change later there.
 
 The chip must therefore guarantee, for every pair of adjacent sectors:
 
 * at the fast corner, a sector's ``clk`` arrives at its port no more than
-  48.7 ps (base) or 55.7 ps (ECO) after its neighbour's, plus the minimum
+  46.4 ps (base) or 51.2 ps (ECO) after its neighbour's, plus the minimum
   delay of the link wire and less any hold uncertainty that the chip's own
   analysis adds,
 * at the slow corner, the skew between the two ``clk`` ports in either
@@ -482,12 +521,12 @@ Chains                              Clock  Flops,  Flops,  Output inverted
                                            ECO
 =================================== ====== ======= ======= ===============
 0, 2, 4, 6, 9, 11, 13               clk    910     910     no
-1, 3, 5, 7, 10, 12, 14, 15          clk    911     911     yes
-8                                   clk    911     913     yes
-16                                  pclk   587     589     yes
+1, 3, 5, 8, 10, 12, 14, 15          clk    911     911     yes
+7                                   clk    911     913     yes
+16                                  pclk   592     594     no
 =================================== ====== ======= ======= ===============
 
-In the spare and metal revisions the spare flip-flops lengthen 14 of the
+In the spare and metal revisions the spare flip-flops lengthen 15 of the
 ``clk`` chains, and each inverts its chain's output once more:
 
 ===== ====== ===== =========== =====
@@ -496,44 +535,43 @@ Chain Flops, Spare Flops,      Output
                    metal
 ===== ====== ===== =========== =====
 0     910    1     911         yes
-1     911    6     917         yes
+1     911    5     916         no
 2     910    2     912         no
-3     911    0     911         yes
-4     910    4     914         no
-5     911    1     912         no
-6     910    1     911         yes
-7     911    9     920         no
-8     913    1     914         no
+3     911    2     913         yes
+4     910    2     912         no
+5     911    2     913         yes
+6     910    7     917         yes
+7     913    3     916         no
+8     911    1     912         no
 9     910    4     914         no
-10    911    5     916         no
-11    910    1     911         yes
+10    911    6     917         yes
+11    910    4     914         no
 12    911    0     911         yes
 13    910    3     913         yes
-14    911    3     914         no
-15    911    7     918         no
-16    589    0     589         yes
+14    911    4     915         yes
+15    911    2     913         yes
+16    594    0     594         no
 ===== ====== ===== =========== =====
 
-The chains hold 15,156 registers in the base and ECO revisions and 15,160 in
-the veto revision. The veto round stitches the clk-side VETO copies into
-chain 8 and the working and committed VETO into chain 16, each ahead of the
-nearest register of its clock, so that no chain changes its last register
-and, with two registers more, none changes its output inversion. The lengths
-were counted on the routed netlists by tracing each chain through the scan
-inputs of its registers (``scripts/scan_chains.py``), in signoff-06 for the
-base and ECO revisions and on the veto round's database for the veto
-revision. The same check shifted patterns through every chain in simulation.
-An inverted output is the complement of the value shifted in. The longest
-chain needs 911 shift clocks (9.11 us at 100 MHz) in the base and ECO
-revisions, 913 in the veto revision and 920 in the spare and metal
-revisions. The fast revision's 17 chains, placed and stitched again, hold
-15,208 registers with spares, the longest 919 (``make fast-final-checks``
-writes them to ``build/fast/checks/scan/chains.txt``).
+The chains hold 15,161 registers in the base and ECO revisions, 15,165 in
+the veto revision and 15,213 in the spare and metal revisions. The veto
+round stitches the clk-side VETO copies into chain 7 and the working and
+committed VETO into chain 16, each ahead of the nearest register of its
+clock, so that no chain changes its last register and, with two registers
+more, none changes its output inversion. The own checks of signoff-15
+counted the lengths on the routed netlists by tracing each chain through the
+scan inputs of its registers (``scripts/scan_chains.py``), and shifted
+patterns through every chain in simulation. An inverted output is the complement of the value
+shifted in. The longest chain needs 911 shift clocks (9.11 us at 100 MHz) in
+the base and ECO revisions, 913 in the veto revision and 917 in the spare
+and metal revisions. The fast revision's 17 chains, placed and stitched
+again, hold 15,213 registers with spares, the longest 918 (``make
+fast-final-checks`` writes them to ``build/fast/checks/scan/chains.txt``).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. In the layout of signoff-06, which
+The block has one supply pair, VDD and VSS. In the layout of signoff-15, which
 both databases keep, the grid carries both rails on these layers:
 
 ============ ================= =========== ========== =====================================
@@ -565,7 +603,7 @@ and ``wclk`` and 0.129 mW of leakage, whether the file is read or written or
 not, so each register file draws 7.25 mW at 756 ps and 7.46 mW at 734 ps.
 Sign-off adds the assumed 1.4 mW of the locked limits to each, so a register
 file counts 8.65 mW in the base and 8.86 mW in the ECO revision, both in the
-power and in the currents of the static drop. Of the base's 205.1 mW,
+power and in the currents of the static drop. Of the base's 205.2 mW,
 145.0 mW is thus the kit's placeholder and 28.0 mW the assumed addition
 (149.2 mW and 28.0 mW of the ECO revision's 210.3 mW). Each revision's
 power is taken on its own workload, 33 clocks per crossing at 756 ps for the
@@ -573,9 +611,9 @@ base and 34 at 734 ps for the ECO revision. The static drop is held to 3% per
 rail inside the block, with every M9 strap taken at the ideal supply.
 
 ========================== ================================ ================================
-Figure (signoff-06)        base                             ECO
+Figure (signoff-15)        base                             ECO
 ========================== ================================ ================================
-power on the workload      205.1 mW, of which 173.0 mW in   210.3 mW, of which 177.2 mW in
+power on the workload      205.2 mW, of which 173.0 mW in   210.3 mW, of which 177.2 mW in
                            the 20 register files (145.0     the 20 register files (149.2
                            placeholder, 28.0 assumed)       placeholder, 28.0 assumed)
 worst static drop, VDD     12.1 mV, 1.73%, at               12.4 mV, 1.77%, at
@@ -584,89 +622,87 @@ worst static drop, VSS     9.02 mV, 1.29%, at               9.24 mV, 1.32%, at
                            ``u_pair.u_store3``              ``u_pair.u_store3``
 ========================== ================================ ================================
 
-The ECO revision's power and drop come from a separate sign-off run on the
-same database in signoff-06. At 0.7 V, the supply against which the drop
-percentages are given, the workload power is about 293 mA per rail for each
-sector in the base and 300 mA in the ECO revision. Drops add across levels, so the chip's grid, from
+At 0.7 V, the supply against which the drop percentages are given, the
+workload power is about 293 mA per rail for each sector in the base and
+300 mA in the ECO revision. Drops add across levels, so the chip's grid, from
 its supply pins down to the M9 straps, adds its own drop to the block's, and
 the chip's supply budget must hold both.
 
 The power by group and kind below is the instance table of the power check
-in signoff-07, the release run from a clean checkout of commit 4d79018, whose
-figures equal those of signoff-06. It is taken at TT on each revision's
-workload, in mW. The table holds the register files' placeholder power but
-not the assumed 1.4 mW, which sign-off adds only to its total and to the
-drop analysis. The clock tree is the 487 CTS buffers and the 15 clock gates,
-and the registers are the scan and reset flip-flops. Other logic includes the
-tie cells, and fill, decap and tap cells draw nothing.
+in signoff-15, split by ``scripts/power_split.py`` run on each revision's
+power folder. It is taken at TT on each revision's workload, in mW. The table holds the
+register files' placeholder power but not the assumed 1.4 mW, which sign-off
+adds only to its total and to the drop analysis. The clock tree is the 428
+CTS buffers and the 15 clock gates, and the registers are the scan and reset
+flip-flops. Other logic includes the tie cells, and fill, decap and tap cells
+draw nothing.
 
 ==================== ====== ========= ========= ======= ======== =====
 base, 756 ps         cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
-register files       20     142.359   0.036     2.578   144.973  81.8%
-registers            15164  17.748    1.129     0.021   18.898   10.7%
-clock tree           502    2.234     5.345     0.002   7.582    4.3%
-other logic          68503  2.276     3.288     0.116   5.680    3.2%
-instance table       84189  164.617   9.798     2.718   177.133
+register files       20     142.359   0.021     2.578   144.959  81.8%
+registers            15169  17.812    1.088     0.024   18.924   10.7%
+clock tree           443    2.072     5.369     0.002   7.443    4.2%
+other logic          69473  2.374     3.376     0.112   5.862    3.3%
+instance table       85105  164.618   9.854     2.716   177.188
 assumed, 20 x 1.4                                       28.000
-sign-off power                                          205.133
+sign-off power                                          205.188
 ==================== ====== ========= ========= ======= ======== =====
 
 ==================== ====== ========= ========= ======= ======== =====
 ECO, 734 ps          cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
-register files       20     146.626   0.036     2.578   149.239  81.9%
-registers            15164  18.256    1.153     0.021   19.431   10.7%
-clock tree           502    2.301     5.505     0.002   7.808    4.3%
-other logic          68902  2.343     3.346     0.115   5.805    3.2%
-instance table       84588  169.525   10.041    2.717   182.283
+register files       20     146.626   0.021     2.578   149.225  81.8%
+registers            15169  18.323    1.111     0.024   19.457   10.7%
+clock tree           443    2.133     5.530     0.002   7.666    4.2%
+other logic          69839  2.435     3.432     0.111   5.978    3.3%
+instance table       85471  169.517   10.094    2.715   182.326
 assumed, 20 x 1.4                                       28.000
-sign-off power                                          210.283
+sign-off power                                          210.326
 ==================== ====== ========= ========= ======= ======== =====
 
 ==================== ====== ========= ========= ======= ======== =====
 veto, 734 ps         cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
-register files       20     146.626   0.036     2.578   149.240  81.9%
-registers            15168  18.260    1.154     0.021   19.436   10.7%
-clock tree           502    2.301     5.510     0.002   7.813    4.3%
-other logic          69062  2.343     3.350     0.116   5.809    3.2%
-instance table       84752  169.529   10.050    2.717   182.297
+register files       20     146.626   0.021     2.578   149.225  81.8%
+registers            15173  18.327    1.112     0.024   19.462   10.7%
+clock tree           443    2.133     5.535     0.002   7.671    4.2%
+other logic          69996  2.436     3.436     0.111   5.982    3.3%
+instance table       85632  169.521   10.104    2.715   182.340
 assumed, 20 x 1.4                                       28.000
-sign-off power                                          210.297
+sign-off power                                          210.340
 ==================== ====== ========= ========= ======= ======== =====
 
 ==================== ====== ========= ========= ======= ======== =====
-spare and metal,     cells  internal  switching leakage total    share
-734 ps
+metal, 734 ps        cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
-register files       20     146.626   0.036     2.578   149.240  81.8%
-registers            15216  18.339    1.155     0.021   19.516   10.7%
-clock tree           502    2.301     5.560     0.002   7.863    4.3%
-other logic          69542  2.343     3.351     0.116   5.810    3.2%
-instance table       85280  169.609   10.103    2.718   182.430
+register files       20     146.626   0.021     2.578   149.225  81.8%
+registers            15221  18.408    1.112     0.024   19.544   10.7%
+clock tree           443    2.133     5.586     0.002   7.722    4.2%
+other logic          70476  2.436     3.437     0.112   5.984    3.3%
+instance table       86160  169.602   10.157    2.716   182.475
 assumed, 20 x 1.4                                       28.000
-sign-off power                                          210.430
+sign-off power                                          210.475
 ==================== ====== ========= ========= ======= ======== =====
 
-The veto revision's table is from its sign-off in signoff-08, which
-signoff-09 repeated, and the spare and metal revisions' tables, equal to
-0.001 mW, from spare-01 and metal-01. The spare flip-flops and their clock
-pins add 0.08 mW to the registers and 0.05 mW to the tree, and the spare
-gates, with tied inputs, draw leakage alone. A chip's power budget takes the
-block without its register files, 32.16 mW in the base, 33.04 mW in the ECO
-revision, 33.06 mW in the veto revision and 33.19 mW in the spare and metal
-revisions, and adds its own figure for
-each of the 20 register files at the revision's clock, in place of both the
-register files' row and the assumed 28.0 mW. The static drop is linear in
-the currents. With P mW per register file it is at most the drop above times
-the larger of 1 and P / 8.65 (base) or P / 8.86 (later revisions), so up to about 15 mW
-per register file keeps VDD within 3% in every revision. This bound is
-inferred and was not measured. The split is printed by
-``scripts/power_split.py`` (run record power-01).
+The veto and metal revisions' tables are from their sign-offs in signoff-15.
+The spare revision's table was not taken from the present spare database
+(spare-01 gave 210.430 mW on the database made before the mended RTL). In
+the metal revision the spare flip-flops and their clock pins add 0.08 mW to
+the registers and 0.05 mW to the tree, and the unused spare gates, with tied
+inputs, draw leakage alone. A chip's power budget takes the block without
+its register files, 32.23 mW in the base, 33.10 mW in the ECO revision,
+33.12 mW in the veto revision and 33.25 mW in the metal revision, and adds
+its own figure for each of the 20 register files at the revision's clock, in
+place of both the register files' row and the assumed 28.0 mW. The static
+drop is linear in the currents. With P mW per register file it is at most
+the drop above times the larger of 1 and P / 8.65 (base) or P / 8.86 (later
+revisions), so up to about 15 mW per register file keeps VDD within 3% in
+every revision. This bound is inferred and was not measured. The split is
+printed by ``scripts/power_split.py`` (run record power-01).
 
 ==================== ====== ========= ========= ======= ======== =====
-lp, 734 ps           cells  internal  switching leakage total    share
+lp-01, 734 ps        cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
 register files       20     14.944    0.013     2.578   17.535   40.9%
 registers            15216  11.477    1.165     0.031   12.673   29.6%
@@ -677,7 +713,9 @@ assumed, 20 x 1.4                                       28.000
 sign-off power                                          70.884
 ==================== ====== ========= ========= ======= ======== =====
 
-The lp revision's table is from its sign-off in lp-01. Its register files
+The lp revision's table is from its sign-off in lp-01, on the lp database
+made before the mended RTL, and so are the figures of this paragraph (see lp
+revision). Its register files
 see a clock edge on a port only in a clock in which that port reads or
 writes, so their placeholder power falls to 17.5 mW, and the registers and
 tree behind the 385 new gates draw 7.8 mW less. Its clock tree counts the
@@ -698,10 +736,12 @@ the ECO revision from the ECO database into ``build/eco/views``, and ``make
 veto-views``, ``make spare-views`` and ``make metal-views`` those of the
 later revisions into ``build/veto/views``, ``build/spare/views`` and
 ``build/metal/views``, all with ``clk`` at 734 ps. Corners are slow (SS),
-typical (TT) and fast (FF). The views check of each revision
-(``views-check``, ``eco-views-check`` and so on) found every port arc of the
-models within 2 ps of the routed block, in signoff-09 for the first three
-revisions and on the spare and metal databases of spare-01 and metal-01.
+typical (TT) and fast (FF). In signoff-15 the views checks of the base, ECO,
+veto and metal revisions (``views-check``, ``eco-views-check`` and so on)
+found every port arc of the models within 2 ps of the routed block, the
+largest difference at one port being 1.27 ps (setup at ``apb_paddr[5]``,
+metal revision, slow corner). These notes give no views figures of the
+present spare database.
 
 =============== ======================================= ==========================================
 View            Files                                   Content
@@ -741,27 +781,33 @@ take its early arrival off the maximum delay and its late arrival off the
 minimum delay. Each file states the mean and the reference register's
 arrivals in a comment.
 
-Compared with sign-off's constraints in ``runs/views-01.rst``, the input
-ports read the same slack under these constraints to 0.01 ps. The output
-ports read 4 to 11 ps tighter on the base, and up to 21 ps tighter at the ECO
-revision's halo output hold at the slow corner, because sign-off credits the
-clock path that a launching register shares with the reference register, and
-a fixed number cannot.
+The hand-off constraints were compared with sign-off's on the databases and
+parasitics of signoff-15 at the slow and fast corners, in sessions of the
+open timer that time the track, halo and decision ports under each set. The
+input ports read within 1.1 ps of sign-off's slack under these constraints.
+The output ports read 20.3 to 36.6 ps tighter on the base, and up to 37.6 ps
+tighter at the ECO revision's halo output and decision hold at the slow
+corner, because sign-off credits the clock path that a launching register
+shares with the reference register, and a fixed number cannot.
 
 The model lumps each input's net into the pin's capacitance, so a driver at
 the chip sees the whole net as its load where the port buffer is far from the
 pin. With a ``BUFx4_ASAP7_75t_R`` driver, the model reads chip-level hold at
-the halo inputs up to about 10 ps better than the netlist with SPEF does
-(9.98 ps in views-01, ECO revision, slow corner). Hold of the halo links at the chip
-must therefore be timed on the netlist and SPEF, or with 10 ps kept over the
-model's figure.
+the halo inputs up to 10.4 ps better than the netlist with SPEF does (the
+views checks of signoff-15 at the slow corner, 10.37 ps in the base and
+9.42 ps in the ECO, veto and metal revisions). Hold of the halo links at the
+chip must therefore be timed on the netlist and SPEF, or with 11 ps kept
+over the model's figure.
 
 Not checked
 -----------
 
-Both databases had the whole sign-off in signoff-06, and DRC, LVS, the grid
-check, the static drop and gate-level simulation passed on each. These were
-not checked for either revision:
+The base, ECO, veto, metal and fast databases had the whole sign-off in
+signoff-15, and DRC, LVS, the grid check, the static drop and gate-level
+simulation passed on each. The lp sign-off of signoff-15 ended without a
+report, after its electrical check had failed on ``presetn``, and these
+notes hold no sign-off figures of the present spare and compact databases.
+These were not checked for any revision:
 
 * chip-level timing of the ring with nine sectors, the halo wires and the
   chip's clock tree,
@@ -774,5 +820,7 @@ not checked for either revision:
 * LVS beyond tracing the metal to the cells' pins, since the kit has no LVS
   deck, and DRC beyond the 56 of the die's 280 windows that sign-off sampled.
 
-The hand-off views were not part of signoff-06. The comparisons of the views
-above come from ``runs/views-01.rst``, on databases written before signoff-06.
+The hand-off views and their checks are parts of signoff-15. The checks
+named in Hand-off views passed there, and the fast revision's failed (see
+fast revision). These notes give no views figures of the lp, spare and
+compact databases.

@@ -36,8 +36,8 @@ block beside the rest of the layout, and once the block is routed runs the
 floorplan check, the equivalence of the final netlist with the RTL and the
 layout sign-off gate, split into three runs with one constraint audit each.
 The second runs sign-off's lock, design, bench, coverage and mutant checks.
-The third runs the model tests and the RTL parts of the veto, metal, lp and
-fast revisions (their model tests, case checks and bench runs, and the lp
+The third runs the model tests, the base bench with all of its runs, and the
+RTL parts of the veto, metal, lp and fast revisions (their model tests, case checks and bench runs, and the lp
 revision's gate checks and lockstep run). Only the first make runs layout
 stages, and the layout keeps 8 threads. Each make's output is kept in
 ``build/ci`` and printed when its group ends, and ``make ci`` fails if any
