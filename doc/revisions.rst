@@ -33,7 +33,10 @@ mirrored.
 +----------+--------------------------+----------------------------------------------------+----------------------------+
 | revision | sign-off configuration   | database                                           | RTL                        |
 +==========+==========================+====================================================+============================+
-| base     | ``dtt_sector``           | ``build/dtt_sector/layout/.../base/6_final.*``     | frozen at ``cc50404``      |
+| base     | ``dtt_sector``           | ``build/dtt_sector/layout/.../base/6_final.*``     | frozen at ``cc50404``,     |
+|          |                          |                                                    | with the reset mend of     |
+|          |                          |                                                    | ``2279fd7`` and            |
+|          |                          |                                                    | ``d7f0b67``                |
 +----------+--------------------------+----------------------------------------------------+----------------------------+
 | ECO      | ``dtt_sector_eco``       | ``build/eco/layout/.../eco/6_final.*``             | the same                   |
 +----------+--------------------------+----------------------------------------------------+----------------------------+
@@ -70,12 +73,18 @@ Base revision
    halo links on the west and east edges, and the four track-store macros feed
    the pair ring and the ten pair testers that fill the south half, where the
    decision word and APB leave the block. The picture is drawn by
-   ``make picture`` (``scripts/layout_picture.py``) from the routed DEF of
-   signoff-06, which signoff-07 rebuilt unchanged.
+   ``make picture`` (``scripts/layout_picture.py``) from the routed DEF that
+   signoff-15 signs off.
 
-The base is the routed database of the RTL frozen at ``cc50404``, at 756 ps.
-It was repaired with 40 ps of setup margin, so it already met 734 ps before
-the first ECO round (+16.5 ps by the layout tool).
+The base is the routed database of the RTL frozen at ``cc50404`` with the
+reset mend of commits ``2279fd7`` and ``d7f0b67``, at 756 ps. The mend makes
+the committed configuration clear only when both reset pins are low at one
+``pclk`` edge, and decides each commit in one flip-flop
+(``runs/reset-01.rst``). The base is laid out from the synthesis of that
+RTL, and ECO round 1, the veto round, the spare stage and the metal round
+are made on the chain from its routed database. It was repaired with 40 ps
+of setup margin, so it already meets 734 ps before the first ECO round
+(+14.8 ps by the layout tool at the start of the round).
 
 ECO revision
 ------------
@@ -106,22 +115,33 @@ Spare revision
 The spare revision is the veto database with 48 groups of 11 spare cells
 (528 cells, 0.25% of the core) in fill sites. They are placed by a scripted
 stage that moves no other cell and routes only the spares' nets, with the
-wiring of every other net held. Its record is ``eco/spare/stage.rst``, which
+wiring of every other net held. The stage places a fixed count of 48
+groups, because the veto database alone fills the core to 63.16%, above the
+63% target from which the count was once sized. Its record is
+``eco/spare/stage.rst``, which
 gives the steps, the size, the groups by unit, the chains, the timing and the
 checks.
 
 .. figure:: layout_spare.png
    :alt: Spare revision, spare cells enlarged
 
-   The spare revision drawn by ``make spare-picture`` from the database of
-   spare-01, with each spare cell enlarged to be seen.
+   The spare revision drawn by ``make spare-picture`` from the database
+   that signoff-15 signs off, with each spare cell enlarged to be seen.
 
 Metal revision
 --------------
 
 The metal revision narrows the veto to each output's own flags
-(specification, Metal fix). It is made from five of the spare cells in the
-metal and via layers alone, and no cell is added, removed, moved or resized.
+(specification, Metal fix). It is made from six of the spare cells (two
+OR2x2, an OA21x2, two OAI22x1 and an AND2x2) in the metal and via layers
+alone, and no cell is added, removed, moved or resized.
+
+In the veto database the veto term is driven through an inverter, and the
+fire bits use both the term (an OR2 with the parity) and its complement (a
+NAND2). The round's plan therefore takes the inverter's input as the term
+and sorts the loads of both nets into the fire and vertex sides. It
+narrows the term's fire load with an OA21 and the complement's fire and
+vertex loads with an OAI22 each, which moves five pins.
 Sign-off checks the base layers and the power layers M8, M9, V7 and V8
 against the spare database. Its record is ``eco/metal/round.rst``, which
 gives the plan, the spares used, the count, the masks, the timing and the
@@ -136,8 +156,10 @@ port is clocked only when it reads or writes, and synthesis gates the
 register groups that hold in most clocks, chosen from the workload's load
 shares (``runs/power-02.rst``). The revision is built by make from its RTL
 through synthesis and layout on the released floorplan, and it gets the spare
-revision's 48 spare groups. Its power on the workload falls from 210.4 mW to
-70.9 mW, and that of the standard cells alone from 33.2 mW to 25.3 mW.
+revision's 48 spare groups. On the layout before the reset mend its power on
+the workload was 70.9 mW against the metal revision's 210.4 mW, and that of
+the standard cells alone 25.3 mW against 33.2 mW (lp-01). On the present
+layout they are 71.2 mW and 25.7 mW (lp-02).
 
 Its records are ``eco/lp/lp.rst``, which gives the gates by group, the power,
 the timing, the spares, the proofs and the sign-off, and ``eco/lp/rtl.rst``,
@@ -146,8 +168,9 @@ which gives its RTL patch and tests.
 .. figure:: layout_lp.png
    :alt: lp revision, clock gates and spare cells enlarged
 
-   The lp revision drawn by ``make lp-picture`` from the database of lp-01,
-   with its 400 clock gates and its spare cells enlarged.
+   The lp revision drawn by ``make lp-picture`` from the database of the
+   mended RTL that lp-02 signs off, with its 404 clock gates and its spare cells
+   enlarged.
 
 fast revision
 -------------
@@ -160,9 +183,10 @@ parameter. The RTL built at 34 clocks is proved equal to the lp RTL, and the
 lp revision's own checks pass on it.
 
 The lp database missed 712 ps by 5.3 ps in sign-off (``runs/speed-01.rst``),
-which was traced to the lp flow's routability target. Without that target,
-and with the groups that have a synchronous reset now gated too, the fast
-layout meets 712 ps with 16.5 ps to spare (``runs/fast-01.rst``).
+which was traced to the lp flow's routability target. The fast flow has no
+such target, and it gates the groups that have a synchronous reset too
+(``runs/fast-01.rst``). Its layout meets 712 ps with 3.9 ps to spare at SS
+(signoff-15).
 
 Its records are ``eco/fast/fast.rst``, which gives the timing classes and
 fixes, the gates, the layout, the power, the proofs and the sign-off,
@@ -172,8 +196,9 @@ which gives its bench runs, cases and mutants.
 .. figure:: layout_fast.png
    :alt: fast revision, clock gates and spare cells enlarged
 
-   The fast revision drawn by ``make fast-picture`` from the database of
-   fast-01, with its 442 clock gates and its spare cells enlarged.
+   The fast revision drawn by ``make fast-picture`` from the database that
+   signoff-15 signs off, with its 440 clock gates and its spare cells
+   enlarged.
 
 compact revision
 ----------------
@@ -187,11 +212,12 @@ that abutted sectors wire straight across.
 
 Hold is repaired to 5 ps over the limit inside the block and to 20 ps over
 it at the link inputs, whose budgets refer to a register that moves after
-routing. With these margins the standard cells take 290 um2 less than in the
-fast revision (``runs/area-01.rst``, ``runs/compact-01.rst``,
-``runs/compact-02.rst``). The revision meets 712 ps with 31.5 ps to spare at
-63.2% utilization. Since compact-03 each track store has a power grid of its
-own (see Known weaknesses).
+routing. These margins were chosen to save standard-cell area
+(``runs/area-01.rst``, ``runs/compact-01.rst``, ``runs/compact-02.rst``),
+and in signoff-15 the cells take 12,177 um2 against the fast revision's
+12,502 um2. The revision meets 712 ps with 30.8 ps to spare at SS, at 63.0%
+utilization. Each track store has a power grid of its own, so that every
+VSS strip of the stacked stores has a via (``runs/compact-03.rst``).
 
 Its record is ``eco/compact/compact.rst``, which gives the outline and
 floorplan, the cell area by kind, the timing, the clocks, the power, the
@@ -201,69 +227,63 @@ proofs, the sign-off and the make targets.
    :alt: compact revision, clock gates and spare cells enlarged
 
    The compact revision drawn by ``make compact-picture`` from the database
-   of compact-03 (the same picture as compact-02's), with its 442 clock
-   gates and its spare cells enlarged.
+   that signoff-15 signs off, with its 440 clock gates and its spare cells
+   enlarged.
 
 Status
 ------
 
-All eight revisions give SIGNOFF PASS with the release bars. Release 1.6 is
-made (see Releases) with the three listed misses of release 1.4.
-``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-``dbc34b2`` (run signoff-14, ``runs/signoff-14.rst``) gave SIGNOFF PASS for
-the eight revisions in 124.7 minutes, and 68 of its 71 parts passed. The
-parts that failed are the lp and fast floorplan checks (utilization) and the
-fast mutants of the changed lines, as listed. The record check found every
-revision's figures equal to its record run, compact-03 for the compact
-revision, and every final DEF equal to the working build's.
+Every revision carries the mended RTL, and every database was made again by
+make from the committed files, in a build folder that was empty when the
+session that made them began. Run signoff-15
+(``make signoff SIGNOFF_FLAGS=--record`` in that build, ``runs/signoff-15.rst``)
+signed off seven revisions and recorded their figures in
+``runs/signoff.csv``. A record run compares no figure and does not apply the
+release bars.
 
-Release 1.5 (commit ``31b44d1``, run signoff-13, ``runs/signoff-13.rst``)
-gave the same verdicts in 190.1 minutes, with the figures of compact-02 for
-the compact revision.
+========== ======================== =========================================
+revision   configuration            verdict
+========== ======================== =========================================
+base       ``dtt_sector``           SIGNOFF PASS, 29 checks (signoff-15)
+ECO        ``dtt_sector_eco``       SIGNOFF PASS, 29 checks (signoff-15)
+veto       ``dtt_sector_veto``      SIGNOFF PASS, 29 checks (signoff-15)
+spare      ``dtt_sector_spare``     SIGNOFF PASS, 29 checks (signoff-15)
+metal      ``dtt_sector_metal``     SIGNOFF PASS, 29 checks (signoff-15)
+lp         ``dtt_sector_lp``        28 checks (lp-02), frozen alone
+fast       ``dtt_sector_fast``      SIGNOFF PASS, 29 checks (signoff-15)
+compact    ``dtt_sector_compact``   SIGNOFF PASS, 28 checks (signoff-15)
+========== ======================== =========================================
 
-The tables of Targets and results are from signoff-11 for the first six
-revisions, from fast-01 for the fast revision and from compact-02 for the
-compact revision, whose figures compact-03 and signoff-14 repeated.
+In signoff-15 the lp sign-off failed its electrical check, because the lp
+flow had left ``presetn`` without a port buffer, and it was stopped. The lp
+flow now adds a buffer on each reset port that drives logic, takes 10 ps
+more hold margin at the link inputs and removes clock buffers left without a
+load. The lp layout with these changes passed every check of its sign-off in
+run lp-02 (``make signoff-lp SIGNOFF_FLAGS=--record`` in a second checkout,
+``runs/signoff-15.rst``) but frozen, whose start file was missing there, and
+the frozen check passed alone once it was there. Its own parts were run again
+on it and passed. The fast and compact layouts made again
+with the changed files equal those of signoff-15, DEF for DEF.
 
-The compact revision's record run is compact-02
-(``make signoff-compact SIGNOFF_FLAGS=--record`` at commit ``2b88e39``,
-``runs/compact-02.rst``), which signoff-13 repeated. Its own checks pass:
-clock insertion, SLVT share, scan shift through every chain, the four-state
-run, the floorplan check with its outline and pin order, the spare report,
-the equivalence of the final netlist with spares and the fast RTL, and the
-views check. Its global routing ends 4 tracks over, which is listed in
-``signoff/pending``. Run compact-03
-(``make signoff-compact SIGNOFF_FLAGS=--record`` at commit ``9b7434e``,
-``runs/compact-03.rst``) gave each track store a power grid of its own and
-repeated every recorded figure of compact-02.
+Of the 71 parts of signoff-15, the failed ones are the lp sign-off and the
+lp parts that depend on it, the listed fast mutant (``touch_clear_over_mark``),
+the views checks of fast and compact, whose hand-off model gives hold at
+``apb_paddr[2]`` and ``apb_paddr[3]`` up to 5.7 ps away from the routed
+block (listed), and the power split, which missed the stopped lp sign-off.
+Every other part passed, among them every own check, count, proof and views
+check of the base, ECO, veto, spare and metal revisions.
 
-The fast revision's record run is fast-01
-(``make signoff-fast SIGNOFF_FLAGS=--record`` at commit ``08314a9``, whose
-database files are those of ``e2a592b``). It gives SIGNOFF PASS, and
-signoff-12 repeated it.
-
-In release 1.4, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit ``08314a9`` (run signoff-12, ``runs/signoff-12.rst``) gave
-SIGNOFF PASS for the six revisions of release 1.3 and ``dtt_sector_fast``,
-and 60 of its 63 parts passed. The lp and fast floorplan checks and the fast
-mutants of the changed lines failed, as listed. The record check found every
-revision's figures equal to its record run, those of release 1.3 below and
-fast-01 for the fast revision.
-
-In release 1.3, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of commit ``b932432`` (run signoff-11, ``runs/signoff-11.rst``) gave
-SIGNOFF PASS for ``dtt_sector``, ``dtt_sector_eco``, ``dtt_sector_veto``,
-``dtt_sector_spare``, ``dtt_sector_metal`` and ``dtt_sector_lp``. Of its 51
-parts, 50 passed, every own check, count, proof, mutant set and views check
-among them. Its figures equal those of signoff-06 (base and ECO), signoff-08
-(veto), spare-01, metal-01 and lp-01 (``runs/lp-01.rst``), as the record
-check confirmed.
+Release 1.6 (commit ``dbc34b2``, run signoff-14, ``runs/signoff-14.rst``)
+is the last release. It holds the databases of the RTL before the mend, and
+its sign-off gave SIGNOFF PASS for all eight revisions with the release bars
+(see Releases). The databases of the mended RTL have not been released from
+a clean checkout.
 
 Targets and results
 -------------------
 
 Every target is given below with its limit and its state over the eight
-revisions.
+revisions. The figures are those of signoff-15 where no other run is named.
 
 +--------------------------------+----------------------------------------------+--------------------------+
 | target                         | limit                                        | state                    |
@@ -283,8 +303,7 @@ revisions.
 +--------------------------------+----------------------------------------------+--------------------------+
 | SLVT share                     | at most 35% of cells                         | met                      |
 +--------------------------------+----------------------------------------------+--------------------------+
-| utilization, aspect            | 63%, 1.4:1, fixed outline                    | met except by lp and     |
-|                                |                                              | fast                     |
+| utilization, aspect            | 63%, 1.4:1, fixed outline                    | met                      |
 +--------------------------------+----------------------------------------------+--------------------------+
 | routing                        | signals on M1 to M7                          | met except by lp, fast   |
 |                                |                                              | and compact              |
@@ -308,148 +327,145 @@ revisions.
 +--------------------------------+----------------------------------------------+--------------------------+
 | coverage                       | 90% lines and branches                       | met                      |
 +--------------------------------+----------------------------------------------+--------------------------+
-| whole sign-off, release bars   | SIGNOFF PASS                                 | met                      |
+| whole sign-off, release bars   | SIGNOFF PASS                                 | SIGNOFF PASS in record   |
+|                                |                                              | runs but for lp (see     |
+|                                |                                              | Status), release bars    |
+|                                |                                              | not applied              |
 +--------------------------------+----------------------------------------------+--------------------------+
-| hand-off views                 | port arcs of the models as the block's       | met                      |
+| hand-off views                 | port arcs of the models as the block's       | met except by fast and   |
+|                                |                                              | compact                  |
 +--------------------------------+----------------------------------------------+--------------------------+
 
 The figures of the base, ECO, veto and spare revisions are as follows.
 
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| target                 | base, 756 ps         | ECO, 734 ps          | veto, 734 ps           | spare, 734 ps        |
-+========================+======================+======================+========================+======================+
-| setup, SS with 5% OCV  | +41.4 ps             | +16.2 ps             | +16.1 ps               | +17.0 ps             |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| hold, every corner     | +7.6 ps at FF        | +16.8 ps at FF       | +16.5 ps at FF         | +14.6 ps at FF       |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| APB clock, scan shift  | crossings pass,      | crossings pass,      | crossings pass, shift  | crossings pass,      |
-|                        | shift setup          | shift setup          | setup +616.5 ps        | shift setup          |
-|                        | +903.8 ps            | +905.1 ps            |                        | +616.4 ps            |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| port budgets           | slack met in every   | slack met in every   | slack met in every     | slack met in every   |
-|                        | mode                 | mode                 | mode                   | mode                 |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| clock insertion delay  | 277.3 ps (own check) | 277.4 ps (own check) | 277.5 ps (own check)   | 277.6 ps (own check) |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| port register skew     | 9.2 ps               | 9.2 ps               | 9.2 ps                 | 10.0 ps              |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| SLVT share             | 7.1%                 | 7.0%                 | 7.0%                   | 6.9%                 |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| utilization, aspect    | 62.5%, 1.400:1       | 62.7%                | 62.7%                  | 63.0%                |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| routing                | 0 router violations, | 0 router violations, | 0 router violations,   | 0 router violations, |
-|                        | DRC and LVS pass     | DRC and LVS pass     | DRC and LVS pass       | DRC and LVS pass     |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| static IR drop         | 1.73% VDD, 1.29% VSS | 1.77% VDD, 1.32% VSS | 1.77% VDD, 1.32% VSS   | 1.77% VDD, 1.32% VSS |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| power on the workload  | 205.1 mW             | 210.3 mW             | 210.3 mW               | 210.4 mW             |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| decision latency       | 50                   | 50                   | 50                     | 50                   |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| pair tests per         | 330                  | 340 (34 clocks)      | 340 (34 clocks)        | 340 (34 clocks)      |
-| crossing               |                      |                      |                        |                      |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| instances touched by   |                      | 985 cells with 381   | 306 cells in the round | 528 spares added,    |
-| ECO rounds             |                      | reconnected, 1.17%   | with 16 reconnected,   | nothing else moved   |
-|                        |                      |                      | 0.36% (goal 0.5%), and | or changed           |
-|                        |                      |                      | 1,291 or 1.53% with    |                      |
-|                        |                      |                      | round 1                |                      |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| ECO equivalence        |                      | with the frozen      | with the patched RTL   | with the veto RTL,   |
-|                        |                      | netlist, strict      | and its synthesis, and | and with the veto    |
-|                        |                      |                      | with the frozen RTL    | netlist              |
-|                        |                      |                      | except the ``ID`` read |                      |
-|                        |                      |                      | when VETO is held at 0 |                      |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| mutants caught         | 93.3%, 100%          | 93.3%, 100%          | 93.3%, 100%            | 93.3%, 100%          |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| coverage               | 100%, 99.8%          | 100%, 99.8%          | 100%, 99.8%            | 100%, 99.8%          |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| whole sign-off,        | SIGNOFF PASS         | SIGNOFF PASS         | SIGNOFF PASS           | SIGNOFF PASS         |
-| release bars           |                      |                      |                        |                      |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
-| hand-off views         | within 2 ps at       | within 2 ps at       | within 2 ps at         | within 2 ps at       |
-|                        | 3 corners            | 3 corners            | 3 corners              | 3 corners            |
-+------------------------+----------------------+----------------------+------------------------+----------------------+
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| target                 | base, 756 ps           | ECO, 734 ps            | veto, 734 ps           | spare, 734 ps          |
++========================+========================+========================+========================+========================+
+| setup, SS with 5% OCV  | +43.0 ps               | +20.5 ps               | +20.9 ps               | +20.3 ps               |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| hold, every corner     | +7.3 ps at FF          | +8.2 ps at FF          | +8.2 ps at FF          | +8.6 ps at FF          |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| APB clock, scan shift  | crossings pass, shift  | crossings pass, shift  | crossings pass, shift  | crossings pass, shift  |
+|                        | setup +829.6 ps        | setup +829.6 ps        | setup +514.8 ps        | setup +513.1 ps        |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| port budgets           | slack met in every     | slack met in every     | slack met in every     | slack met in every     |
+|                        | mode                   | mode                   | mode                   | mode                   |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| clock insertion delay  | 285.7 ps (own check)   | 285.7 ps (own check)   | 285.7 ps (own check)   | 285.9 ps (own check)   |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| port register skew     | 9.8 ps                 | 9.8 ps                 | 9.7 ps                 | 11.8 ps                |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| SLVT share             | 6.5%                   | 6.4%                   | 6.4%                   | 6.4%                   |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| utilization, aspect    | 63.0%, 1.400:1         | 63.1%                  | 63.2%                  | 63.4% with spares      |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| routing                | 0 router violations,   | 0 router violations,   | 0 router violations,   | 0 router violations,   |
+|                        | DRC and LVS pass       | DRC and LVS pass       | DRC and LVS pass       | DRC and LVS pass       |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| static IR drop         | 1.73% VDD, 1.29% VSS   | 1.77% VDD, 1.32% VSS   | 1.77% VDD, 1.32% VSS   | 1.77% VDD, 1.32% VSS   |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| power on the workload  | 205.2 mW               | 210.3 mW               | 210.3 mW               | 210.5 mW               |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| decision latency       | 50                     | 50                     | 50                     | 50                     |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| pair tests per         | 330                    | 340 (34 clocks)        | 340 (34 clocks)        | 340 (34 clocks)        |
+| crossing               |                        |                        |                        |                        |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| instances touched by   |                        | 1.06% of the base's    | 0.37% in the round,    | 528 spares in fill     |
+| ECO rounds             |                        | cells                  | 1.43% of the base's    | sites, no other start  |
+|                        |                        |                        | cells over all rounds  | cell moved             |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| ECO equivalence        |                        | EQUIVALENT with the    | EQUIVALENT with the    | EQUIVALENT with the    |
+|                        |                        | frozen netlist         | veto RTL, and with     | veto RTL and with the  |
+|                        |                        |                        | VETO held at 0 with    | veto netlist           |
+|                        |                        |                        | the frozen netlist     |                        |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| mutants caught         | 93.3%, 100%            | 93.3%, 100%            | 93.3%, 100%            | 93.3%, 100%            |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| coverage               | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| whole sign-off,        | SIGNOFF PASS (record   | SIGNOFF PASS (record   | SIGNOFF PASS (record   | SIGNOFF PASS (record   |
+| release bars           | run)                   | run)                   | run)                   | run)                   |
++------------------------+------------------------+------------------------+------------------------+------------------------+
+| hand-off views         | port arcs within 2 ps, | port arcs within 2 ps, | port arcs within 2 ps, | port arcs within 2 ps, |
+|                        | 16 views               | 16 views               | 16 views               | 16 views               |
++------------------------+------------------------+------------------------+------------------------+------------------------+
 
 The figures of the metal, lp, fast and compact revisions are as follows.
 
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | target                 | metal, 734 ps          | lp, 734 ps             | fast, 712 ps           | compact, 712 ps        |
 +========================+========================+========================+========================+========================+
-| setup, SS with 5% OCV  | +17.2 ps               | +16.7 ps               | +16.5 ps               | +31.5 ps               |
+| setup, SS with 5% OCV  | +11.2 ps               | +19.4 ps               | +3.9 ps                | +30.8 ps               |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| hold, every corner     | +14.6 ps at FF         | +4.7 ps at FF          | +2.3 ps at FF          | +3.5 ps at FF          |
+| hold, every corner     | +8.3 ps at FF          | +2.3 ps at FF          | +3.0 ps at FF          | +4.7 ps at FF          |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | APB clock, scan shift  | crossings pass, shift  | crossings pass, shift  | crossings pass, shift  | crossings pass, shift  |
-|                        | setup +616.1 ps        | setup +756.2 ps        | setup +852.3 ps        | setup +943.7 ps        |
+|                        | setup +510.2 ps        | setup +800.8 ps        | setup +873.7 ps        | setup +903.3 ps        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | port budgets           | slack met in every     | slack met in every     | slack met in every     | slack met in every     |
 |                        | mode                   | mode                   | mode                   | mode                   |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| clock insertion delay  | 277.6 ps (own check)   | 277.4 ps (own check)   | 292.4 ps (own check)   | 292.6 ps (own check)   |
+| clock insertion delay  | 285.9 ps (own check)   | 291.4 ps (own check)   | 303.3 ps (own check)   | 266.0 ps (own check)   |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| port register skew     | 10.0 ps                | 14.4 ps                | 19.0 ps                | 10.8 ps                |
+| port register skew     | 11.8 ps                | 17.1 ps                | 15.8 ps                | 12.6 ps                |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| SLVT share             | 6.9%                   | 8.4%                   | 9.1%                   | 9.8%                   |
+| SLVT share             | 6.4%                   | 8.6%                   | 8.3%                   | 9.4%                   |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| utilization, aspect    | 63.0%                  | 61.9% with spares,     | 61.9% with spares,     | 63.2% with spares,     |
-|                        |                        | below the band         | below the band         | 1.402:1, own outline   |
-|                        |                        | (pending)              | (pending)              | of 24,950 um2 (at most |
-|                        |                        |                        |                        | 25,000)                |
+| utilization, aspect    | 63.4% with spares      | 62.7% with spares      | 62.0% with spares      | 63.0% with spares      |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | routing                | 0 router violations,   | 0 router violations,   | 0 router violations,   | 0 router violations,   |
 |                        | DRC and LVS pass       | DRC and LVS pass       | DRC and LVS pass       | DRC and LVS pass       |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| global route overflow, | none listed            | 14 tracks over         | 28 tracks over         | 4 tracks over          |
+| global route overflow, | none listed            | 35 tracks over         | 27 tracks over         | 27 tracks over         |
 | listed                 |                        | (pending)              | (pending)              | (pending)              |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| static IR drop         | 1.77% VDD, 1.32% VSS   | 0.45% VDD, 0.48% VSS   | 0.46% VDD, 0.33% VSS   | 0.39% VDD, 0.40% VSS   |
+| static IR drop         | 1.77% VDD, 1.32% VSS   | 0.45% VDD, 0.36% VSS   | 0.51% VDD, 0.50% VSS   | 0.54% VDD, 0.40% VSS   |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| power on the workload  | 210.4 mW               | 70.9 mW (goal 135 mW)  | 70.5 mW (goal 135 mW)  | 70.3 mW (goal 135 mW)  |
+| power on the workload  | 210.5 mW               | 71.2 mW                | 70.2 mW (goal 135 mW)  | 70.4 mW (goal 135 mW)  |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| standard cells alone   | 33.2 mW                | 25.3 mW (goal 28.0 mW) | 24.8 mW (goal 28.0 mW) | 24.7 mW (goal 28.0 mW) |
+| standard cells alone   | 33.2 mW                | 25.7 mW                | 24.5 mW (goal 28.0 mW) | 24.8 mW (goal 28.0 mW) |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | decision latency       | 50                     | 50                     | 51                     | 51                     |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | pair tests per         | 340 (34 clocks)        | 340 (34 clocks)        | 350 (35 clocks)        | 350 (35 clocks)        |
 | crossing               |                        |                        |                        |                        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| instances touched by   | 5 spares used, 4 cells | a new stepping, with   | a new stepping, with   | a new stepping, with   |
-| ECO rounds             | reconnected and 17     | 528 spares placed and  | 528 spares placed and  | 528 spares placed and  |
-|                        | nets rerouted, and     | nothing else moved     | nothing else moved     | nothing else moved     |
-|                        | 1,861 or 2.21% over    |                        |                        |                        |
-|                        | all rounds             |                        |                        |                        |
+| instances touched by   | 0.01% in the round (6  | a new stepping, with   | a new stepping, with   | a new layout of the    |
+| ECO rounds             | spares, 4 cells),      | 528 spares placed and  | 528 spares placed and  | fast RTL, with 528     |
+|                        | 2.11% of the base's    | nothing else moved     | nothing else moved     | spares placed          |
+|                        | cells over all rounds  |                        |                        |                        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| ECO equivalence        | with the patched RTL,  | with the lp RTL, and   | with the fast RTL, and | with the fast RTL      |
-|                        | and with the veto      | the lp RTL with the    | the fast RTL at        |                        |
-|                        | revision except the    | metal RTL (gates as    | 34 clocks with the lp  |                        |
-|                        | ``ID`` read when VETO  | enables, wrappers      | RTL                    |                        |
-|                        | is held at 0           | proved after reads)    |                        |                        |
+| ECO equivalence        | EQUIVALENT with the    | with the lp RTL, and   | with the fast RTL, and | with the fast RTL      |
+|                        | metal RTL, and with    | the lp RTL with the    | the fast RTL with the  |                        |
+|                        | VETO held at 0 with    | metal RTL (gates as    | lp RTL                 |                        |
+|                        | the frozen netlist     | enables, wrappers      |                        |                        |
+|                        |                        | proved after reads)    |                        |                        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | mutants caught         | 93.3%, 100%            | 93.3%, 100%            | 93.3%, 100%            | 93.3%, 100%            |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| mutants of the changed | 25 of 25               | 20 of 20               | 28 of 29 (pending)     | none, the RTL is       |
-| lines                  |                        |                        |                        | unchanged              |
+| mutants of the changed | 25 of 25               | 20 of 20               | 28 of 29 (pending)     | none, the RTL is the   |
+| lines                  |                        |                        |                        | fast revision's        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | coverage               | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| whole sign-off,        | SIGNOFF PASS           | SIGNOFF PASS           | SIGNOFF PASS (fast-01, | SIGNOFF PASS           |
-| release bars           |                        |                        | record run)            |                        |
+| whole sign-off,        | SIGNOFF PASS (record   | 28 checks pass         | SIGNOFF PASS (record   | SIGNOFF PASS (record   |
+| release bars           | run)                   | (lp-02), frozen alone  | run)                   | run)                   |
+|                        |                        | (see Status)           |                        |                        |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| hand-off views         | within 2 ps at         | within 2 ps at         | within 2 ps at         | within 2 ps at         |
-|                        | 3 corners              | 3 corners              | 3 corners              | 3 corners              |
+| hand-off views         | port arcs within 2 ps, | port arcs within 2 ps, | two hold arcs up to    | two hold arcs up to    |
+|                        | 16 views               | 16 views               | 5.7 ps off (pending)   | 5.7 ps off (pending)   |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 
 Power and drop are estimates. The register files have only the kit's
 placeholder Liberty power, a fixed energy on every edge of their two clocks
 (7.25 mW each at 756 ps, 7.46 mW at 734 ps), and sign-off adds the assumed
 1.4 mW of the locked limits to each. The 20 register files therefore account
-for 173.0 mW of the base's 205.1 mW and for 177.2 mW of the 210 mW of the
-ECO, veto, spare and metal revisions, in the power and in the currents of the
-drop alike. Without them the block draws 32.2 mW (base) and 33.0 to 33.2 mW
-(ECO to metal). The integration notes, section Power, give the split by group
-and kind, from which a chip budget can replace the register files' share
+for 173.0 mW of the base's 205.2 mW and for 177.2 mW of the 210.3 to
+210.5 mW of the ECO, veto, spare and metal revisions, in the power and in
+the currents of the drop alike. Without them the block draws 32.2 mW (base)
+and 33.1 to 33.2 mW (ECO to metal). The integration notes, section Power,
+give the split by group and kind, from which a chip budget can replace the register files' share
 (``runs/power-01.rst``). Paths through the register files are timed on their
 typical-only view, so those figures are estimates too.
 
@@ -465,39 +481,41 @@ that sign-off accepts as listed.
 +--------------------------+----------+--------------------------------+-----------+--------------+
 | row                      | revision | target missed                  | figure    | run          |
 +==========================+==========+================================+===========+==============+
-| ``lp-floorplan-check``   | lp       | utilization with spares, below | 61.9%     | lp-01        |
-|                          |          | the floorplan band             |           |              |
+| ``lp-global-route``      | lp       | global route overflow          | 35 tracks | lp-02        |
+|                          |          |                                |           | layout       |
 +--------------------------+----------+--------------------------------+-----------+--------------+
-| ``lp-global-route``      | lp       | global route overflow at the   | 14 tracks | lp-01        |
-|                          |          | track stores                   |           |              |
+| ``fast-global-route``    | fast     | global route overflow          | 27 tracks | signoff-15   |
+|                          |          |                                |           | layout       |
 +--------------------------+----------+--------------------------------+-----------+--------------+
-| ``fast-floorplan-check`` | fast     | utilization with spares, below | 61.9%     | fast-01      |
-|                          |          | the floorplan band             |           |              |
+| ``fast-mutants``         | fast     | mutants of the changed lines   | 28 of 29  | signoff-14   |
+|                          |          | caught                         |           |              |
 +--------------------------+----------+--------------------------------+-----------+--------------+
-| ``fast-global-route``    | fast     | global route overflow over     | 28 tracks | fast-01      |
-|                          |          | track stores 1 and 2           |           |              |
-+--------------------------+----------+--------------------------------+-----------+--------------+
-| ``fast-mutants``         | fast     | mutants of the changed lines   | 28 of 29  | signoff-12,  |
-|                          |          | caught                         |           | signoff-13   |
-+--------------------------+----------+--------------------------------+-----------+--------------+
-| ``compact-global-route`` | compact  | global route overflow          | 4 tracks  | compact-03   |
+| ``compact-global-route`` | compact  | global route overflow          | 27 tracks | signoff-15   |
+|                          |          |                                |           | layout       |
 +--------------------------+----------+--------------------------------+-----------+--------------+
 
-Two targets of the lp revision are missed. Its utilization with spares is
-61.9%, below the floorplan band, because the clock gates took the place of
-the load-enable multiplexers and the outline is kept for the ring. As a
-result ``make signoff`` ends with its floorplan check failed. Its global
-routing ends with 14 tracks of overflow at the track stores (354 in the
-released revisions), while the router ends clean.
+The overflow figures are the gcell edges over the adjusted capacity, and the
+tracks over it, at the end of global routing in the layout logs of the
+databases that sign-off signs off (signoff-15, and lp-02 for lp). The
+sign-offs find no router violation and pass the routing check.
 
-The fast revision misses the same two targets, with 61.9% utilization with
-spares and 28 tracks of overflow over track stores 1 and 2 after three
-attempts to clear them. In addition, one of the 29 mutants of its changed
-lines survives because no stimulus reaches the clock it changes, so
-``make fast-mutants`` fails.
+=========== ============== ===============
+revision    gcell edges    tracks over
+=========== ============== ===============
+lp          35             35
+fast        27             27
+compact     27             27
+=========== ============== ===============
 
-The compact revision's global routing ends with 4 tracks of overflow
-(compact-02 and compact-03).
+The earlier layouts of the lp, fast and compact revisions ended with 14, 28
+and 4 tracks, one track over on each edge, and their edges were traced to
+the track stores (lp and fast) and to a register file's pin edge and the
+pair ring (compact). Where the overflow of the present layouts lies has not
+been traced.
+
+One of the 29 mutants of the fast revision's changed lines survives,
+because no stimulus reaches the clock it changes, so ``make fast-mutants``
+fails (signoff-15, as in signoff-14).
 
 Every revision
 ~~~~~~~~~~~~~~
@@ -512,14 +530,27 @@ Every revision
   crossings.
 - Power and static drop are estimates, and so are the figures of paths
   through the register files (see Targets and results).
+- The bench run ``reset_order`` is not in sign-off's bench, coverage or
+  mutants. Sign-off's bench takes at most twelve runs and each design file
+  lists twelve, so ``reset_order`` runs in ``make sim`` and in the revision
+  benches of CI and ``make signoff``.
+- The reset-cone check allows the commit decision flip-flop and the
+  pipeline data behind the lane, tester and scan clock gates. Those entries
+  rest on an argument, each group read in the RTL and netlists, and not on
+  a proof (``runs/reset-01.rst``).
+- The databases of the mended RTL have not been released from a clean
+  checkout. Their sign-off is the record run signoff-15 in the working
+  build, and release 1.6 holds the databases of the RTL before the mend.
 
 Base database
 ~~~~~~~~~~~~~
 
-- Global routing of the base still overflows by 354 tracks, one or two
-  tracks over the adjusted capacity at the inner track stores, while the
-  router ends clean (``runs/congestion-01.rst``). The ECO, veto, spare and
-  metal revisions are built on its routed database.
+- Global routing of the base ends with 276 tracks over the adjusted
+  capacity on 276 gcell edges, while the router ends with no violation (the
+  layout of signoff-15). The earlier layout had 354, one or two over the
+  adjusted capacity at the inner track stores (``runs/congestion-01.rst``).
+  Where the present overflow lies has not been traced. The ECO, veto, spare and metal revisions are built on
+  this routed database.
 
 Veto
 ~~~~
@@ -534,19 +565,28 @@ Spare and metal
 
 - In the metal revision the 25 mutants of the changed lines are a make target
   (``make metal-mutants``).
-- The metal fix reroutes its 17 nets whole, so it changes the masks of M1 to
+- The metal fix reroutes its nets whole, so it changes the masks of M1 to
   M7 and V1 to V6. Keeping the old wiring and adding branches would change
   fewer.
+- The metal round's plan was generalized for a veto term behind an
+  inverter, and it has been proved only on the present veto database
+  (``make metal-equiv``). Another synthesis of the veto RTL can give the
+  term another shape.
 - The spare flip-flops invert the output of the chains that hold an odd
   number of them.
 
 lp
 ~~
 
-- Hold at FF has only +4.7 ps of slack. The clock skew at the registers is
-  35.1 ps (20.8 ps in the metal revision), and the mean clock arrival is
+- The lp layout of the mended RTL has no single SIGNOFF PASS. Run lp-02, in
+  a second checkout of the project, passed 28 checks and failed frozen,
+  whose start (the base's final DEF) was missing there, and the frozen
+  check alone passed (3 of 3) once the base DEF was copied in. Its hold at
+  FF is +2.3 ps and its setup at SS +19.4 ps.
+- On the layout before the mend (lp-01) the clock skew at the registers was
+  35.1 ps (20.8 ps in the metal revision) and the mean clock arrival was
   10.3 ps later, so lp sectors must not share a ring with sectors of another
-  revision.
+  revision. The present lp layout was not measured for either figure.
 - Synthesis did not gate the listed groups that have a synchronous reset
   beside their enable (662 bits, first given as 1,036), because it found no
   reset input in the whole block. The fast revision names the resets and
@@ -559,8 +599,10 @@ lp
 fast
 ~~~~
 
-- Hold at FF has only +2.3 ps of slack, at a halo input, and the mean clock
-  arrival is 9.6 ps later than in lp, so fast sectors must not share a ring
+- Setup at SS has only +3.9 ps of slack, on a tester path, and hold at FF
+  only +3.0 ps, at the scan input of a configuration register
+  (``u_cfg.cfg1[200]``). The mean clock arrival at SS is 260.6 ps, 18.3 ps
+  later than in the metal revision, so fast sectors must not share a ring
   with sectors of another revision.
 - Its endpoint report, run in the layout tool, read the worst tester compare
   4.4 ps below sign-off's figure, because that tool's delay calculator counts
@@ -573,20 +615,19 @@ compact
 ~~~~~~~
 
 - The extra hold margin at the link inputs costs setup there. The worst
-  setup path, +31.5 ps, is a halo input with three hold buffers, while the
-  worst hold, +3.5 ps at FF, is a halo input with no hold buffer. The flow
-  read that hold path at +3.0 ps after global route, inside its 5 ps margin
-  (``runs/compact-02.rst``).
-- The flow's hold repair after global route leaves 24 east halo inputs
-  inside its 5 ps margin (+1.1 to +5.0 ps in the flow), because it keeps
-  setup 25 ps over the limit and one hold buffer costs about 30 ps at SS
-  there. A pass that let hold take setup to the limit put 7 buffers on them,
-  gained 0.4 ps of hold at FF and lost 12.7 ps of setup at SS. It was not
-  taken (``runs/compact-03.rst``).
+  setup path, +30.8 ps at SS, is a halo input (``halo_w_in_data[48]``). The
+  worst hold, +4.7 ps at FF, is the scan input of a tester register fed from
+  the neighbouring tester.
+- On the layout before the mend the flow's hold repair after global route
+  left 24 east halo inputs inside its 5 ps margin, because it keeps setup
+  25 ps over the limit and one hold buffer costs about 30 ps at SS there. A
+  pass that let hold take setup to the limit gained 0.4 ps of hold at FF and
+  lost 12.7 ps of setup at SS, and it was not taken (``runs/compact-03.rst``).
+  The present layout's repair was not examined.
 - No clock gate or tree cell was resized, and the layout tool's power
   recovery resized nothing.
-- The router's seed moves setup at SS by 1.0 ps and hold at FF by 0.8 ps
-  (``runs/seed-01.rst``). The placer takes no seed, so the spread with
+- On the layout before the mend the router's seed moved setup at SS by
+  1.0 ps and hold at FF by 0.8 ps (``runs/seed-01.rst``). The placer takes no seed, so the spread with
   placement is unknown.
 - Up to compact-02 the lowest of the 19 VSS strips of track stores 0 and 2
   had no via (5.3% of the pin), because the grid's straps over the upper
@@ -669,3 +710,9 @@ revision a power grid for each track store (commit ``9b7434e``, run
 compact-03), and then move the grid commands that every revision uses into
 ``flow/pdn_core.tcl`` (commit ``7d7a2cf``). The grids of the base, lp, fast
 and compact floorplans keep the same shapes in the same order.
+
+The commits after release 1.6 mend the reset handling of every revision's
+RTL (commits ``2279fd7`` and ``d7f0b67``). They add the bench run
+``reset_order`` and the reset-cone check, let the metal plan take a veto term
+behind an inverter and give the spare stage a fixed count of 48 groups.
+Every database is made again from them, and none of them is released.

@@ -43,43 +43,43 @@ die of 187.056 x 133.38 um, 3.8% smaller, with the east halo pins mirrored.
 
 ## Status
 
-Release 1.6 is commit `dbc34b2`. Its run signoff-14 (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) gave **SIGNOFF PASS** for all
-eight revisions in 124.7 minutes, and 68 of its 71 parts passed. The three
-parts that failed are the listed lp and fast floorplan checks and the fast
-mutants. The record check found every figure equal to its record run and
-every final DEF equal to the working build's.
-
-The figures below are from signoff-11 (commit `b932432`) for the first six
-revisions, from fast-01 (commit `08314a9`, repeated by signoff-12) for fast
-and from compact-03 (commit `9b7434e`, repeated by signoff-14) for compact.
-compact-03 gave each track store of the compact revision a power grid of its
-own, so that every supply strip of the stores has a via, and it repeated
-every recorded figure of compact-02. The six listed misses of
-`signoff/pending` remain open.
+Every revision carries the mend of the configuration handshake around
+resets, so every database was made again. Run signoff-15 (`make signoff
+SIGNOFF_FLAGS=--record` at commit `eae9ca2`, in a working build that was
+empty when the session that made it began) gave **SIGNOFF PASS** for
+seven revisions and recorded their figures. Its lp sign-off failed on a
+missing port buffer for `presetn`. The lp layout with a buffer on each reset
+port and 10 ps more hold margin at the link inputs (commit `2b898c7`) passed
+every check in run lp-02 but the frozen check, which could not find its
+start in the second checkout where it ran and passed alone once the start
+was there. These databases are not released from a
+clean checkout, so release 1.6 stays the last release, of the databases
+before the mend. The runs are recorded in `runs/reset-01.rst` and
+`runs/signoff-15.rst`.
 
 | revision, clk | setup at SS | hold at FF | clock insertion | SLVT share | utilization | static IR drop VDD, VSS (estimate) | latency | power (estimate) | router violations, listed overflow | state |
 |---|---|---|---|---|---|---|---|---|---|---|
 | limit | 3% uncertainty (22.7 ps) | 8 ps uncertainty | ≤ 380 ps | ≤ 35% | 63% | ≤ 3% | ≤ 53 clocks | reported | signals on M1 to M7 | |
-| base, 756 ps | +41.4 ps | +7.6 ps | 277.3 ps | 7.1% | 62.5% | 1.73%, 1.29% | 50 | 205.1 mW | 0 | signed off |
-| ECO, 734 ps | +16.2 ps | +16.8 ps | 277.4 ps | 7.0% | 62.7% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
-| veto, 734 ps | +16.1 ps | +16.5 ps | 277.5 ps | 7.0% | 62.7% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
-| spare, 734 ps | +17.0 ps | +14.6 ps | 277.6 ps | 6.9% | 63.0% | 1.77%, 1.32% | 50 | 210.4 mW | 0 | signed off |
-| metal, 734 ps | +17.2 ps | +14.6 ps | 277.6 ps | 6.9% | 63.0% | 1.77%, 1.32% | 50 | 210.4 mW | 0 | signed off |
-| lp, 734 ps | +16.7 ps | +4.7 ps | 277.4 ps | 8.4% | 61.9% (miss) | 0.45%, 0.48% | 50 | 70.9 mW | 0, 14 tracks over (miss) | signed off, listed misses |
-| fast, 712 ps | +16.5 ps | +2.3 ps | 292.4 ps | 9.1% | 61.9% (miss) | 0.46%, 0.33% | 51 | 70.5 mW | 0, 28 tracks over (miss) | signed off, listed misses |
-| compact, 712 ps | +31.5 ps | +3.5 ps | 292.6 ps | 9.8% | 63.2% | 0.39%, 0.40% | 51 | 70.3 mW | 0, 4 tracks over (miss) | signed off, listed miss |
+| base, 756 ps | +43.0 ps | +7.3 ps | 285.7 ps | 6.5% | 63.0% | 1.73%, 1.29% | 50 | 205.2 mW | 0 | signed off |
+| ECO, 734 ps | +20.5 ps | +8.2 ps | 285.7 ps | 6.4% | 63.1% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
+| veto, 734 ps | +20.9 ps | +8.2 ps | 285.7 ps | 6.4% | 63.2% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
+| spare, 734 ps | +20.3 ps | +8.6 ps | 285.9 ps | 6.4% | 63.4% | 1.77%, 1.32% | 50 | 210.5 mW | 0 | signed off |
+| metal, 734 ps | +11.2 ps | +8.3 ps | 285.9 ps | 6.4% | 63.4% | 1.77%, 1.32% | 50 | 210.5 mW | 0 | signed off |
+| lp, 734 ps | +19.4 ps | +2.3 ps | 291.4 ps | 8.6% | 62.7% | 0.45%, 0.36% | 50 | 71.2 mW | 0, 35 tracks over (miss) | every check passed, in two runs; listed miss |
+| fast, 712 ps | +3.9 ps | +3.0 ps | 303.3 ps | 8.3% | 62.0% | 0.51%, 0.50% | 51 | 70.2 mW | 0, 27 tracks over (miss) | signed off, listed misses |
+| compact, 712 ps | +30.8 ps | +4.7 ps | 266.0 ps | 9.4% | 63.0% | 0.54%, 0.40% | 51 | 70.4 mW | 0, 27 tracks over (miss) | signed off, listed misses |
+
+The listed misses of `signoff/pending` are the global-route overflow of lp,
+fast and compact (the router ends clean), `fast-mutants` (one of 29 mutants
+of the changed lines that no stimulus reaches), and `fast-views-check` and
+`compact-views-check` (the hand-off Liberty model reads hold at
+`apb_paddr[2]` and `apb_paddr[3]` up to 5.7 ps away from the routed block).
+These and every other known weakness are described in Revisions
+([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
 typical-only view, so those slacks are estimates too.
-
-The listed misses are `lp-floorplan-check` and `fast-floorplan-check`
-(utilization with spares below the floorplan band), `lp-global-route`,
-`fast-global-route` and `compact-global-route` (overflow while the router
-ends clean), and `fast-mutants` (one of 29 mutants of the changed lines that
-no stimulus reaches). These and every other known weakness are described in
-Revisions ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 
 ## Releases
 
@@ -94,6 +94,8 @@ Revisions ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 | 1.6 | `dbc34b2` | signoff-14 | a power grid for each track store of compact |
 
 Each release rebuilds the databases of the one before with the same figures.
+The commits after release 1.6 mend the RTL of every revision and make every
+database again. They are signed off by signoff-15 and lp-02, not released.
 
 ## Documents
 
