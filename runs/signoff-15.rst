@@ -105,8 +105,9 @@ lockstep run (14 runs), the gate checkers (15 runs), the 20 mutants of the
 changed lines, the views and their check (16 views within 2 ps), and in this
 checkout the standard-cell power bound (25.697 mW, within 28.0 mW) and the
 power split. Global routing of that layout ends 35 tracks over on 35 gcell
-edges (listed). Main's build has not made this lp database again, so its
-equality with the database that lp-02 signed off is not shown.
+edges (listed). The project's working build then made the lp database again
+from the committed files, and its final DEF equals the one that lp-02 signed
+off.
 
 Figures
 -------
