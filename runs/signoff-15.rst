@@ -47,8 +47,9 @@ failed on two port arcs:
 
 The hand-off Liberty model gives hold at ``apb_paddr[2]`` and
 ``apb_paddr[3]`` up to 5.7 ps above the routed block's, against the check's
-2 ps, in fast and in compact. The cause was not traced, and both are listed
-in ``signoff/pending``. The lp parts that ran on the first lp layout are
+2 ps, in fast and in compact. The model is the pessimistic side. Both are
+listed in ``signoff/pending``, and the fast one was traced after the run (see
+Traced after the run). The lp parts that ran on the first lp layout are
 superseded below, and the power split failed because the stopped lp
 sign-off left no power table.
 
@@ -131,3 +132,34 @@ compact, 712 ps +30.8 ps +4.7 ps 266.0 ps  9.4% 63.0% 0.54%, 0.40%  51      70.4
 Not run here: the release bars (this is not a run from a clean checkout),
 CI, and the negative probes of the own checks, apart from the reset-cone
 check's run on the netlist before the mend (``runs/reset-01.rst``).
+
+Traced after the run
+--------------------
+
+The hold arcs of ``apb_paddr[2]`` and ``apb_paddr[3]`` in the fast views
+were traced on the fast database of this run at the slow corner, in layout
+sessions outside the make files. The block's worst hold path from
+``apb_paddr[3]`` runs through the input buffer, two AND gates (the second
+with a fanout of 11 and a 71.5 ps transition) and an AO32 to the D pin of
+``u_apb.working[78]``, with 74.38 ps of slack against a zero input delay in
+the views check. The same slack, within 0.1 ps, comes back with the parasitics written beside the model
+instead of the flow's, with the flow's constraints instead of the hand-off
+ones, and with ``test_mode`` and ``scan_en`` left free. The model written
+in the same session, with either set of constraints, reads 68.70 ps, and a
+report of the path after the model is written gives the same stage delays
+as before. Port and clock transitions from 0 to 160 ps move the block's
+slack by the same steps as the model's table, so the 5.7 ps offset does
+not depend on them and lies in the model writer. OpenROAD's own model
+writer, run on the same DEF and parasitics, writes a scalar arc whose check
+gives 90.47 ps, 16 ps on the optimistic side, so it cannot stand in. The
+offset was not traced further.
+
+=========================================== ========= =========
+hold at ``apb_paddr[3]``, fall, SS          slack     offset
+=========================================== ========= =========
+routed block, views check                   74.38 ps
+routed block, model's parasitics            74.38 ps  0
+model of the layout tool                    68.70 ps  -5.68 ps
+OpenROAD's model                            90.47 ps  +16.09 ps
+=========================================== ========= =========
+
