@@ -19,12 +19,13 @@ that is laid out again (see compact revision below). Every revision
 carries the RTL with the mended configuration handshake (run reset-01), and
 every database was made again from its synthesis. Figures below come from
 sign-off run signoff-15, ``make signoff SIGNOFF_FLAGS=--record``, and from
-measurements on its databases, each named where it is given. Most figures of
-the spare, lp and compact revisions are those of earlier runs on databases
-made before the mended RTL, and are marked where they are given. The base of
-signoff-15 is laid out by the flow of congestion-01, and its ECO database is
-made from that base by ECO round 1 (``eco/round1.tcl``). The veto revision's
-own figures are given in Veto revision below.
+measurements on its databases, each named where it is given. The lp
+revision's figures come from run lp-02, the sign-off of the present lp
+database. The lp power split and one spare power figure are those of earlier
+runs on databases made before the mended RTL, and are marked where they are
+given. The base of signoff-15 is laid out by the flow of congestion-01, and
+its ECO database is made from that base by ECO round 1 (``eco/round1.tcl``).
+The veto revision's own figures are given in Veto revision below.
 
 Veto revision
 -------------
@@ -69,23 +70,20 @@ the spare database with the metal fix (``eco/metal/round.tcl``, record in
 ``eco/metal/round.rst``), made from six spare cells in the metal and via
 layers alone: every cell and every fill cell keeps its master and place, and
 M8, M9, V7 and V8 are unchanged (the frozen check of the metal sign-off in
-signoff-15). The veto and metal figures come from signoff-15. The spare
-column comes from spare-01, on the spare database made before the mended
-RTL, and does not describe the present spare database.
+signoff-15). The figures of all three revisions come from signoff-15.
 
 =================================== ============= ============= =============
-Figure at 734 ps                    veto          spare         metal
-                                    (signoff-15)  (spare-01)    (signoff-15)
+Figure at 734 ps (signoff-15)       veto          spare         metal
 =================================== ============= ============= =============
-setup slack, func at SS             +20.9 ps      +17.0 ps      +11.2 ps
-hold slack, func at FF              +8.2 ps       +14.6 ps      +8.3 ps
-``clk`` mean arrival at SS          242.1 ps      233.1 ps      242.3 ps
-clock skew at the registers         20.1 ps       20.8 ps       20.9 ps
-port register skew, ``clk``         9.7 ps        10.0 ps       11.8 ps
+setup slack, func at SS             +20.9 ps      +20.3 ps      +11.2 ps
+hold slack, func at FF              +8.2 ps       +8.6 ps       +8.3 ps
+``clk`` mean arrival at SS          242.1 ps      242.3 ps      242.3 ps
+clock skew at the registers         20.1 ps       20.9 ps       20.9 ps
+port register skew, ``clk``         9.7 ps        11.8 ps       11.8 ps
 static drop, VDD                    1.77%         1.77%         1.77%
-power on the workload               210.3 mW      210.4 mW      210.5 mW
-utilization                         63.16%        63.00%        63.41%
-scan registers                      15,165        15,208        15,213
+power on the workload               210.3 mW      210.5 mW      210.5 mW
+utilization                         63.16%        63.41%        63.41%
+scan registers                      15,165        15,213        15,213
 =================================== ============= ============= =============
 
 The metal revision keeps 9.7 ps less setup slack at SS than the veto
@@ -114,40 +112,44 @@ map and ``ID`` (0x4454_0A03) are the metal revision's, so software cannot tell
 the two apart, and in ``func`` mode every output equals the metal
 revision's in every clock. Its scan chains are its own.
 
-The lp database of the mended RTL is signed off by run lp-02, whose figures
-are given in Revisions. The figures below come from sign-off run lp-01 and,
-for the metal revision, signoff-10, both on databases made before the
-mended RTL, and they do not describe the present lp database:
+The lp database is signed off by run lp-02 (see the run record signoff-15).
+Every check of lp-02 passed except the frozen check, which could not find the
+base database in the checkout where it ran and passed in a run of its own.
+The figures below set the metal revision's sign-off in signoff-15 against
+the lp revision's in lp-02. Clock insertion and the scan registers come from
+each database's own checks (``make metal-checks`` and ``make
+lp-final-checks``), and the clock gates are those of each final netlist.
 
 =================================== ============= =============
-Figure at 734 ps, before the        metal         lp
-mended RTL                          (signoff-10)  (lp-01)
+Figure at 734 ps                    metal         lp
+                                    (signoff-15)  (lp-02)
 =================================== ============= =============
-setup slack, func at SS             +17.2 ps      +16.7 ps
-hold slack, func at FF              +14.6 ps      +4.7 ps
-``clk`` mean arrival at SS          233.1 ps      243.4 ps
-clock insertion at SS               277.6 ps      277.4 ps
-clock skew at the registers         20.8 ps       35.1 ps
-port register skew, ``clk``         10.0 ps       14.4 ps
-static drop, VDD and VSS            1.77%, 1.32%  0.45%, 0.48%
-power on the workload               210.4 mW      70.9 mW
-utilization                         63.00%        61.94%
-clock gates                         15            400
-scan registers, chains              15,208, 17    15,208, 17
+setup slack, func at SS             +11.2 ps      +19.4 ps
+hold slack, func at FF              +8.3 ps       +2.3 ps
+``clk`` mean arrival at SS          242.3 ps      251.9 ps
+clock insertion at SS               285.9 ps      291.4 ps
+clock skew at the registers         20.9 ps       35.1 ps
+port register skew, ``clk``         11.8 ps       17.1 ps
+static drop, VDD and VSS            1.77%, 1.32%  0.45%, 0.36%
+power on the workload               210.5 mW      71.2 mW
+utilization                         63.41%        62.67%
+clock gates                         15            404
+scan registers, chains              15,213, 17    15,213, 17
 =================================== ============= =============
 
-In lp-01 the mean ``clk`` arrival was 10.3 ps later than in the metal
-revision, which moves the port budgets and the halo transfer by that much.
-A ring must not mix lp sectors with sectors of another revision: the halo
-link's hold margin between two sectors assumes neighbours with equal
-insertion (see Halo link timing), and lp's later arrival and its thin hold
-slack at FF (+4.7 ps in lp-01) are not covered by that analysis. The lp
-database carries the spare revision's 48 spare groups, placed by the same
-stage, so that a later fix can again be made in the metal and via layers.
-On the database of the mended RTL (lp-02) the floorplan check gives 62.7%
-with spares, inside the floorplan band, and global routing of the lp layout
-ends with 35 tracks of overflow on 35 gcell edges, which stands in the
-pending list.
+The mean ``clk`` arrival at SS is 9.6 ps later than in the metal revision,
+which moves the port budgets and the halo transfer by that much. A ring must
+not mix lp sectors with sectors of another revision, because the halo link's
+hold margin between two sectors assumes neighbours with equal insertion (see
+Halo link timing). The lp revision's later arrival and its thin hold slack
+at FF are not covered by that analysis. The worst hold end at FF, +2.3 ps,
+is the scan input of ``u_scan.merge_pair[75]``, driven from
+``u_scan.halo_e_out_data[104]``. The lp database carries the spare
+revision's 48 spare groups, placed by the same stage, so that a later fix can
+again be made in the metal and via layers. The floorplan check of the lp
+database gives 62.7% with spares, inside the floorplan band, and global
+routing of the lp layout ends with 35 tracks of overflow on 35 gcell edges,
+which stands in the pending list.
 
 fast revision
 -------------
@@ -159,33 +161,34 @@ specification, Framing and Revisions). It is built again from its RTL through
 synthesis and layout on the released floorplan, like the lp revision, and
 carries the same 48 spare groups. ``ID`` reads 0x4454_0A04. Its scan chains
 are its own. The figures below come from its sign-off in signoff-15, against
-the lp revision's of lp-01, which were taken on the lp database made before
-the mended RTL (see lp revision). The fast revision's clock insertion and scan
-registers come from ``make fast-final-checks``, its standard-cell power from
-``make fast-power-cells`` and its clock gates from ``make fast-gates``, all in
-signoff-15.
+the lp revision's in lp-02 (see lp revision). The fast revision's clock
+insertion and scan registers come from ``make fast-final-checks``, its
+standard-cell power from ``make fast-power-cells`` and its clock gates from
+``make fast-gates``, all in signoff-15, and the lp revision's from the
+matching lp targets on the database of lp-02.
 
 =================================== ============= =============
 Figure                              lp, 734 ps    fast, 712 ps
-                                    (lp-01)       (signoff-15)
+                                    (lp-02)       (signoff-15)
 =================================== ============= =============
-setup slack, func at SS             +16.7 ps      +3.9 ps
-hold slack, func at FF              +4.7 ps       +3.0 ps
-``clk`` mean arrival at SS          243.4 ps      260.6 ps
-clock insertion at SS               277.4 ps      303.3 ps
+setup slack, func at SS             +19.4 ps      +3.9 ps
+hold slack, func at FF              +2.3 ps       +3.0 ps
+``clk`` mean arrival at SS          251.9 ps      260.6 ps
+clock insertion at SS               291.4 ps      303.3 ps
 clock skew at the registers         35.1 ps       39.3 ps
-port register skew, ``clk``         14.4 ps       15.8 ps
-static drop, VDD and VSS            0.45%, 0.48%  0.51%, 0.50%
-power on the workload               70.9 mW       70.2 mW
-standard cells without register     25.3 mW       24.5 mW
+port register skew, ``clk``         17.1 ps       15.8 ps
+static drop, VDD and VSS            0.45%, 0.36%  0.51%, 0.50%
+power on the workload               71.2 mW       70.2 mW
+standard cells without register     25.7 mW       24.5 mW
 files
-utilization                         61.94%        62.02%
-clock gates                         400           440
-scan registers, chains              15,208, 17    15,213, 17
+utilization                         62.67%        62.02%
+clock gates                         404           440
+scan registers, chains              15,213, 17    15,213, 17
 =================================== ============= =============
 
-The mean ``clk`` arrival at SS is 18.3 ps later than in the metal revision of
-signoff-15, which moves the port budgets and the halo transfer by that much.
+The mean ``clk`` arrival at SS is 8.7 ps later than in the lp revision and
+18.3 ps later than in the metal revision, which moves the port budgets and
+the halo transfer by that much.
 The hold slack at the halo inputs at FF is +4.0 ps with sign-off's drivers,
 measured as in Halo link timing. A ring of fast sectors runs one 35-clock
 schedule. Every sector must receive ``trk_bx_start`` in the same clock, as in
@@ -240,51 +243,47 @@ straight across without the crossing of the two 113-wire bundles that the
 released pin order gives. The ring closure from sector 9 to sector 1 is
 chip wiring, as before.
 
-These notes hold no sign-off figures of the present compact database. The
-figures below come from sign-off run compact-02, against the fast revision's
-of fast-01. Both are on databases made before the mended RTL and do not
-describe the present databases (see fast revision for the fast figures of
-signoff-15):
+The figures below come from the sign-offs of the fast and compact revisions
+in signoff-15, with clock insertion and the scan registers from their own
+checks (``make fast-final-checks`` and ``make compact-final-checks``).
 
 =================================== ============= ===============
-Figure, before the mended RTL       fast, 712 ps  compact, 712 ps
-                                    (fast-01)     (compact-02)
+Figure (signoff-15)                 fast, 712 ps  compact, 712 ps
 =================================== ============= ===============
-setup slack, func at SS             +16.5 ps      +31.5 ps
-hold slack, func at FF              +2.3 ps       +3.5 ps
-``clk`` mean arrival at SS          253.0 ps      255.8 ps
-clock insertion at SS               292.4 ps      292.6 ps
-clock skew at the registers         33.2 ps       29.5 ps
-port register skew, ``clk``         19.0 ps       10.8 ps
-static drop, VDD and VSS            0.46%, 0.33%  0.39%, 0.40%
-power on the workload               70.5 mW       70.3 mW
-utilization                         61.91%        63.17%
-scan registers, chains              15,208, 17    15,208, 17
+setup slack, func at SS             +3.9 ps       +30.8 ps
+hold slack, func at FF              +3.0 ps       +4.7 ps
+``clk`` mean arrival at SS          260.6 ps      232.1 ps
+clock insertion at SS               303.3 ps      266.0 ps
+clock skew at the registers         39.3 ps       26.9 ps
+port register skew, ``clk``         15.8 ps       12.6 ps
+static drop, VDD and VSS            0.51%, 0.50%  0.54%, 0.40%
+power on the workload               70.2 mW       70.4 mW
+utilization                         62.02%        63.01%
+scan registers, chains              15,213, 17    15,213, 17
 =================================== ============= ===============
 
-The halo links between two compact sectors, measured as in Halo link timing
-on the database and parasitics of compact-02, before the mended RTL
-(``make compact-halo-link``):
+The halo links between two compact sectors were measured as in Halo link
+timing on the database and parasitics of signoff-15 (``make
+compact-halo-link``):
 
 ================================================ ========= ========= =========
-Halo link of two compact sectors (compact-02)    FF        TT        SS
+Halo link of two compact sectors (signoff-15)    FF        TT        SS
 ================================================ ========= ========= =========
-hold slack at the halo input registers, inputs   -6.0 ps   -6.4 ps   -8.8 ps
+hold slack at the halo input registers, inputs   +5.8 ps   +12.7 ps  +22.8 ps
 undriven
-earliest halo output change after the mean       50.5 ps   68.4 ps   95.7 ps
+earliest halo output change after the mean       52.9 ps   68.8 ps   94.0 ps
 clock arrival, 5 fF load
-hold margin of the link, before its wire         44.6 ps   62.0 ps   86.9 ps
-setup slack of the halo input paths              +126.6 ps +96.9 ps  +31.5 ps
-setup slack of the halo output paths             +134.4 ps +109.5 ps +63.6 ps
+hold margin of the link, before its wire         58.7 ps   81.5 ps   116.7 ps
+setup slack of the halo input paths              +126.0 ps +94.5 ps  +30.8 ps
+setup slack of the halo output paths             +143.3 ps +118.2 ps +71.3 ps
 ================================================ ========= ========= =========
 
 For two compact sectors whose ``clk`` ports switch together the fast corner
-bound hold in compact-02: a sector's ``clk`` could arrive at most 44.6 ps
-after its neighbour's, plus the link wire's minimum delay. The bound of the
-present compact database must be taken from its own measurement with
-``make compact-halo-link``. A compact ring must not mix in sectors of another
-revision, whose outline, pins and tree differ. ``make compact-final-checks``
-writes the scan chains to ``build/compact/checks/scan/chains.txt``.
+binds, and a sector's ``clk`` could arrive at most 58.7 ps after its
+neighbour's, plus the link wire's minimum delay. A compact ring must not mix
+in sectors of another revision, whose outline, pins and tree differ. ``make
+compact-final-checks`` writes the scan chains to
+``build/compact/checks/scan/chains.txt``.
 
 Sector ring
 -----------
@@ -802,12 +801,13 @@ over the model's figure.
 Not checked
 -----------
 
-The base, ECO, veto, metal and fast databases had the whole sign-off in
-signoff-15, and DRC, LVS, the grid check, the static drop and gate-level
-simulation passed on each. The lp sign-off of signoff-15 ended without a
-report, after its electrical check had failed on ``presetn``, and these
-notes hold no sign-off figures of the present spare and compact databases.
-These were not checked for any revision:
+The base, ECO, veto, spare, metal, fast and compact databases had the whole
+sign-off in signoff-15, and DRC, LVS, the grid check, the static drop and
+gate-level simulation passed on each. The lp sign-off of signoff-15 ended
+without a report, after its electrical check had failed on ``presetn``. The
+present lp database passed the same checks in lp-02, with the frozen check
+in a run of its own (see lp revision). These were not checked for any
+revision:
 
 * chip-level timing of the ring with nine sectors, the halo wires and the
   chip's clock tree,
