@@ -493,6 +493,12 @@ that sign-off accepts as listed.
 | ``compact-global-route`` | compact  | global route overflow          | 27 tracks | signoff-15   |
 |                          |          |                                |           | layout       |
 +--------------------------+----------+--------------------------------+-----------+--------------+
+| ``fast-views-check``     | fast     | hand-off model's port arcs     | 5.68 ps   | signoff-15   |
+|                          |          | within 2 ps of the block       |           |              |
++--------------------------+----------+--------------------------------+-----------+--------------+
+| ``compact-views-check``  | compact  | hand-off model's port arcs     | 5.67 ps   | signoff-15   |
+|                          |          | within 2 ps of the block       |           |              |
++--------------------------+----------+--------------------------------+-----------+--------------+
 
 The overflow figures are the gcell edges over the adjusted capacity, and the
 tracks over it, at the end of global routing in the layout logs of the
@@ -507,11 +513,21 @@ fast        27             27
 compact     27             27
 =========== ============== ===============
 
-The earlier layouts of the lp, fast and compact revisions ended with 14, 28
-and 4 tracks, one track over on each edge, and their edges were traced to
-the track stores (lp and fast) and to a register file's pin edge and the
-pair ring (compact). Where the overflow of the present layouts lies has not
-been traced.
+In lp and fast most of the overflow lies over track stores 1 and 2 (28 of
+35 tracks and 20 of 27), as in their earlier layouts, which ended with 14
+and 28 tracks. In compact, whose stores stand at the west and east edges, 26
+of the 27 tracks lie in the open core east of the middle, where the earlier
+layout had 4 at a register file's pin edge and in the pair ring
+(``runs/congestion-02.rst``). No layout change was tried on them.
+
+The views checks of fast and compact fail on the hold arcs of
+``apb_paddr[2]`` and ``apb_paddr[3]``, where the hand-off Liberty model is
+up to 5.7 ps pessimistic against the routed block at SS (3.6 ps at TT,
+2.6 ps at FF). The offset was traced to the model writer: the block gives
+the same slack with the model's parasitics and with either set of
+constraints, and the offset does not change with the port and clock
+transitions (``runs/signoff-15.rst``, Traced after the run). OpenROAD's own
+model writer is 16 ps optimistic on the same arc, so it cannot stand in.
 
 One of the 29 mutants of the fast revision's changed lines survives,
 because no stimulus reaches the clock it changes, so ``make fast-mutants``
@@ -549,8 +565,11 @@ Base database
   capacity on 276 gcell edges, while the router ends with no violation (the
   layout of signoff-15). The earlier layout had 354, one or two over the
   adjusted capacity at the inner track stores (``runs/congestion-01.rst``).
-  Where the present overflow lies has not been traced. The ECO, veto, spare and metal revisions are built on
-  this routed database.
+  Of the 276 tracks, 145 lie over and beside track stores 1 and 2, 42 at
+  histogram register files, 1 over track store 3 and 88 in the open core
+  between those stores and the histogram row (``runs/congestion-02.rst``).
+  The ECO, veto, spare and metal revisions are built on this routed
+  database.
 
 Veto
 ~~~~
@@ -583,10 +602,10 @@ lp
   whose start (the base's final DEF) was missing there, and the frozen
   check alone passed (3 of 3) once the base DEF was copied in. Its hold at
   FF is +2.3 ps and its setup at SS +19.4 ps.
-- On the layout before the mend (lp-01) the clock skew at the registers was
-  35.1 ps (20.8 ps in the metal revision) and the mean clock arrival was
-  10.3 ps later, so lp sectors must not share a ring with sectors of another
-  revision. The present lp layout was not measured for either figure.
+- The clock skew at the registers is 35.1 ps (20.9 ps in the metal
+  revision) and the mean clock arrival at SS is 9.6 ps later than the metal
+  revision's (lp-02 against signoff-15), so lp sectors must not share a ring
+  with sectors of another revision.
 - Synthesis did not gate the listed groups that have a synchronous reset
   beside their enable (662 bits, first given as 1,036), because it found no
   reset input in the whole block. The fast revision names the resets and
