@@ -4,29 +4,17 @@ import argparse
 import collections
 import re
 import sys
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import lef_sizes  # noqa: E402
 
 EDGE = re.compile(r'violation type: (\w+) congestion')
 COMMENT = re.compile(r'capacity:(\d+) usage:(\d+) congestion:(\d+)')
 BBOX = re.compile(r'bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)')
 UNITS = re.compile(r'^UNITS DISTANCE MICRONS (\d+)')
 MACRO_PLACE = re.compile(r'^\s*- (\S+) (fakeregfile_\w+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)')
-LEF_MACRO = re.compile(r'^MACRO (\S+)')
-LEF_SIZE = re.compile(r'^\s*SIZE ([\d.]+) BY ([\d.]+)')
-
-
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        for line in open(path):
-            found = LEF_MACRO.match(line)
-            if found:
-                name = found.group(1)
-                continue
-            found = LEF_SIZE.match(line)
-            if found and name:
-                sizes[name] = (float(found.group(1)), float(found.group(2)))
-    return sizes
 
 
 def read_macros(def_path, sizes):
@@ -111,7 +99,7 @@ def main():
     parser.add_argument('--near-um', type=float, default=2.0)
     args = parser.parse_args()
 
-    macros = read_macros(args.def_path, read_sizes(args.lef))
+    macros = read_macros(args.def_path, lef_sizes(args.lef))
     edges = read_edges(args.report)
     if not edges:
         sys.exit(f'FAIL overflow sites: no congested gcell in {args.report}')
