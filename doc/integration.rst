@@ -70,7 +70,7 @@ the spare database with the metal fix (``eco/metal/round.tcl``, record in
 ``eco/metal/round.rst``), made from six spare cells in the metal and via
 layers alone: every cell and every fill cell keeps its master and place, and
 M8, M9, V7 and V8 are unchanged (the frozen check of the metal sign-off in
-signoff-15). The figures of all three revisions come from signoff-15.
+signoff-15).
 
 =================================== ============= ============= =============
 Figure at 734 ps (signoff-15)       veto          spare         metal
@@ -112,9 +112,10 @@ map and ``ID`` (0x4454_0A03) are the metal revision's, so software cannot tell
 the two apart, and in ``func`` mode every output equals the metal
 revision's in every clock. Its scan chains are its own.
 
-The lp database is signed off by run lp-02 (see the run record signoff-15).
-Every check of lp-02 passed except the frozen check, which could not find the
-base database in the checkout where it ran and passed in a run of its own.
+Run lp-02 is the sign-off of the present lp database (see the run record
+signoff-15, Verdicts). Every check of lp-02 passed except the frozen check,
+which could not find the base database in the checkout where it ran. That
+check passed in a run of its own.
 The figures below set the metal revision's sign-off in signoff-15 against
 the lp revision's in lp-02. Clock insertion and the scan registers come from
 each database's own checks (``make metal-checks`` and ``make
@@ -186,9 +187,9 @@ clock gates                         404           440
 scan registers, chains              15,213, 17    15,213, 17
 =================================== ============= =============
 
-The mean ``clk`` arrival at SS is 8.7 ps later than in the lp revision and
-18.3 ps later than in the metal revision, which moves the port budgets and
-the halo transfer by that much.
+The mean ``clk`` arrival at SS is 18.3 ps later than in the metal revision,
+which moves the port budgets and the halo transfer by that much, and 8.7 ps
+later than in the lp revision.
 The hold slack at the halo inputs at FF is +4.0 ps with sign-off's drivers,
 measured as in Halo link timing. A ring of fast sectors runs one 35-clock
 schedule. Every sector must receive ``trk_bx_start`` in the same clock, as in
@@ -279,7 +280,7 @@ setup slack of the halo output paths             +143.3 ps +118.2 ps +71.3 ps
 ================================================ ========= ========= =========
 
 For two compact sectors whose ``clk`` ports switch together the fast corner
-binds, and a sector's ``clk`` could arrive at most 58.7 ps after its
+binds, and a sector's ``clk`` can arrive at most 58.7 ps after its
 neighbour's, plus the link wire's minimum delay. A compact ring must not mix
 in sectors of another revision, whose outline, pins and tree differ. ``make
 compact-final-checks`` writes the scan chains to
