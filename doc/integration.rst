@@ -21,9 +21,7 @@ every database was made again from its synthesis. Figures below come from
 sign-off run signoff-15, ``make signoff SIGNOFF_FLAGS=--record``, and from
 measurements on its databases, each named where it is given. The lp
 revision's figures come from run lp-02, the sign-off of the present lp
-database. The lp power split and one spare power figure are those of earlier
-runs on databases made before the mended RTL, and are marked where they are
-given. The base of signoff-15 is laid out by the flow of congestion-01, and
+database. The base of signoff-15 is laid out by the flow of congestion-01, and
 its ECO database is made from that base by ECO round 1 (``eco/round1.tcl``).
 The veto revision's own figures are given in Veto revision below.
 
@@ -686,8 +684,8 @@ sign-off power                                          210.475
 ==================== ====== ========= ========= ======= ======== =====
 
 The veto and metal revisions' tables are from their sign-offs in signoff-15.
-The spare revision's table was not taken from the present spare database
-(spare-01 gave 210.430 mW on the database made before the mended RTL). In
+The spare revision's table of signoff-15 equals the metal revision's but for
+0.001 mW less switching in the clock tree (210.474 mW in all). In
 the metal revision the spare flip-flops and their clock pins add 0.08 mW to
 the registers and 0.05 mW to the tree, and the unused spare gates, with tied
 inputs, draw leakage alone. A chip's power budget takes the block without
@@ -702,29 +700,28 @@ every revision. This bound is inferred and was not measured. The split is
 printed by ``scripts/power_split.py`` (run record power-01).
 
 ==================== ====== ========= ========= ======= ======== =====
-lp-01, 734 ps        cells  internal  switching leakage total    share
+lp, 734 ps           cells  internal  switching leakage total    share
 ==================== ====== ========= ========= ======= ======== =====
-register files       20     14.944    0.013     2.578   17.535   40.9%
-registers            15216  11.477    1.165     0.031   12.673   29.6%
-clock tree           977    2.633     4.203     0.021   6.856    16.0%
-other logic          65425  2.339     3.353     0.127   5.819    13.6%
-instance table       81638  31.393    8.733     2.757   42.884
+register files       20     14.944    0.012     2.578   17.534   40.6%
+registers            15221  11.347    1.146     0.029   12.521   29.0%
+clock tree           1210   2.711     4.460     0.019   7.190    16.6%
+other logic          67560  2.440     3.415     0.130   5.986    13.8%
+instance table       84011  31.442    9.032     2.756   43.231
 assumed, 20 x 1.4                                       28.000
-sign-off power                                          70.884
+sign-off power                                          71.231
 ==================== ====== ========= ========= ======= ======== =====
 
-The lp revision's table is from its sign-off in lp-01, on the lp database
-made before the mended RTL, and so are the figures of this paragraph (see lp
-revision). Its register files
+The lp revision's table is from its sign-off in lp-02. Its register files
 see a clock edge on a port only in a clock in which that port reads or
 writes, so their placeholder power falls to 17.5 mW, and the registers and
-tree behind the 385 new gates draw 7.8 mW less. Its clock tree counts the
-CTS buffers and all 400 clock gates. Without the register files it draws
-25.35 mW, which ``make lp-power-cells`` holds to at most 28.0 mW. A chip's
+tree behind the 389 new gates draw 7.6 mW less than the metal revision's.
+Its clock tree counts the CTS buffers and all 404 clock gates. Without the
+register files it draws 25.70 mW, which ``make lp-power-cells`` holds to at
+most 28.0 mW. A chip's
 budget for an lp register file at P mW must take the share of clocks in
 which each port is used (read 0.08 to 0.18, write 0.03 to 0.10 on the
 workload, run power-02), since the placeholder charges only the edges that
-pass the gates. Its static drop (0.45% VDD, 0.48% VSS) rests on the same
+pass the gates. Its static drop (0.45% VDD, 0.36% VSS) rests on the same
 placeholder and the assumed 1.4 mW per file.
 
 Hand-off views
