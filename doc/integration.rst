@@ -20,8 +20,11 @@ carries the RTL with the mended configuration handshake (run reset-01), and
 every database was made again from its synthesis. Figures below come from
 sign-off run signoff-15, ``make signoff SIGNOFF_FLAGS=--record``, and from
 measurements on its databases, each named where it is given. The lp
-revision's figures come from run lp-02, the sign-off of the present lp
-database. The base of signoff-15 is laid out by the flow of congestion-01, and
+revision's figures come from run lp-02, which recorded the present lp
+database. Release 1.7 (run signoff-16, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone) made the same databases again
+and signed off all eight, and its sign-off figures equal those of signoff-15
+and lp-02. The base of signoff-15 is laid out by the flow of congestion-01, and
 its ECO database is made from that base by ECO round 1 (``eco/round1.tcl``).
 The veto revision's own figures are given in Veto revision below.
 
@@ -110,10 +113,8 @@ map and ``ID`` (0x4454_0A03) are the metal revision's, so software cannot tell
 the two apart, and in ``func`` mode every output equals the metal
 revision's in every clock. Its scan chains are its own.
 
-Run lp-02 is the sign-off of the present lp database (see the run record
-signoff-15, Verdicts). Every check of lp-02 passed except the frozen check,
-which could not find the base database in the checkout where it ran. That
-check passed in a run of its own.
+Run lp-02 recorded the figures of the present lp database, and release 1.7
+(signoff-16) signed it off with every check in one run.
 The figures below set the metal revision's sign-off in signoff-15 against
 the lp revision's in lp-02. Clock insertion and the scan registers come from
 each database's own checks (``make metal-checks`` and ``make
@@ -200,8 +201,8 @@ measured as in Halo link timing on the database and parasitics of signoff-15
 (``eco/compact/measure/halo_link.tcl``), are 42.9 ps at FF, 55.8 ps at TT and
 71.0 ps at SS before the link's wire, and the halo input and output paths keep
 +34.1 ps and +66.3 ps of setup at SS. The link must be timed as a single-cycle
-path at 712 ps with the fast views. Their check in signoff-15 (``make
-fast-views-check``) failed on the hold arcs of ``apb_paddr[2]`` and
+path at 712 ps with the fast views. Their check in signoff-15 and
+signoff-16 (``make fast-views-check``) failed on the hold arcs of ``apb_paddr[2]`` and
 ``apb_paddr[3]``, where the model differs from the block by 2.5 ps at FF to
 5.7 ps at SS, beyond the 2 ps bound. Every other arc, the halo arcs among
 them, was within the bound.
@@ -737,8 +738,9 @@ typical (TT) and fast (FF). In signoff-15 the views checks of the base, ECO,
 veto and metal revisions (``views-check``, ``eco-views-check`` and so on)
 found every port arc of the models within 2 ps of the routed block, the
 largest difference at one port being 1.27 ps (setup at ``apb_paddr[5]``,
-metal revision, slow corner). These notes give no views figures of the
-present spare database.
+metal revision, slow corner). In signoff-16 the views checks of the spare
+and lp revisions found every port arc within 2 ps at the three corners (16
+views each); their largest differences are not given here.
 
 =============== ======================================= ==========================================
 View            Files                                   Content
@@ -799,13 +801,9 @@ over the model's figure.
 Not checked
 -----------
 
-The base, ECO, veto, spare, metal, fast and compact databases had the whole
-sign-off in signoff-15, and DRC, LVS, the grid check, the static drop and
-gate-level simulation passed on each. The lp sign-off of signoff-15 ended
-without a report, after its electrical check had failed on ``presetn``. The
-present lp database passed the same checks in lp-02, with the frozen check
-in a run of its own (see lp revision). These were not checked for any
-revision:
+The eight databases had the whole sign-off in signoff-16 (release 1.7),
+and DRC, LVS, the grid check, the static drop and gate-level simulation
+passed on each. These were not checked for any revision:
 
 * chip-level timing of the ring with nine sectors, the halo wires and the
   chip's clock tree,
@@ -818,7 +816,7 @@ revision:
 * LVS beyond tracing the metal to the cells' pins, since the kit has no LVS
   deck, and DRC beyond the 56 of the die's 280 windows that sign-off sampled.
 
-The hand-off views and their checks are parts of signoff-15. The checks
-named in Hand-off views passed there, and the fast revision's failed (see
-fast revision). These notes give no views figures of the lp, spare and
-compact databases.
+The hand-off views and their checks are parts of signoff-15 and signoff-16.
+The checks named in Hand-off views passed in both, and those of the fast
+and compact revisions failed on the two ``apb_paddr`` hold arcs (see fast
+revision).

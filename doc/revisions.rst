@@ -234,56 +234,40 @@ Status
 ------
 
 Every revision carries the mended RTL, and every database was made again by
-make from the committed files, in a build folder that was empty when the
-session that made them began. Run signoff-15
-(``make signoff SIGNOFF_FLAGS=--record`` in that build, ``runs/signoff-15.rst``)
-signed off seven revisions and recorded their figures in
-``runs/signoff.csv``. A record run compares no figure and does not apply the
-release bars.
+make from the committed files. Release 1.7 (commit ``7344636``, run
+signoff-16, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone,
+``runs/signoff-16.rst``) signed off all eight revisions with the release
+bars. The record check of each compared its figures with those recorded by
+signoff-15 (lp-02 for lp) and found them equal.
 
 ========== ======================== =========================================
 revision   configuration            verdict
 ========== ======================== =========================================
-base       ``dtt_sector``           SIGNOFF PASS, 29 checks (signoff-15)
-ECO        ``dtt_sector_eco``       SIGNOFF PASS, 29 checks (signoff-15)
-veto       ``dtt_sector_veto``      SIGNOFF PASS, 29 checks (signoff-15)
-spare      ``dtt_sector_spare``     SIGNOFF PASS, 29 checks (signoff-15)
-metal      ``dtt_sector_metal``     SIGNOFF PASS, 29 checks (signoff-15)
-lp         ``dtt_sector_lp``        28 checks (lp-02), frozen alone
-fast       ``dtt_sector_fast``      SIGNOFF PASS, 29 checks (signoff-15)
-compact    ``dtt_sector_compact``   SIGNOFF PASS, 28 checks (signoff-15)
+base       ``dtt_sector``           SIGNOFF PASS, 30 checks (signoff-16)
+ECO        ``dtt_sector_eco``       SIGNOFF PASS, 30 checks (signoff-16)
+veto       ``dtt_sector_veto``      SIGNOFF PASS, 30 checks (signoff-16)
+spare      ``dtt_sector_spare``     SIGNOFF PASS, 30 checks (signoff-16)
+metal      ``dtt_sector_metal``     SIGNOFF PASS, 30 checks (signoff-16)
+lp         ``dtt_sector_lp``        SIGNOFF PASS, 30 checks (signoff-16)
+fast       ``dtt_sector_fast``      SIGNOFF PASS, 30 checks (signoff-16)
+compact    ``dtt_sector_compact``   SIGNOFF PASS, 29 checks (signoff-16)
 ========== ======================== =========================================
 
-In signoff-15 the lp sign-off failed its electrical check, because the lp
-flow had left ``presetn`` without a port buffer, and it was stopped. The lp
-flow now adds a buffer on each reset port that drives logic, takes 10 ps
-more hold margin at the link inputs and removes clock buffers left without a
-load. The lp layout with these changes passed every check of its sign-off in
-run lp-02 (``make signoff-lp SIGNOFF_FLAGS=--record`` in a second checkout,
-``runs/signoff-15.rst``) but frozen, whose start file was missing there, and
-the frozen check passed alone once it was there. Its own parts were run again
-on it and passed. The fast and compact layouts made again
-with the changed files equal those of signoff-15, DEF for DEF.
-
-Of the 71 parts of signoff-15, the failed ones are the lp sign-off and the
-lp parts that depend on it, the listed fast mutant (``touch_clear_over_mark``),
-the views checks of fast and compact, whose hand-off model gives hold at
-``apb_paddr[2]`` and ``apb_paddr[3]`` up to 5.7 ps away from the routed
-block (listed), and the power split, which missed the stopped lp sign-off.
-Every other part passed, among them every own check, count, proof and views
-check of the base, ECO, veto, spare and metal revisions.
-
-Release 1.6 (commit ``dbc34b2``, run signoff-14, ``runs/signoff-14.rst``)
-is the last release. It holds the databases of the RTL before the mend, and
-its sign-off gave SIGNOFF PASS for all eight revisions with the release bars
-(see Releases). The databases of the mended RTL have not been released from
-a clean checkout.
+Of the 71 parts of the two sign-off groups of signoff-16, 68 passed. The
+three that failed are listed in ``signoff/pending``: the fast mutant
+``touch_clear_over_mark`` of the changed lines, and the views checks of fast
+and compact, whose hand-off model gives hold at ``apb_paddr[2]`` and
+``apb_paddr[3]`` up to 5.7 ps away from the routed block. Every other part
+passed, among them every own check, count, proof and views check of the
+base, ECO, veto, spare, metal and lp revisions, the lp lockstep and gate
+checkers, the fast gate monitors and the three standard-cell power bounds.
 
 Targets and results
 -------------------
 
 Every target is given below with its limit and its state over the eight
-revisions. The figures are those of signoff-15 where no other run is named.
+revisions. The figures are those of signoff-16 (release 1.7) where no other run is
+named; they equal those recorded by signoff-15 and lp-02.
 
 +--------------------------------+----------------------------------------------+--------------------------+
 | target                         | limit                                        | state                    |
@@ -327,10 +311,10 @@ revisions. The figures are those of signoff-15 where no other run is named.
 +--------------------------------+----------------------------------------------+--------------------------+
 | coverage                       | 90% lines and branches                       | met                      |
 +--------------------------------+----------------------------------------------+--------------------------+
-| whole sign-off, release bars   | SIGNOFF PASS                                 | SIGNOFF PASS in record   |
-|                                |                                              | runs but for lp (see     |
-|                                |                                              | Status), release bars    |
-|                                |                                              | not applied              |
+| whole sign-off, release bars   | SIGNOFF PASS                                 | met: SIGNOFF PASS for    |
+|                                |                                              | all eight with the       |
+|                                |                                              | release bars             |
+|                                |                                              | (signoff-16)             |
 +--------------------------------+----------------------------------------------+--------------------------+
 | hand-off views                 | port arcs of the models as the block's       | met except by fast and   |
 |                                |                                              | compact                  |
@@ -384,8 +368,8 @@ The figures of the base, ECO, veto and spare revisions are as follows.
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | coverage               | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| whole sign-off,        | SIGNOFF PASS (record   | SIGNOFF PASS (record   | SIGNOFF PASS (record   | SIGNOFF PASS (record   |
-| release bars           | run)                   | run)                   | run)                   | run)                   |
+| whole sign-off,        | SIGNOFF PASS (release  | SIGNOFF PASS (release  | SIGNOFF PASS (release  | SIGNOFF PASS (release  |
+| release bars           | 1.7, signoff-16)       | 1.7, signoff-16)       | 1.7, signoff-16)       | 1.7, signoff-16)       |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | hand-off views         | port arcs within 2 ps, | port arcs within 2 ps, | port arcs within 2 ps, | port arcs within 2 ps, |
 |                        | 16 views               | 16 views               | 16 views               | 16 views               |
@@ -449,9 +433,8 @@ The figures of the metal, lp, fast and compact revisions are as follows.
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | coverage               | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            | 100%, 99.8%            |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
-| whole sign-off,        | SIGNOFF PASS (record   | 28 checks pass         | SIGNOFF PASS (record   | SIGNOFF PASS (record   |
-| release bars           | run)                   | (lp-02), frozen alone  | run)                   | run)                   |
-|                        |                        | (see Status)           |                        |                        |
+| whole sign-off,        | SIGNOFF PASS (release  | SIGNOFF PASS (release  | SIGNOFF PASS (release  | SIGNOFF PASS (release  |
+| release bars           | 1.7, signoff-16)       | 1.7, signoff-16)       | 1.7, signoff-16)       | 1.7, signoff-16)       |
 +------------------------+------------------------+------------------------+------------------------+------------------------+
 | hand-off views         | port arcs within 2 ps, | port arcs within 2 ps, | two hold arcs up to    | two hold arcs up to    |
 |                        | 16 views               | 16 views               | 5.7 ps off (pending)   | 5.7 ps off (pending)   |
@@ -502,7 +485,8 @@ that sign-off accepts as listed.
 
 The overflow figures are the gcell edges over the adjusted capacity, and the
 tracks over it, at the end of global routing in the layout logs of the
-databases that sign-off signs off (signoff-15, and lp-02 for lp). The
+databases that release 1.7 signs off (signoff-16, the same as in signoff-15
+and lp-02). The
 sign-offs find no router violation and pass the routing check.
 
 =========== ============== ===============
@@ -531,7 +515,7 @@ model writer is 16 ps optimistic on the same arc, so it cannot stand in.
 
 One of the 29 mutants of the fast revision's changed lines survives,
 because no stimulus reaches the clock it changes, so ``make fast-mutants``
-fails (signoff-15, as in signoff-14).
+fails (signoff-16, as in signoff-15 and signoff-14).
 
 Every revision
 ~~~~~~~~~~~~~~
@@ -554,9 +538,6 @@ Every revision
   pipeline data behind the lane, tester and scan clock gates. Those entries
   rest on an argument, each group read in the RTL and netlists, and not on
   a proof (``runs/reset-01.rst``).
-- The databases of the mended RTL have not been released from a clean
-  checkout. Their sign-off is the record run signoff-15 in the working
-  build, and release 1.6 holds the databases of the RTL before the mend.
 
 Base database
 ~~~~~~~~~~~~~
@@ -711,12 +692,19 @@ a clean checkout of its commit.
 |         |             |                           | floorplan checks (utilization) and one fast mutant fail, as |
 |         |             |                           | listed misses.                                              |
 +---------+-------------+---------------------------+-------------------------------------------------------------+
+| 1.7     | ``7344636`` | signoff-16,               | SIGNOFF PASS for the eight revisions, every database made   |
+|         |             | 169.4 minutes, two        | again with the mended reset handling of the configuration   |
+|         |             | sign-offs side by side    | handshake, with the checks of 1.6, the base bench, the      |
+|         |             |                           | reset-cone checks and the lp layout's reset port buffers.   |
+|         |             |                           | One fast mutant and the views checks of fast and compact    |
+|         |             |                           | fail, as listed misses.                                     |
++---------+-------------+---------------------------+-------------------------------------------------------------+
 
 Each release rebuilds every database of the release before it with the same
 figures and adds new revisions: release 1.1 adds the veto revision, 1.2 the
 spare and metal revisions, 1.3 the lp revision, 1.4 the fast revision and
 1.5 the compact revision. Release 1.6 changes only the compact revision's
-power grid.
+power grid. Release 1.7 makes every database again from the mended RTL.
 
 The commits between releases 1.4 and 1.5 change documents, run records and
 the pending list, and one report recipe that ``make signoff`` does not run
@@ -734,4 +722,8 @@ The commits after release 1.6 mend the reset handling of every revision's
 RTL (commits ``2279fd7`` and ``d7f0b67``). They add the bench run
 ``reset_order`` and the reset-cone check, let the metal plan take a veto term
 behind an inverter and give the spare stage a fixed count of 48 groups.
-Every database is made again from them, and none of them is released.
+Every database is made again from them, and release 1.7 signs them off.
+The commits between signoff-15 and release 1.7 add the lp flow's reset port
+buffers, hold margin at the link inputs and removal of unloaded clock
+buffers, and change documents, run records, the pending list and a triage
+script.

@@ -83,4 +83,4 @@ targets are run by hand. ``make signoff`` took
 signoff-10, 184.3 minutes for six in signoff-11 and 243.9 minutes for seven
 in signoff-12, each part after the other. It now builds every database first
 and signs off two configurations at a time (overlap-01), and took 190.1
-minutes for eight in signoff-13.
+minutes for eight in signoff-13 and 169.4 minutes for eight in signoff-16.

@@ -58,3 +58,4 @@ signoff-14,2026-12-27,dbc34b2,sign-off,31.5,0,3.5,4,0,14899,78458
 reset-01,2026-12-28,d7f0b67,synthesis,-270.3,-55460.1,,,,12561.5,70425
 signoff-15,2026-12-28,eae9ca2,sign-off,43.0,0,7.3,276,0,15319,85085
 lp-02,2026-12-28,2b898c7,sign-off,19.4,0,2.3,35,0,15234,83991
+signoff-16,2026-12-28,7344636,sign-off,43.0,0,7.3,276,0,15319,85085

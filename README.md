@@ -44,18 +44,13 @@ die of 187.056 x 133.38 um, 3.8% smaller, with the east halo pins mirrored.
 ## Status
 
 Every revision carries the mend of the configuration handshake around
-resets, so every database was made again. Run signoff-15 (`make signoff
-SIGNOFF_FLAGS=--record` at commit `eae9ca2`, in a working build that was
-empty when the session that made it began) gave **SIGNOFF PASS** for
-seven revisions and recorded their figures. Its lp sign-off failed on a
-missing port buffer for `presetn`. The lp layout with a buffer on each reset
-port and 10 ps more hold margin at the link inputs (commit `2b898c7`) passed
-every check in run lp-02 but the frozen check, which could not find its
-start in the second checkout where it ran and passed alone once the start
-was there. These databases are not released from a
-clean checkout, so release 1.6 stays the last release, of the databases
-before the mend. The runs are recorded in `runs/reset-01.rst` and
-`runs/signoff-15.rst`.
+resets, so every database was made again. Release 1.7 (run signoff-16:
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+`7344636`, next to the locked limits) gave **SIGNOFF PASS** for all eight
+revisions with the release bars, and 68 of the 71 parts of the two sign-off
+groups passed; the three that failed are listed in `signoff/pending`. The
+figures below are from signoff-16 and equal those recorded by signoff-15 and
+lp-02 (`runs/signoff-16.rst`, `runs/signoff-15.rst`, `runs/reset-01.rst`).
 
 | revision, clk | setup at SS | hold at FF | clock insertion | SLVT share | utilization | static IR drop VDD, VSS (estimate) | latency | power (estimate) | router violations, listed overflow | state |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -65,7 +60,7 @@ before the mend. The runs are recorded in `runs/reset-01.rst` and
 | veto, 734 ps | +20.9 ps | +8.2 ps | 285.7 ps | 6.4% | 63.2% | 1.77%, 1.32% | 50 | 210.3 mW | 0 | signed off |
 | spare, 734 ps | +20.3 ps | +8.6 ps | 285.9 ps | 6.4% | 63.4% | 1.77%, 1.32% | 50 | 210.5 mW | 0 | signed off |
 | metal, 734 ps | +11.2 ps | +8.3 ps | 285.9 ps | 6.4% | 63.4% | 1.77%, 1.32% | 50 | 210.5 mW | 0 | signed off |
-| lp, 734 ps | +19.4 ps | +2.3 ps | 291.4 ps | 8.6% | 62.7% | 0.45%, 0.36% | 50 | 71.2 mW | 0, 35 tracks over (miss) | every check passed, in two runs; listed miss |
+| lp, 734 ps | +19.4 ps | +2.3 ps | 291.4 ps | 8.6% | 62.7% | 0.45%, 0.36% | 50 | 71.2 mW | 0, 35 tracks over (miss) | signed off, listed miss |
 | fast, 712 ps | +3.9 ps | +3.0 ps | 303.3 ps | 8.3% | 62.0% | 0.51%, 0.50% | 51 | 70.2 mW | 0, 27 tracks over (miss) | signed off, listed misses |
 | compact, 712 ps | +30.8 ps | +4.7 ps | 266.0 ps | 9.4% | 63.0% | 0.54%, 0.40% | 51 | 70.4 mW | 0, 27 tracks over (miss) | signed off, listed misses |
 
@@ -92,10 +87,11 @@ typical-only view, so those slacks are estimates too.
 | 1.4 | `08314a9` | signoff-12 | fast |
 | 1.5 | `31b44d1` | signoff-13 | compact |
 | 1.6 | `dbc34b2` | signoff-14 | a power grid for each track store of compact |
+| 1.7 | `7344636` | signoff-16 | the mended reset handling of the configuration handshake, in every revision |
 
-Each release rebuilds the databases of the one before with the same figures.
-The commits after release 1.6 mend the RTL of every revision and make every
-database again. They are signed off by signoff-15 and lp-02, not released.
+Up to release 1.6, each release rebuilds the databases of the one before
+with the same figures. Release 1.7 makes every database again with the
+mended RTL; its figures are those of signoff-15 and lp-02.
 
 ## Documents
 
