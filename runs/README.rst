@@ -64,6 +64,9 @@ other run on the machine, and the revisions' make ended after 3.4 minutes.
 After release 1.6, ``.ci/run`` from a clean clone of 8b31dee with no ``HOME``
 set took 1,217 s (20.3 minutes, exit 0) with no other run on the machine.
 Why it took 8.5 minutes less than the run from 4611e30 was not traced.
+After release 1.7, ``.ci/run`` from a clean clone of 36b061d with ``HOME``
+set to an empty folder took 1,572 s (26.2 minutes, exit 0) with no other run
+on the machine.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
 revisions to ``make signoff``: the lp, fast and compact revisions'
