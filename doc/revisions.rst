@@ -169,8 +169,8 @@ which gives its RTL patch and tests.
    :alt: lp revision, clock gates and spare cells enlarged
 
    The lp revision drawn by ``make lp-picture`` from the database of the
-   mended RTL that lp-02 signs off, with its 404 clock gates and its spare cells
-   enlarged.
+   mended RTL whose figures lp-02 recorded, with its 404 clock gates and its
+   spare cells enlarged.
 
 fast revision
 -------------
@@ -578,11 +578,6 @@ Spare and metal
 lp
 ~~
 
-- The lp layout of the mended RTL has no single SIGNOFF PASS. Run lp-02, in
-  a second checkout of the project, passed 28 checks and failed frozen,
-  whose start (the base's final DEF) was missing there, and the frozen
-  check alone passed (3 of 3) once the base DEF was copied in. Its hold at
-  FF is +2.3 ps and its setup at SS +19.4 ps.
 - The clock skew at the registers is 35.1 ps (20.9 ps in the metal
   revision) and the mean clock arrival at SS is 9.6 ps later than the metal
   revision's (lp-02 against signoff-15), so lp sectors must not share a ring

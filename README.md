@@ -10,9 +10,10 @@ word. Nine sectors form a ring on the chip.
 
 <img src="doc/layout.png" alt="Routed layout of the base revision" width="480">
 
-The routed base of signoff-06, with the standard cells coloured by unit and
-the register-file macros hatched. The four track links enter at the north
-edge, and the decision word and APB leave the block in the south half.
+The routed base of the mended RTL, drawn from the final DEF that signoff-15
+signs off, with the standard cells coloured by unit and the register-file
+macros hatched. The four track links enter at the north edge, and the
+decision word and APB leave the block in the south half.
 
 ## Revisions
 
