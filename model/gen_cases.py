@@ -41,6 +41,7 @@ KIND_WAITED_WRITE = 7
 KIND_COMMIT_SET = 8
 KIND_BOTH = 9
 KIND_SPLIT = 10
+KIND_CUT_COMMIT = 11
 
 
 class LinkIdle:
@@ -192,6 +193,7 @@ class Run:
         self.target_known = True
         self.commit_starts = []
         self.switches = []
+        self.checks = []
 
     @property
     def now(self):
@@ -251,7 +253,7 @@ class Run:
         # bench queue, with typical times: configuration writes and commits wait for the
         # handshake before them
         start = max(cycle, self.apb_free)
-        if kind in (KIND_WRITE, KIND_WAITED_WRITE, KIND_COMMIT, KIND_COMMIT_SET):
+        if kind in (KIND_WRITE, KIND_WAITED_WRITE, KIND_COMMIT, KIND_COMMIT_SET, KIND_CUT_COMMIT):
             if kind == KIND_WAITED_WRITE:
                 assert start < self.handshake_end, (self.name, "write at", cycle, "would not wait")
             start = max(start, self.handshake_end)
@@ -390,6 +392,17 @@ class Run:
         self.reset_window_stimulus(RESET_LENGTH, cfg)
         return cycle
 
+    def cut_commit(self, length=PRESET_LENGTH):
+        """A commit write while idle that presetn cuts short: the bench asserts presetn half a nanosecond after
+        the edge that ends the setup phase, so the write never completes and no commit is decided."""
+        cycle = self.now
+        assert cycle >= self.handshake_end, (self.name, "a cut commit must find the handshake idle")
+        start = self.event(KIND_CUT_COMMIT, length, 0, cycle)
+        self.apb_free = start + (length + 3) * PCLK
+        self.handshake_end = self.apb_free
+        self.working = model.reset_config()
+        return start
+
     def wait_ready(self):
         last_window_end = max(end for _, end in self.rst_windows)
         if self.now < last_window_end:
@@ -418,6 +431,8 @@ class Run:
                 event[3] = event[3](crossings)
         self.check_reload_windows()
         self.check_switches_seen(crossings)
+        for check in self.checks:
+            check(crossings)
         return crossings
 
     def check_switches_seen(self, crossings):
@@ -512,6 +527,35 @@ def stat_errors(before):
         overflows = sum(c.results[0].candidates > model.STORE_LIMIT for c in done)
         return min(overflows, 0xFFFF) << 16 | min(frame_errors, 0xFFFF)
     return value
+
+
+def displacement_bound_frame(run, cfg, count=8):
+    """A frame of count tracks with |d0| at D0_DISP, which are displaced, and count one unit below it, which are
+    prompt, of both signs. A bound one unit higher or lower moves count tracks between the classes and so
+    changes the candidate count of the decision word."""
+    rng = run.rng
+    bound = cfg["D0_DISP"]
+    higher = dict(cfg, D0_DISP=bound + 1)
+    lower = dict(cfg, D0_DISP=bound - 1)
+    words = []
+    for magnitude in [bound] * count + [bound - 1] * count:
+        word = track(rng, cfg, rng.randrange(4096), magnitude * rng.choice((1, -1)))
+        displaced = magnitude == bound
+        for config, expected in ((cfg, displaced), (higher, False), (lower, True)):
+            selected = model.select_track(word, 0, config)
+            assert selected is not None and (selected.candidate is not None) == expected, (run.name, magnitude)
+        words.append(word)
+    return run.frame(33, run.spread(words, 33))
+
+
+def sets_differ_from(run, cycle):
+    """Check at the end that some crossing from cycle on, with its decision word, has different words under sets
+    A and B, so that a wrong set in force there fails the bench."""
+    def check(crossings):
+        later = [c for c in crossings if c.first >= cycle and not c.decision_lost]
+        assert any(c.results[0].word != c.results[1].word for c in later), (run.name, "sets A and B agree from",
+                                                                           cycle)
+    run.checks.append(check)
 
 
 def starts_at_decision(run, cfg):
@@ -897,6 +941,21 @@ def run_reset_apb():
     run.wait_ready()
     for _ in range(3):
         run.traffic(cfg_a)
+
+    # a commit of B while idle that presetn cuts short after its setup phase decides nothing, so after rst_n
+    # alone the block must use A again and not B, which the working registers held at the setup edge
+    run.wait_apb()
+    run.write_set(1)
+    run.wait_apb()
+    run.cut_commit()
+    for _ in range(3):
+        run.traffic(cfg_a)
+    run.reach_safe_reset(cfg_a)
+    run.rst(cfg_a)
+    run.wait_ready()
+    sets_differ_from(run, run.now)
+    for _ in range(3):
+        run.traffic(cfg_a)
     return run
 
 
@@ -907,13 +966,15 @@ def run_reset_both():
     for _ in range(4):
         run.traffic(cfg_a)
 
-    # both resets at minimum length in mid-traffic, and a read in the first pclk cycle after
+    # both resets at minimum length in mid-traffic, a read in the first pclk cycle after, and frames under the
+    # reset values, one of them at the displacement bound
     run.reach_safe_reset(cfg_a)
     run.both(cfg_a)
     run.read("THR0")
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
+    displacement_bound_frame(run, cfg_b)
     run.write_set(0)
     run.commit(named_set=0)
     run.wait_apb()
@@ -934,7 +995,8 @@ def run_reset_both():
         run.traffic(cfg_a)
         run.traffic(cfg_a)
 
-    # rst_n back low in the first pclk cycle out of reset, where COMMIT reads neither ready nor in progress
+    # rst_n back low in the first pclk cycle out of reset, where COMMIT reads neither ready nor in progress, then
+    # frames under the reset values, one of them at the displacement bound
     run.idle(50)
     run.wait_apb()
     run.reach_safe_reset(cfg_a)
@@ -943,6 +1005,7 @@ def run_reset_both():
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
+    displacement_bound_frame(run, cfg_b)
     run.traffic(cfg_b)
     return run
 
