@@ -44,5 +44,17 @@ build = "sed -i '/third_valid <= 1.b0;/d' rtl/decision.sv"
 command = "make check-xprop-rtl"
 says = "FAIL four-state outputs (RTL)"
 
+[[fault]]
+name = "committed_d0_disp_reset"
+build = "sed -i \"s/committed.d0_disp <= 13'h0080;/committed.d0_disp <= 13'h0081;/\" rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_both"
+
+[[fault]]
+name = "apb_access_on_setup"
+build = "sed -i 's/assign access = apb_psel && apb_penable;/assign access = apb_psel || apb_penable;/' rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_apb"
+
 [power]
 workload = "test=workload"
