@@ -73,6 +73,15 @@ of the changed lines that no stimulus reaches), and `fast-views-check` and
 These and every other known weakness are described in Revisions
 ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 
+After release 1.7, commits `963adb9` and `d8a3e78` changed only the bench,
+its cases `reset_apb` and `reset_both`, and the base's sign-off faults: a
+commit that `presetn` cuts short after its setup phase, and frames at the
+`D0_DISP` bound under the committed reset values. They catch two faults of
+`rtl/apb_regs.sv` that no run caught before (the committed `D0_DISP` reset
+value one unit off, and the APB access decoded on `apb_psel || apb_penable`).
+No RTL, constraint or layout input changed, and no full sign-off has run on
+these commits; `.ci/run` from a clean clone of `d8a3e78` passed in 2,750 s.
+
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
 typical-only view, so those slacks are estimates too.
