@@ -80,7 +80,8 @@ commit that `presetn` cuts short after its setup phase, and frames at the
 `rtl/apb_regs.sv` that no run caught before (the committed `D0_DISP` reset
 value one unit off, and the APB access decoded on `apb_psel || apb_penable`).
 No RTL, constraint or layout input changed, and no full sign-off has run on
-these commits; `.ci/run` from a clean clone of `d8a3e78` passed in 2,750 s.
+these commits; `.ci/run` from a clean clone of `d8a3e78` passed in 2,750 s,
+and sign-off's faults check, run on that clone's routed base, passed 6 of 6.
 
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
