@@ -53,7 +53,10 @@ their ``+test`` argument (see the top-level testbench description, Runs).
      - Capture within four clocks of the request; writes wait during a
        commit; each reset returns its side of the handshake to idle in the
        other domain.
-     - bench ``reset_both``, ``reset_clk``, ``reset_apb``
+     - bench ``reset_both``, ``reset_clk``, ``reset_apb``, ``reset_bound``
+       (the committed reset values at the ``D0_DISP`` bound) and
+       ``reset_commit`` (a ``COMMIT`` write whose access phase sees
+       ``rst_n`` asserted after a clean setup phase)
    * - DR-6
      - ``rst_n`` alone left the domains disagreeing, and a commit during
        ``rst_n`` completed.

@@ -530,10 +530,10 @@ Every revision
   crossings.
 - Power and static drop are estimates, and so are the figures of paths
   through the register files (see Targets and results).
-- The bench run ``reset_order`` is not in sign-off's bench, coverage or
-  mutants. Sign-off's bench takes at most twelve runs and each design file
-  lists twelve, so ``reset_order`` runs in ``make sim`` and in the revision
-  benches of CI and ``make signoff``.
+- The bench runs ``reset_order``, ``reset_bound`` and ``reset_commit`` are
+  not in sign-off's bench, coverage or mutants. Sign-off's bench takes at
+  most twelve runs and each design file lists twelve, so these runs are in
+  ``make sim`` and in the revision benches of CI and ``make signoff``.
 - The reset-cone check allows the commit decision flip-flop and the
   pipeline data behind the lane, tester and scan clock gates. Those entries
   rest on an argument, each group read in the RTL and netlists, and not on

@@ -41,7 +41,6 @@ KIND_WAITED_WRITE = 7
 KIND_COMMIT_SET = 8
 KIND_BOTH = 9
 KIND_SPLIT = 10
-KIND_CUT_COMMIT = 11
 
 
 class LinkIdle:
@@ -253,7 +252,7 @@ class Run:
         # bench queue, with typical times: configuration writes and commits wait for the
         # handshake before them
         start = max(cycle, self.apb_free)
-        if kind in (KIND_WRITE, KIND_WAITED_WRITE, KIND_COMMIT, KIND_COMMIT_SET, KIND_CUT_COMMIT):
+        if kind in (KIND_WRITE, KIND_WAITED_WRITE, KIND_COMMIT, KIND_COMMIT_SET):
             if kind == KIND_WAITED_WRITE:
                 assert start < self.handshake_end, (self.name, "write at", cycle, "would not wait")
             start = max(start, self.handshake_end)
@@ -391,17 +390,6 @@ class Run:
         self.target_known = True
         self.reset_window_stimulus(RESET_LENGTH, cfg)
         return cycle
-
-    def cut_commit(self, length=PRESET_LENGTH):
-        """A commit write while idle that presetn cuts short: the bench asserts presetn half a nanosecond after
-        the edge that ends the setup phase, so the write never completes and no commit is decided."""
-        cycle = self.now
-        assert cycle >= self.handshake_end, (self.name, "a cut commit must find the handshake idle")
-        start = self.event(KIND_CUT_COMMIT, length, 0, cycle)
-        self.apb_free = start + (length + 3) * PCLK
-        self.handshake_end = self.apb_free
-        self.working = model.reset_config()
-        return start
 
     def wait_ready(self):
         last_window_end = max(end for _, end in self.rst_windows)
@@ -548,13 +536,14 @@ def displacement_bound_frame(run, cfg, count=8):
     return run.frame(33, run.spread(words, 33))
 
 
-def sets_differ_from(run, cycle):
-    """Check at the end that some crossing from cycle on, with its decision word, has different words under sets
-    A and B, so that a wrong set in force there fails the bench."""
+def sets_differ_between(run, first, end=None):
+    """Check at the end that some crossing that opens from first on and is decided before end, with its decision
+    word, has different words under sets A and B, so that the wrong set in force there fails the bench."""
     def check(crossings):
-        later = [c for c in crossings if c.first >= cycle and not c.decision_lost]
-        assert any(c.results[0].word != c.results[1].word for c in later), (run.name, "sets A and B agree from",
-                                                                           cycle)
+        last = run.now if end is None else end
+        window = [c for c in crossings if first <= c.first and c.decision_cycle < last and not c.decision_lost]
+        assert any(c.results[0].word != c.results[1].word for c in window), (run.name, "sets A and B agree from",
+                                                                            first, "to", last)
     run.checks.append(check)
 
 
@@ -941,21 +930,6 @@ def run_reset_apb():
     run.wait_ready()
     for _ in range(3):
         run.traffic(cfg_a)
-
-    # a commit of B while idle that presetn cuts short after its setup phase decides nothing, so after rst_n
-    # alone the block must use A again and not B, which the working registers held at the setup edge
-    run.wait_apb()
-    run.write_set(1)
-    run.wait_apb()
-    run.cut_commit()
-    for _ in range(3):
-        run.traffic(cfg_a)
-    run.reach_safe_reset(cfg_a)
-    run.rst(cfg_a)
-    run.wait_ready()
-    sets_differ_from(run, run.now)
-    for _ in range(3):
-        run.traffic(cfg_a)
     return run
 
 
@@ -966,15 +940,13 @@ def run_reset_both():
     for _ in range(4):
         run.traffic(cfg_a)
 
-    # both resets at minimum length in mid-traffic, a read in the first pclk cycle after, and frames under the
-    # reset values, one of them at the displacement bound
+    # both resets at minimum length in mid-traffic, and a read in the first pclk cycle after
     run.reach_safe_reset(cfg_a)
     run.both(cfg_a)
     run.read("THR0")
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
-    displacement_bound_frame(run, cfg_b)
     run.write_set(0)
     run.commit(named_set=0)
     run.wait_apb()
@@ -995,8 +967,7 @@ def run_reset_both():
         run.traffic(cfg_a)
         run.traffic(cfg_a)
 
-    # rst_n back low in the first pclk cycle out of reset, where COMMIT reads neither ready nor in progress, then
-    # frames under the reset values, one of them at the displacement bound
+    # rst_n back low in the first pclk cycle out of reset, where COMMIT reads neither ready nor in progress
     run.idle(50)
     run.wait_apb()
     run.reach_safe_reset(cfg_a)
@@ -1005,7 +976,6 @@ def run_reset_both():
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
-    displacement_bound_frame(run, cfg_b)
     run.traffic(cfg_b)
     return run
 
@@ -1169,6 +1139,169 @@ def run_reset_order():
         for _ in range(4):
             run.traffic(cfg)
     return run
+
+
+
+# the committed reset values after both resets, at the displacement bound
+
+def run_reset_bound():
+    # set A's bound differs from the reset value, so the frames at the bound also show which set cut them
+    cfg_a = config(D0_DISP=0x0C0, THR0=0x008, VTX_COUNT=0x03, S_MIN=0x030)
+    cfg_b = config()
+    run = Run("reset_bound", 115, cfg_a, cfg_b)
+
+    for _ in range(3):
+        run.traffic(cfg_a)
+
+    # both resets together, then frames under the reset values with tracks at and one unit below D0_DISP
+    run.reach_safe_reset(cfg_a)
+    run.both(cfg_a)
+    run.wait_ready()
+    run.read_status(model.ADDR_COMMIT, 0x2)
+    run.traffic(cfg_b)
+    displacement_bound_frame(run, cfg_b)
+    run.traffic(cfg_b)
+
+    # A committed and in force, its bound frame, then both resets with rst_n released one pclk cycle before
+    # presetn and asserted again in the first pclk cycle out of reset, and the bound frame under the reset values
+    run.write_set(0)
+    run.commit(named_set=0)
+    run.settle(cfg_a)
+    displacement_bound_frame(run, cfg_a)
+    run.traffic(cfg_a)
+    run.wait_apb()
+    run.reach_safe_reset(cfg_a)
+    run.both(cfg_a, split=True)
+    run.wait_ready()
+    run.read_status(model.ADDR_COMMIT, 0x2)
+    run.traffic(cfg_b)
+    displacement_bound_frame(run, cfg_b)
+    run.traffic(cfg_b)
+    return run
+
+
+# a COMMIT write whose setup edge finds the block ready and whose access edge finds rst_n asserted
+
+APB_SAMPLE_NS = 1.0
+CUT_MARGIN_NS = 1.0
+CUT_REPEATS = 5
+CUT_SEEN = 2
+CUT_SETTLE_FRAMES = 3
+
+
+def cut_offset():
+    """Periods served, clocks from a COMMIT write's event to rst_n, and the width of the blind pclk phases.
+
+    The bench starts an access 1 ns after the first pclk edge after its event, so the edge that ends the setup
+    phase comes 10 to 20 ns after the event, and the master samples apb_pready and apb_pslverr APB_SAMPLE_NS
+    before the next edge, 19 to 29 ns after the event. rst_n falls a quarter period after its clock edge. The
+    offset is the largest that has rst_n low CUT_MARGIN_NS before the earliest sample at every period served,
+    so the access always ends with apb_pslverr. rst_n then falls after the setup edge unless the first pclk
+    edge comes more than its delay less one pclk cycle after the event: those phases are blind.
+    """
+    periods = [period for period in BENCH_PERIODS if math.ceil(PCLK_NS / period) == PCLK]
+    assert periods, "no bench period for %d clocks per pclk cycle" % PCLK
+    latest = 2 * PCLK_NS - APB_SAMPLE_NS - CUT_MARGIN_NS
+    clocks = max(k for k in range(1, 4 * PCLK) if all(k * period + period / 4 <= latest for period in periods))
+    blind = {period: 2 * PCLK_NS - (clocks * period + period / 4) for period in periods}
+    assert all(width < PCLK_NS / 2 for width in blind.values()), blind
+    return periods, clocks, blind
+
+
+def run_reset_commit():
+    # the sets differ in the selection, the eta rings, the pair test and the thresholds, so that the frames
+    # after a reload show which set was reloaded
+    cfg_a = config(D0_DISP=0x0C0, ETA_B0=0x0C00, ETA_B1=0x1C00, S_MIN=0x030, VTX_COUNT=0x02,
+                   THR0=5, THR2=5, THR4=5, THR6=5)
+    cfg_b = config(D0_DISP=0x060, ETA_B2=0x2800, RMIN_SQ=(3 * MM) ** 2, Z_WINDOW=0x080, VTX_COUNT=0x04,
+                   THR1=3, THR3=3, THR5=3, THR7=3)
+    run = Run("reset_commit", 116, cfg_a, cfg_b)
+    periods, clocks, blind = cut_offset()
+    anchors = []
+
+    for _ in range(3):
+        run.traffic(cfg_a)
+
+    # set B in the working registers, not committed
+    run.write_set(1)
+    run.read("THR1")
+    for _ in range(2):
+        run.traffic(cfg_a)
+
+    # Each time a COMMIT write while idle, then rst_n asserted between the edge that ends its setup phase and the
+    # one that ends its access phase. The write must end with apb_pslverr and decide nothing, so the reload after
+    # rst_n brings back A and not B, which the working registers hold.
+    for _ in range(CUT_REPEATS):
+        run.wait_apb(PCLK + clocks)
+        cycle = cut_point(run, cfg_a, clocks, periods, anchors)
+        run.error_access(model.ADDR_COMMIT, write=True, data=1, cycle=cycle - clocks)
+        run.event(KIND_RESET, RESET_LENGTH, 0, cycle)
+        run.switches.append((cycle, "reset"))
+        end = cycle + RESET_LENGTH + READY_AFTER_RESET
+        run.rst_windows.append((cycle, end))
+        run.handshake_end = max(run.handshake_end, end)
+        run.reset_window_stimulus(RESET_LENGTH, cfg_a)
+        run.wait_ready()
+        run.read_status(model.ADDR_COMMIT, 0x2)
+        run.read("THR1")
+        first = run.now
+        for _ in range(CUT_SETTLE_FRAMES):
+            run.traffic(cfg_a)
+        sets_differ_between(run, first, run.now)
+
+    # the pclk phases of the accesses lie apart, so that at every period served and any pclk phase at the start
+    # of the run, at least CUT_SEEN of them have rst_n fall after the setup edge
+    for period in periods:
+        seen = cut_coverage(anchors, period, blind[period])
+        assert seen >= CUT_SEEN, (run.name, period, seen)
+
+    # a clean commit then brings B into force
+    run.wait_apb()
+    run.commit()
+    run.settle(cfg_b)
+    return run
+
+
+def cut_coverage(anchors, period, blind, step=0.001):
+    """The fewest accesses whose rst_n falls after the setup edge, over every offset of the pclk edges.
+
+    An access is blind when the first pclk edge comes within blind ns before the end of the pclk cycle that
+    follows its event.
+    """
+    fewest = len(anchors)
+    for offset in range(int(PCLK_NS / step)):
+        seen = 0
+        for anchor in anchors:
+            delay = (offset * step - anchor * period) % PCLK_NS
+            seen += delay < PCLK_NS - blind
+        fewest = min(fewest, seen)
+    return fewest
+
+
+def cut_point(run, cfg, clocks, periods, anchors):
+    """Open a frame and extend it to a clock that is safe for rst_n, then idle up to PCLK clocks to the safe
+    clock whose access event, clocks before it, lands farthest from the pclk phases used before."""
+    run.reach_safe_reset(cfg)
+    best = None
+    for pad in range(PCLK + 1):
+        run.idle(pad)
+        safe = run.safe_for_reset(run.now)
+        del run.stimulus[len(run.stimulus) - pad:]
+        if not safe:
+            continue
+        anchor = run.now + pad - clocks
+        distance = PCLK_NS
+        for period in periods:
+            for other in anchors:
+                gap = ((anchor - other) * period) % PCLK_NS
+                distance = min(distance, gap, PCLK_NS - gap)
+        if best is None or distance > best[0] + 1e-9:
+            best = (distance, pad)
+    assert best is not None, (run.name, "no safe clock for rst_n")
+    run.idle(best[1])
+    assert run.now - clocks >= max(run.apb_free, run.handshake_end), (run.name, "the bench queue is not free")
+    anchors.append(run.now - clocks)
+    return run.now
 
 
 # vertex cases: pass or fail decided by the geometry
@@ -1417,7 +1550,8 @@ def run_random():
 
 
 RUNS = [run_workload, run_frame34, run_counts, run_hist, run_framing, run_commit, run_reset_clk,
-        run_reset_apb, run_reset_both, run_reset_order, run_vertex, run_bounds, run_random]
+        run_reset_apb, run_reset_both, run_reset_order, run_reset_bound, run_reset_commit, run_vertex, run_bounds,
+        run_random]
 
 
 def main():

@@ -2,7 +2,8 @@ SIGNOFF_CONFIG = signoff/dtt_sector.toml
 comma = ,
 SIGNOFF_OUT = build/signoff
 SIM_DIR = $(BUILD_DIR)/sim
-BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both reset_order vertex bounds random
+BENCH_RUNS = workload frame34 counts hist framing commit reset_clk reset_apb reset_both reset_order reset_bound \
+	reset_commit vertex bounds random
 BENCH_FILES = tb/apb_master.sv tb/dtt_sector_tb.sv
 ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 

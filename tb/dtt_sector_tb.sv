@@ -27,7 +27,6 @@ module dtt_sector_tb;
   localparam int EV_COMMIT_SET = 8;
   localparam int EV_BOTH = 9;
   localparam int EV_SPLIT = 10;
-  localparam int EV_CUT_COMMIT = 11;
 
   // registers
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -719,12 +718,12 @@ module dtt_sector_tb;
       entry = events[next_event];
       kind = int'(entry[79:72]);
       case (kind)
-        EV_WRITE, EV_READ, EV_COMMIT, EV_COMMIT_SET, EV_ERROR_ACCESS, EV_WAIT_WRITE, EV_CUT_COMMIT: begin
+        EV_WRITE, EV_READ, EV_COMMIT, EV_COMMIT_SET, EV_ERROR_ACCESS, EV_WAIT_WRITE: begin
           op_kind[op_tail] = kind;
           op_addr[op_tail] = entry[51:40];
           op_data[op_tail] = entry[39:8];
           op_expect[op_tail] = entry[39:8];
-          if (kind == EV_COMMIT || kind == EV_COMMIT_SET || kind == EV_CUT_COMMIT) begin
+          if (kind == EV_COMMIT || kind == EV_COMMIT_SET) begin
             op_addr[op_tail] = ADDR_COMMIT;
             op_data[op_tail] = 32'h1;
             op_expect[op_tail] = entry[71:40];
@@ -937,28 +936,9 @@ module dtt_sector_tb;
     write = op_kind[index] != EV_READ && !(op_kind[index] == EV_ERROR_ACCESS && !op_expect[index][31]);
     direction = "read";
     if (write) direction = "write";
-
-    // a commit cut short: presetn falls half a nanosecond after the edge that ends the setup phase, for the
-    // number of pclk edges that the event gives, so the access phase never completes
-    if (op_kind[index] == EV_CUT_COMMIT) begin
-      preset_due[preset_tail] = $realtime;
-      preset_length[preset_tail] = int'(op_expect[index]);
-      preset_tail++;
-    end
-
     u_apb.transfer(write, op_addr[index], op_data[index], rdata, error, waits, status, done_time);
     label = $sformatf("APB %s of 0x%03h from event at cycle %0d, %0d wait states", direction, op_addr[index],
                       op_cycle[index], waits);
-
-    if (op_kind[index] == EV_CUT_COMMIT) begin
-      if (status != APB_ABORTED) begin
-        fail($sformatf("%s: ended with status %0d, expected to be cut short by presetn after its setup phase", label,
-                       status));
-      end else begin
-        operations_checked++;
-      end
-      return;
-    end
 
     if (status == APB_ABORTED) begin
       fail({label, ": cut short by presetn"});

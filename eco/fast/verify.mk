@@ -24,8 +24,8 @@ FAST_GENERATE = $(PYTHON) eco/fast/cases.py --model $(FAST_SRC)/model
 FAST_BUILD_CASES = build/fast/cases
 FAST_BUILD_CASES_KEY = build/fast/cases.key
 FAST_WORKLOAD = $(FAST_BUILD_CASES)/workload35/stim.hex
-FAST_RETIMED_RUNS = frame34 counts hist framing commit reset_clk reset_apb reset_both reset_order vertex bounds random \
-	metal
+FAST_RETIMED_RUNS = frame34 counts hist framing commit reset_clk reset_apb reset_both reset_order reset_bound \
+	reset_commit vertex bounds random metal
 
 fast-cases: $(FAST_SRC_DONE)
 	$(FAST_GENERATE) --out tests/cases

@@ -51,7 +51,7 @@ veto-model-test: $(VETO_SRC_DONE)
 # runs. A run is named by its folder below tests/cases.
 VETO_SIM_DIR = $(VETO_DIR)/sim
 VETO_BENCH_RUNS = ../../build/eco/cases/workload34 frame34 counts hist framing commit reset_clk reset_apb \
-	reset_both reset_order vertex bounds random $(VETO_CASE_RUNS)
+	reset_both reset_order reset_bound reset_commit vertex bounds random $(VETO_CASE_RUNS)
 VETO_RTL_FILES = $(VETO_SRC)/rtl/dtt_pkg.sv $(filter-out %/dtt_pkg.sv,$(sort $(wildcard $(VETO_SRC)/rtl/*.sv)))
 
 veto-sim: $(VETO_SRC_DONE) $(ECO_CASES)
