@@ -48,13 +48,13 @@ says = "FAIL four-state outputs (RTL)"
 name = "committed_d0_disp_reset"
 build = "sed -i \"s/committed.d0_disp <= 13'h0080;/committed.d0_disp <= 13'h0081;/\" rtl/apb_regs.sv"
 command = "make sim"
-says = "FAIL sim: reset_both"
+says = "FAIL sim: reset_bound"
 
 [[fault]]
 name = "apb_access_on_setup"
 build = "sed -i 's/assign access = apb_psel && apb_penable;/assign access = apb_psel || apb_penable;/' rtl/apb_regs.sv"
 command = "make sim"
-says = "FAIL sim: reset_apb"
+says = "FAIL sim: reset_commit"
 
 [power]
 workload = "test=workload"
