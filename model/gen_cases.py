@@ -1030,27 +1030,7 @@ class ResetOrderRun(Run):
         return words
 
     def order_point(self, kind, offset):
-        """Idle up to PCLK clocks to a safe reset clock whose anchor lands farthest from used pclk phases."""
-        used = self.phases[kind]
-        best = None
-        for pad in range(PCLK + 1):
-            self.idle(pad)
-            safe = self.safe_for_reset(self.now)
-            del self.stimulus[len(self.stimulus) - pad:]
-            if not safe:
-                continue
-            anchor = self.now + pad + offset
-            distance = PCLK_NS
-            for period in self.periods:
-                for other in used:
-                    gap = ((anchor - other) * period) % PCLK_NS
-                    distance = min(distance, gap, PCLK_NS - gap)
-            if best is None or distance > best[0] + 1e-9:
-                best = (distance, pad)
-        assert best is not None, (self.name, "no safe clock for the reset")
-        self.idle(best[1])
-        used.append(self.now + offset)
-        return self.now
+        return spread_reset_point(self, self.periods, self.phases[kind], offset)
 
     def reset_event(self, cycle, end, cfg):
         self.event(KIND_RESET, RESET_LENGTH, 0, cycle)
@@ -1108,13 +1088,42 @@ class ResetOrderRun(Run):
         return crossings
 
 
-def run_reset_order():
-    # both sets differ from the reset values in the selection, the eta rings, the pair test and the
-    # thresholds, so every decision word shows which set cut it
+def distinct_sets():
+    """Sets A and B that differ from each other and from the reset values in the selection, the eta rings, the
+    pair test and the thresholds, so every decision word shows which set cut it."""
     cfg_a = config(D0_DISP=0x0C0, ETA_B0=0x0C00, ETA_B1=0x1C00, S_MIN=0x030, VTX_COUNT=0x02,
                    THR0=5, THR2=5, THR4=5, THR6=5)
     cfg_b = config(D0_DISP=0x060, ETA_B2=0x2800, RMIN_SQ=(3 * MM) ** 2, Z_WINDOW=0x080, VTX_COUNT=0x04,
                    THR1=3, THR3=3, THR5=3, THR7=3)
+    return cfg_a, cfg_b
+
+
+def spread_reset_point(run, periods, used, offset):
+    """Idle up to PCLK clocks to a safe reset clock whose anchor, offset clocks from it, lands farthest from the
+    pclk phases used before, at every period served."""
+    best = None
+    for pad in range(PCLK + 1):
+        run.idle(pad)
+        safe = run.safe_for_reset(run.now)
+        del run.stimulus[len(run.stimulus) - pad:]
+        if not safe:
+            continue
+        anchor = run.now + pad + offset
+        distance = PCLK_NS
+        for period in periods:
+            for other in used:
+                gap = ((anchor - other) * period) % PCLK_NS
+                distance = min(distance, gap, PCLK_NS - gap)
+        if best is None or distance > best[0] + 1e-9:
+            best = (distance, pad)
+    assert best is not None, (run.name, "no safe clock for the reset")
+    run.idle(best[1])
+    used.append(run.now + offset)
+    return run.now
+
+
+def run_reset_order():
+    cfg_a, cfg_b = distinct_sets()
     run = ResetOrderRun("reset_order", 114, cfg_a, cfg_b)
 
     for _ in range(3):
@@ -1209,12 +1218,8 @@ def cut_offset():
 
 
 def run_reset_commit():
-    # the sets differ in the selection, the eta rings, the pair test and the thresholds, so that the frames
-    # after a reload show which set was reloaded
-    cfg_a = config(D0_DISP=0x0C0, ETA_B0=0x0C00, ETA_B1=0x1C00, S_MIN=0x030, VTX_COUNT=0x02,
-                   THR0=5, THR2=5, THR4=5, THR6=5)
-    cfg_b = config(D0_DISP=0x060, ETA_B2=0x2800, RMIN_SQ=(3 * MM) ** 2, Z_WINDOW=0x080, VTX_COUNT=0x04,
-                   THR1=3, THR3=3, THR5=3, THR7=3)
+    # the frames after a reload show which set was reloaded
+    cfg_a, cfg_b = distinct_sets()
     run = Run("reset_commit", 116, cfg_a, cfg_b)
     periods, clocks, blind = cut_offset()
     anchors = []
@@ -1282,26 +1287,9 @@ def cut_point(run, cfg, clocks, periods, anchors):
     """Open a frame and extend it to a clock that is safe for rst_n, then idle up to PCLK clocks to the safe
     clock whose access event, clocks before it, lands farthest from the pclk phases used before."""
     run.reach_safe_reset(cfg)
-    best = None
-    for pad in range(PCLK + 1):
-        run.idle(pad)
-        safe = run.safe_for_reset(run.now)
-        del run.stimulus[len(run.stimulus) - pad:]
-        if not safe:
-            continue
-        anchor = run.now + pad - clocks
-        distance = PCLK_NS
-        for period in periods:
-            for other in anchors:
-                gap = ((anchor - other) * period) % PCLK_NS
-                distance = min(distance, gap, PCLK_NS - gap)
-        if best is None or distance > best[0] + 1e-9:
-            best = (distance, pad)
-    assert best is not None, (run.name, "no safe clock for rst_n")
-    run.idle(best[1])
-    assert run.now - clocks >= max(run.apb_free, run.handshake_end), (run.name, "the bench queue is not free")
-    anchors.append(run.now - clocks)
-    return run.now
+    cycle = spread_reset_point(run, periods, anchors, -clocks)
+    assert cycle - clocks >= max(run.apb_free, run.handshake_end), (run.name, "the bench queue is not free")
+    return cycle
 
 
 # vertex cases: pass or fail decided by the geometry
