@@ -66,13 +66,14 @@ set took 1,217 s (20.3 minutes, exit 0) with no other run on the machine.
 Why it took 8.5 minutes less than the run from 4611e30 was not traced.
 After release 1.7, ``.ci/run`` from a clean clone of 36b061d with ``HOME``
 set to an empty folder took 1,572 s (26.2 minutes, exit 0) with no other run
-on the machine. With the bench's cut commit and displacement-bound frames,
-``.ci/run`` from a clean clone of d8a3e78 with ``HOME`` set to an empty folder
-took 2,750 s (45.8 minutes, exit 0) on a new machine; six short bench builds
-and runs of 3 threads each ran beside it in its first minutes. The base was
-routed at 00:41, eight minutes after the three makes started, and the three
-layout sign-off gates then ran until 01:19 (37.7 minutes). Why the gates took
-this long was not traced.
+on the machine. With the bench runs ``reset_bound`` and ``reset_commit``,
+``.ci/run`` from a clean clone of 84be294 with ``HOME`` set to an empty
+folder took 2,827 s (47.1 minutes, exit 0) with no other run on the machine. The base was routed
+at 02:55, seven minutes after the three makes started, and the three layout
+sign-off gates then ran until 03:35 (39.5 minutes). In them the constraint
+audits (constrained, exceptions, sdc) took 2,319 to 2,365 s each, against
+318 to 320 s in the early gate on the placed base. Why the audits take this
+long on the routed base was not traced.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
 revisions to ``make signoff``: the lp, fast and compact revisions'

@@ -73,15 +73,21 @@ of the changed lines that no stimulus reaches), and `fast-views-check` and
 These and every other known weakness are described in Revisions
 ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 
-After release 1.7, commits `963adb9` and `d8a3e78` changed only the bench,
-its cases `reset_apb` and `reset_both`, and the base's sign-off faults: a
-commit that `presetn` cuts short after its setup phase, and frames at the
-`D0_DISP` bound under the committed reset values. They catch two faults of
-`rtl/apb_regs.sv` that no run caught before (the committed `D0_DISP` reset
-value one unit off, and the APB access decoded on `apb_psel || apb_penable`).
-No RTL, constraint or layout input changed, and no full sign-off has run on
-these commits; `.ci/run` from a clean clone of `d8a3e78` passed in 2,750 s,
-and sign-off's faults check, run on that clone's routed base, passed 6 of 6.
+After release 1.7, commits `2b0a520`, `f29433c` and `84be294` added two
+bench runs, `reset_bound` and `reset_commit`, with new case folders from the
+case generator, and named them in the base's sign-off faults. The bench file
+and the release's cases are unchanged. `reset_bound` has frames at the
+`D0_DISP` bound under the committed reset values, after both resets;
+`reset_commit` has `COMMIT` writes whose access phase sees `rst_n` asserted
+after a clean setup phase, which must answer `apb_pslverr` and leave the
+committed set in force. They catch two faults of `rtl/apb_regs.sv` that no
+run caught before (the committed `D0_DISP` reset value one unit off, and the
+APB access decoded on `apb_psel || apb_penable`). The runs are in `make sim`
+and the revision benches, not in sign-off's bench (twelve runs at most). No
+RTL, constraint or layout input changed, and no full sign-off has run on
+these commits. `.ci/run` from a clean clone of `84be294` passed in 2,827 s,
+and sign-off's faults check, run on that clone's routed base, passed 6 of 6
+(`signoff run --only faults`, 103 s).
 
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
