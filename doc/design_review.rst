@@ -54,7 +54,7 @@ their ``+test`` argument (see the top-level testbench description, Runs).
        commit; each reset returns its side of the handshake to idle in the
        other domain.
      - bench ``reset_both``, ``reset_clk``, ``reset_apb``, ``reset_bound``
-       (the committed reset values at the ``D0_DISP`` bound) and
+       (each committed reset value at its bound) and
        ``reset_commit`` (a ``COMMIT`` write whose access phase sees
        ``rst_n`` asserted after a clean setup phase)
    * - DR-6

@@ -1151,7 +1151,205 @@ def run_reset_order():
 
 
 
-# the committed reset values after both resets, at the displacement bound
+# the committed reset values after both resets, each at its bound
+
+QUALITY_FIELDS = [("MVA_MIN", 0, 3), ("CHI2RPHI_MAX", 4, 4), ("CHI2RZ_MAX", 8, 4), ("BENDCHI2_MAX", 12, 3)]
+TRACK_LIMITS = {"D0_MAX": 13, "RINV_MAX": 15}
+
+# One-unit changes of the reset values that no input can show, checked by reset_values_unseen
+UNSEEN_CHANGES = ["D0_MAX+1", "RINV_MAX+1", "RMIN_SQ+1", "RMIN_SQ-1", "RMAX_SQ-1", "S_MIN+1", "S_MIN-1"]
+
+
+def one_unit_changes(cfg):
+    """Every set one unit away from cfg in one register, or in one field of QUALITY, within its width."""
+    changes = {}
+    for name in model.CONFIG_NAMES:
+        fields = QUALITY_FIELDS if name == "QUALITY" else [(name, 0, model.CONFIG_MASK[name].bit_length())]
+        for label, low, width in fields:
+            value = (cfg[name] >> low) & ((1 << width) - 1)
+            for step in (1, -1):
+                if 0 <= value + step < 1 << width:
+                    changed = cfg[name] & ~(((1 << width) - 1) << low) | (value + step) << low
+                    changes["%s%+d" % (label, step)] = dict(cfg, **{name: changed})
+    return changes
+
+
+def reset_values_unseen(cfg):
+    """Check that each change in UNSEEN_CHANGES decides every input alike under the reset values cfg.
+
+    D0_MAX and RINV_MAX hold the largest magnitude that their signed fields can carry (d0 = -4096 and
+    rinv = -16384), so one unit more passes the same tracks. SIN takes no value at S_MIN - 1 or S_MIN, so
+    sin >= S_MIN - 1, S_MIN or S_MIN + 1 decide every pair alike. The square root of RMAX_SQ - d0^2 is the
+    same for RMAX_SQ - 1 at every candidate |d0|, and d0^2 stays within both. The lower bound L of
+    RMIN_SQ + 1 or - 1 differs only where the reset value gives L = 0 and the other 1, and there no pair that
+    meets the sign rule and S_MIN has 0 < |Ni| < Sm, so no verdict changes.
+    """
+    changes = one_unit_changes(cfg)
+    assert set(UNSEEN_CHANGES) <= set(changes), set(UNSEEN_CHANGES) - set(changes)
+    for name, width in TRACK_LIMITS.items():
+        assert cfg[name] >= 1 << (width - 1), (name, "a track can lie beyond the reset value")
+    assert not any(cfg["S_MIN"] - 1 <= s <= cfg["S_MIN"] for s in model.SIN_TABLE), "SIN takes S_MIN - 1 or S_MIN"
+    reach = range(cfg["D0_DISP"], 2048)
+    bound = cfg["RMAX_SQ"] - 1
+    for d0 in reach:
+        square = d0 * d0
+        assert (square <= bound) == (square <= cfg["RMAX_SQ"]), ("RMAX_SQ", d0)
+        if square <= bound:
+            assert math.isqrt(bound - square) == math.isqrt(cfg["RMAX_SQ"] - square), ("RMAX_SQ", d0)
+    for bound in (cfg["RMIN_SQ"] + 1, cfg["RMIN_SQ"] - 1):
+        for d0 in reach:
+            ours = math.isqrt(max(cfg["RMIN_SQ"] - d0 * d0, 0))
+            theirs = math.isqrt(max(bound - d0 * d0, 0))
+            if ours == theirs:
+                continue
+            # only L = 0 against L = 1 is argued; then a verdict changes only for 0 < |Ni| < Sm
+            assert {ours, theirs} == {0, 1}, ("RMIN_SQ", d0, ours, theirs)
+            for d0_i in (d0, -d0):
+                for index, (cos_q, sin_m) in enumerate(zip(model.COS_TABLE, model.SIN_TABLE)):
+                    if sin_m < cfg["S_MIN"]:
+                        continue
+                    near = d0_i * cos_q // 1024
+                    for d0_j in range(near - 1, near + 3):
+                        if not cfg["D0_DISP"] <= abs(d0_j) <= 2047:
+                            continue
+                        flight_i = d0_i * cos_q - 1024 * d0_j
+                        flight_j = 1024 * d0_i - d0_j * cos_q
+                        signs = (flight_i > 0 and flight_j > 0) or (flight_i < 0 and flight_j < 0)
+                        assert not (signs and 0 < abs(flight_i) < sin_m), ("RMIN_SQ", d0_i, d0_j, index)
+
+
+def bound_track(rng, cfg, azimuth_bin, d0=None, **fields):
+    """A track in azimuth_bin that passes every cut of cfg, with the given fields; a candidate unless d0 says."""
+    if d0 is None:
+        d0 = rng.randint(cfg["D0_DISP"], 2047) * rng.choice((1, -1))
+    values = model.unpack_track(track(rng, cfg, azimuth_bin * 64 + rng.randrange(64), d0))
+    values.update(fields)
+    return model.pack_track(**values)
+
+
+def cut_bound_frame(run, cfg, count=4):
+    """Tracks at the limit of every cut in the edge bins: |d0| = D0_MAX, |rinv| = RINV_MAX, mva = MVA_MIN and
+    each chi-square at its maximum, count of each, so that one unit less drops them from the histogram that the
+    west halo word carries and the candidates from the candidate count."""
+    rng = run.rng
+    quality = cfg["QUALITY"]
+    assert cfg["D0_MAX"] == 4096 and cfg["RINV_MAX"] == 16384, "the frame is built for the reset limits"
+    words = []
+    for _ in range(count):
+        words.append(bound_track(rng, cfg, rng.randrange(2), d0=-4096))
+        words.append(bound_track(rng, cfg, rng.randrange(2), rinv=-16384))
+        words.append(bound_track(rng, cfg, rng.randrange(2), mva=quality & 7))
+        words.append(bound_track(rng, cfg, rng.randrange(2), chi2rphi=(quality >> 4) & 0xF))
+        words.append(bound_track(rng, cfg, rng.randrange(2), chi2rz=(quality >> 8) & 0xF))
+        words.append(bound_track(rng, cfg, rng.randrange(2), bendchi2=(quality >> 12) & 7))
+    return run.frame(33, run.spread(words, 33), halo=(0, 0))
+
+
+def ring_bound_frame(run, cfg):
+    """Prompt tracks in the edge bins with |tanl| at each ETA bound and one unit below it, both signs, so that a
+    bound one unit higher or lower moves two tracks to the next ring. No track is a candidate, so the frame has
+    no passing pair."""
+    rng = run.rng
+    words = []
+    for name in ("ETA_B0", "ETA_B1", "ETA_B2"):
+        for magnitude in (cfg[name], cfg[name] - 1):
+            for sign in (1, -1):
+                d0 = rng.randint(0, cfg["D0_DISP"] - 1) * rng.choice((1, -1))
+                words.append(bound_track(rng, cfg, rng.randrange(2), d0=d0, tanl=sign * magnitude))
+    return run.frame(33, run.spread(words, 33), halo=(0, 0))
+
+
+def pair_at_window(run, cfg, gap, z_centre):
+    """Two candidates from one vertex, z0 gap apart around z_centre, that pass the pair test in either order
+    when the z window takes them in and fail it when it does not."""
+    rng = run.rng
+    for _ in range(200):
+        vertex = random_vertex(rng)
+        first, second = vertex_track(rng, cfg, vertex), vertex_track(rng, cfg, vertex)
+        if first is None or second is None:
+            continue
+        words = []
+        for word, z0 in ((first, z_centre - gap // 2), (second, z_centre - gap // 2 + gap)):
+            values = model.unpack_track(word)
+            values["z0"] = z0
+            words.append(model.pack_track(**values))
+        pair = [model.select_track(word, 0, cfg).candidate for word in words]
+        wide = dict(cfg, Z_WINDOW=gap)
+        narrow = dict(cfg, Z_WINDOW=gap - 1)
+        if all(model.pair_passes(i, j, wide) and not model.pair_passes(i, j, narrow)
+               for i, j in (pair, pair[::-1])):
+            return words
+    raise AssertionError((run.name, "no pair for a z gap of", gap))
+
+
+def window_bound_frame(run, cfg):
+    """A pair with a z0 gap of Z_WINDOW, which passes, and one of Z_WINDOW + 1, which fails, far apart in z, so
+    that the pass count is 1 and one unit more or less of Z_WINDOW makes it 2 or 0. One pass is also VTX_COUNT
+    at its reset value."""
+    words = pair_at_window(run, cfg, cfg["Z_WINDOW"], -1000) + pair_at_window(run, cfg, cfg["Z_WINDOW"] + 1, 1000)
+    return run.frame(33, run.spread(words, 33), halo=(0, 0))
+
+
+def threshold_bound_frame(run, cfg, fields):
+    """A west halo word of THR - 1 counts in each field and a track in the edge bin for each field in fields, so
+    that the window of bin 0 sums to THR in those fields, which fire, and to THR - 1 in the others, which do
+    not. The halo word splits the counts over its two bins."""
+    rng = run.rng
+    lower, upper = [], []
+    for f in range(8):
+        total = cfg["THR%d" % f] - 1
+        lower.append(total // 2)
+        upper.append(total - total // 2)
+    words = []
+    for f in fields:
+        ring, displaced = divmod(f, 2)
+        d0 = None if displaced else rng.randint(0, cfg["D0_DISP"] - 1) * rng.choice((1, -1))
+        values = model.unpack_track(bound_track(rng, cfg, 0, d0=d0))
+        values["tanl"] = tanl_for_ring(rng, cfg, ring)
+        words.append(model.pack_track(**values))
+    return run.frame(33, run.spread(words, 33), halo=(model.pack_halo(lower, upper), 0))
+
+
+def held_to_bounds(run, index, first, end):
+    """Check at the end that every one-unit change of set index, but those in UNSEEN_CHANGES, changes the word or
+    a halo output of some crossing that opens from first to before end, all of which are decided before the
+    next commit."""
+    cfg = run.configs[index]
+    reset_values_unseen(cfg)
+
+    def check(crossings):
+        window = [c for c in crossings if first <= c.first < end]
+        following = [start for start in run.commit_starts if start >= first]
+        assert all(not c.decision_lost for c in window), (run.name, "a decision lost from", first)
+        assert not following or all(c.decision_cycle < min(following) for c in window), \
+            (run.name, "a commit before the decisions from", first)
+        unseen = []
+        for label, changed in one_unit_changes(cfg).items():
+            outputs = []
+            for c in window:
+                result = model.evaluate_crossing(c.number, c.tracks, changed, c.halo_west, c.halo_east, c.slot,
+                                                 c.frame_error, c.fresh, testers)
+                expected = c.results[index]
+                outputs.append((result.word, result.east_out, result.west_out) !=
+                               (expected.word, expected.east_out, expected.west_out))
+            if not any(outputs):
+                unseen.append(label)
+        assert sorted(unseen) == sorted(UNSEEN_CHANGES), (run.name, "one-unit changes not shown", unseen)
+    run.checks.append(check)
+
+
+def reset_value_frames(run, cfg):
+    """Frames under the reset values that hold each of them to its bound."""
+    first = run.now
+    displacement_bound_frame(run, cfg)
+    cut_bound_frame(run, cfg)
+    ring_bound_frame(run, cfg)
+    window_bound_frame(run, cfg)
+    threshold_bound_frame(run, cfg, (0, 2, 4, 6))
+    threshold_bound_frame(run, cfg, (1, 3, 5, 7))
+    run.traffic(cfg)
+    held_to_bounds(run, run.configs.index(cfg), first, run.now)
+
 
 def run_reset_bound():
     # set A's bound differs from the reset value, so the frames at the bound also show which set cut them
@@ -1162,17 +1360,16 @@ def run_reset_bound():
     for _ in range(3):
         run.traffic(cfg_a)
 
-    # both resets together, then frames under the reset values with tracks at and one unit below D0_DISP
+    # both resets together, then frames under the reset values at their bounds
     run.reach_safe_reset(cfg_a)
     run.both(cfg_a)
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
-    displacement_bound_frame(run, cfg_b)
-    run.traffic(cfg_b)
+    reset_value_frames(run, cfg_b)
 
     # A committed and in force, its bound frame, then both resets with rst_n released one pclk cycle before
-    # presetn and asserted again in the first pclk cycle out of reset, and the bound frame under the reset values
+    # presetn and asserted again in the first pclk cycle out of reset, and the frames under the reset values
     run.write_set(0)
     run.commit(named_set=0)
     run.settle(cfg_a)
@@ -1184,8 +1381,7 @@ def run_reset_bound():
     run.wait_ready()
     run.read_status(model.ADDR_COMMIT, 0x2)
     run.traffic(cfg_b)
-    displacement_bound_frame(run, cfg_b)
-    run.traffic(cfg_b)
+    reset_value_frames(run, cfg_b)
     return run
 
 
