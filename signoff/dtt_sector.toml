@@ -51,6 +51,30 @@ command = "make sim"
 says = "FAIL sim: reset_bound"
 
 [[fault]]
+name = "committed_d0_max_reset"
+build = "sed -i \"s/committed.d0_max <= 13'h1000;/committed.d0_max <= 13'h0FFF;/\" rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_bound"
+
+[[fault]]
+name = "committed_eta_b1_reset"
+build = "sed -i \"s/committed.eta_b1 <= 16'h2000;/committed.eta_b1 <= 16'h2001;/\" rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_bound"
+
+[[fault]]
+name = "committed_z_window_reset"
+build = "sed -i \"s/committed.z_window <= 12'h040;/committed.z_window <= 12'h03F;/\" rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_bound"
+
+[[fault]]
+name = "committed_thr5_reset"
+build = "sed -i \"s/committed.thr <= {FIELDS{10'h020}};/committed.thr <= {FIELDS{10'h020}}; committed.thr[5] <= 10'h021;/\" rtl/apb_regs.sv"
+command = "make sim"
+says = "FAIL sim: reset_bound"
+
+[[fault]]
 name = "apb_access_on_setup"
 build = "sed -i 's/assign access = apb_psel && apb_penable;/assign access = apb_psel || apb_penable;/' rtl/apb_regs.sv"
 command = "make sim"
