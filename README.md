@@ -73,21 +73,26 @@ of the changed lines that no stimulus reaches), and `fast-views-check` and
 These and every other known weakness are described in Revisions
 ([doc/revisions.rst](doc/revisions.rst)), section Known weaknesses.
 
-After release 1.7, commits `2b0a520`, `f29433c` and `84be294` added two
-bench runs, `reset_bound` and `reset_commit`, with new case folders from the
-case generator, and named them in the base's sign-off faults. The bench file
-and the release's cases are unchanged. `reset_bound` has frames at the
-`D0_DISP` bound under the committed reset values, after both resets;
+After release 1.7, commits `2b0a520` to `0d7c4b8` added two bench runs,
+`reset_bound` and `reset_commit`, with new case folders from the case
+generator, and named them in the base's sign-off faults. The bench file and
+the release's cases are unchanged. `reset_bound` has frames under the
+committed reset values after both resets that hold each value to its bound,
+so that a one-unit change of any reset value fails the run, apart from seven
+changes that no input can show (the testbench description gives the reasons).
 `reset_commit` has `COMMIT` writes whose access phase sees `rst_n` asserted
 after a clean setup phase, which must answer `apb_pslverr` and leave the
-committed set in force. They catch two faults of `rtl/apb_regs.sv` that no
-run caught before (the committed `D0_DISP` reset value one unit off, and the
-APB access decoded on `apb_psel || apb_penable`). The runs are in `make sim`
-and the revision benches, not in sign-off's bench (twelve runs at most). No
-RTL, constraint or layout input changed, and no full sign-off has run on
-these commits. `.ci/run` from a clean clone of `84be294` passed in 2,827 s,
-and sign-off's faults check, run on that clone's routed base, passed 6 of 6
-(`signoff run --only faults`, 103 s).
+committed set in force. Together they catch faults of `rtl/apb_regs.sv` that
+the runs of release 1.7 missed: 28 one-unit changes of a committed reset
+value (`D0_DISP`, `D0_MAX`, `RINV_MAX`, `ETA_B0` to `ETA_B2`, `Z_WINDOW` and
+each of `THR0` to `THR7`, up and down where the field allows), and the APB
+access decoded on `apb_psel || apb_penable`. The runs are
+in `make sim` and the revision benches, not in sign-off's bench (twelve runs
+at most). No RTL, constraint or layout input changed, and no full sign-off
+has run on these commits. `.ci/run` from a clean clone of `84be294` passed
+in 2,827 s, and sign-off's faults check, run on that clone's routed base,
+passed 6 of 6 (`signoff run --only faults`, 103 s). Neither has run on
+`f391fc0` or later yet.
 
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
