@@ -73,7 +73,13 @@ at 02:55, seven minutes after the three makes started, and the three layout
 sign-off gates then ran until 03:35 (39.5 minutes). In them the constraint
 audits (constrained, exceptions, sdc) took 2,319 to 2,365 s each, against
 318 to 320 s in the early gate on the placed base. Why the audits take this
-long on the routed base was not traced.
+long on the routed base was not traced. With the frames of every committed
+reset value in ``reset_bound``, ``.ci/run`` from a clean clone of 9a94a3b
+with ``HOME`` set to an empty folder took 2,696 s (44.9 minutes, exit 0).
+The base was routed at 09:27, seven minutes after the start, and the
+constraint audits took 2,216 to 2,276 s each on the routed base, against
+323 to 326 s in the early gate. Sign-off's faults check ran beside the
+layout gates for three of those minutes.
 
 CI leaves the layout of the ECO, veto, spare, metal, lp, fast and compact
 revisions to ``make signoff``: the lp, fast and compact revisions'

@@ -89,10 +89,10 @@ each of `THR0` to `THR7`, up and down where the field allows), and the APB
 access decoded on `apb_psel || apb_penable`. The runs are
 in `make sim` and the revision benches, not in sign-off's bench (twelve runs
 at most). No RTL, constraint or layout input changed, and no full sign-off
-has run on these commits. `.ci/run` from a clean clone of `84be294` passed
-in 2,827 s, and sign-off's faults check, run on that clone's routed base,
-passed 6 of 6 (`signoff run --only faults`, 103 s). Neither has run on
-`f391fc0` or later yet.
+has run on these commits. `.ci/run` from a clean clone of `9a94a3b`, with
+`HOME` set to an empty folder, passed in 2,696 s, and sign-off's faults
+check, run on that clone's routed base, passed 10 of 10
+(`signoff run --only faults`, 183 s).
 
 Power and drop are estimates, because the register files have only the
 kit's placeholder power. Paths through the register files are timed on their
